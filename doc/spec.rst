@@ -1,0 +1,344 @@
+dtu_tx specification
+====================
+
+dtu_tx is the downstream DTU framer and retransmission scheduler of a four-line
+G.fast distribution-point unit. Packets from the Ethernet switch are packed into
+DTUs for each line, every DTU is written to DRAM, and DTUs that the far end does
+not acknowledge are read back and sent again ahead of new ones. Each line's
+outgoing DTUs wait in a staging SRAM until the symbol mapper sends them to the
+encoder. The block is built on IHP SG13G2 as one flat level with eight SRAM
+macros. Ports, registers and word formats are given in the interface
+specification (doc/interface.rst).
+
+Clocks and resets
+-----------------
+
+============ ============ ================ ==========================================
+Clock        Period (ns)  Reset            Contents
+============ ============ ================ ==========================================
+``clk_sym``  9.435        ``rst_sym_n``    everything not listed below
+``clk_pkt``  8.000        ``rst_pkt_n``    ingress input registers, write side of the
+                                           ingress FIFO
+``clk_mem``  7.500        ``rst_mem_n``    AXI4 master, the clk_mem sides of its FIFOs
+``clk_apb``  20.000       ``rst_apb_n``    APB register file
+============ ============ ================ ==========================================
+
+The four clocks are asynchronous to each other. Every reset is active low, is
+asserted asynchronously and is released through a ``reset_sync`` in its own
+domain. Every crossing uses ``sync_bit``, a handshake built on it, or
+``cdc_fifo`` (Gray-coded pointers, two-flop synchronizers).
+
+A symbol period is 2208 ``clk_sym`` cycles (211.968 MHz / 2 / 48 kHz). The block
+does not count this itself. It follows ``rx_sym_start``. One 64-bit word per
+``clk_sym`` cycle is 6.783 Gb/s.
+
+Units
+-----
+
+============== ========= ================ ==================================================
+Unit           Region    Clock            Function
+============== ========= ================ ==================================================
+ingress        shared    clk_pkt, clk_sym input registers, ingress FIFO, admission, steering
+dtu_framer x4  line      clk_sym (gated)  input buffer, byte packer, DTU header, DRAM queue
+staging x4     line      clk_sym (gated)  1024x64 SRAM, slot table, two rings, readback buffer
+sym_mapper x4  line      clk_sym (gated)  lane output, DTU start events, close request
+ack_window x4  line      clk_sym (gated)  ACK_WINDOW entries in flops, merge, first-level pick
+ack_decode     shared    clk_sym          South ack registers, line check, alignment
+rtx_sched      shared    clk_sym          pick, descriptor port, retry count, gate enables
+payload_store  shared    clk_sym, clk_mem DRAM write bursts, replay reads, readback steering
+sym_timer      shared    clk_sym          symbol boundaries, downstream schedule, words
+apb_regs       shared    clk_apb, clk_sym registers, counters, configuration transfer
+============== ========= ================ ==================================================
+
+The line units of line N sit in instance ``u_lineN`` of ``line_region``, clocked
+by the output of the regional gate ``u_line_gateN``. Four descriptor SRAMs
+(``sram_256x32``) sit in the shared region beside ``rtx_sched``.
+
+Normal operation
+----------------
+
+Ingress and admission
+~~~~~~~~~~~~~~~~~~~~~
+
+Words on the West stream are registered on ``clk_pkt`` and written into one
+asynchronous FIFO of 16 entries. Each entry holds the data, the number of valid
+bytes (1 to 8, from ``pkt_keep``, which must be contiguous from byte 0 and may
+be partial only on the last word), the last flag and the line. The clk_sym side
+pops up to two words per cycle, both of one line, and writes them into that
+line's framer input buffer (16 words). Two words per cycle use the ratio of
+1.18 between ``clk_pkt`` and ``clk_sym``, so that partial last words cost no
+throughput.
+
+A packet is admitted or dropped at its first word. It is dropped, and counted in
+``DROP_PKTS``, when its line is disabled or in low power, or when the line
+cannot take a packet of the maximum size. The line can take one when the free
+space of its new-DTU ring, less the words held in its framer input buffer and
+packer, is at least 200 words (1522 bytes and the two-byte trailer in 191
+words, plus DTU headers). Every word of a dropped packet is discarded, through
+its last word. A packet longer than 1522 bytes is cut there: the rest of its
+words are discarded and the framer closes it as aborted.
+
+The switch may interleave lines word by word. A line whose input buffer is full
+holds the head of the FIFO, which stops ingress for every line. Sustained full
+rate therefore needs the switch to interleave lines, so that no line receives
+more than its staging write rate for long. This is an interface rule
+(doc/interface.rst) and a known limit (doc/design_review.rst).
+
+Framing
+~~~~~~~
+
+A DTU is L words long, where L is the line's DTU length from its last allocation
+word (16 to 256, ``rx_alloc_dtu_words``). A new L takes effect at the next DTU
+that is opened. Word 0 is the header and words 1 to L-1 carry payload bytes.
+The payload of a line is one byte stream across its DTUs. Every packet is
+followed in that stream by a two-byte trailer that holds its length in bytes,
+with bit 15 set for an aborted packet. Bytes are in little-endian order within
+a word, as on the West port.
+
+The framer packs up to eight bytes per cycle into payload words and writes them
+to the new-DTU ring of staging and, in the same order, to the line's DRAM queue.
+A DTU opens with its first payload byte. The header is written last, to the
+DTU's first word in staging and as the last entry of its DRAM queue, because it
+holds the number of payload bytes and the end offset of the last packet, which
+are known only at the close. When the line asks for a close (see Symbol plan)
+and the DTU holds at least one payload byte, the rest of the DTU is filled with
+zero bytes, which the header's byte count excludes. SIDs are given in order,
+modulo 256, starting at 0 after a reset or a flush of the line. The time stamp
+is the count of ``rx_sym_start`` pulses since ``rst_sym_n`` when the DTU opened.
+
+At the close the framer hands the DTU (SID, L) to the line's ack window and,
+through ``rtx_sched``, to the descriptor SRAM. ``payload_store`` writes the
+payload to DRAM in bursts of at most 8 beats and then the header as one beat.
+The DTU's DRAM address is ``DRAM_BASE + line * 512 KiB + SID * 2 KiB``.
+
+Descriptors
+~~~~~~~~~~~
+
+Each line has a 256x32 two-port SRAM indexed by SID. Port A writes, port B
+reads. A descriptor holds the DRAM address (in 2 KiB units), L and the retry
+count (doc/interface.rst). Port A has two writers: the retry write-back of the
+replay pipeline, which wins, and the new descriptor of a closed DTU, which waits
+one cycle when it loses. Both never name one SID in one cycle, because a SID is
+picked for replay only after its DRAM write has completed.
+
+Staging and the slot table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line has one 1024x64 single-port SRAM. Words 0 to 767 are the new-DTU ring
+and words 768 to 1023 the replay ring. Access follows a fixed table of four
+slots that repeats every four cycles. Slots 0 and 2 are mapper reads and are
+never given to a writer, so that the mapper's timing does not depend on
+traffic. Slots 1 and 3 are writes. In a write slot the readback writer wins over
+the framer writer, except that a writer that was refused three write slots
+running gets the next one. This follows the fixed display and system slots of
+the MCD212 (MCD212 reference, "DRAM arbitration") and the Agnus rule that
+releases the bus after three unsatisfied cycles (Agnus reference, "The 68000
+and chip RAM").
+
+One line can therefore send at most 0.5 words per cycle, and the four lines
+together at most 2, above the required 1. A readback word is moved from the
+line's readback buffer (8 words) into the replay ring in a write slot.
+``payload_store`` issues a replay burst for a line only when the burst fits in
+both the readback buffer and the replay ring, counting the words already in
+flight, so the shared readback path never waits on one line.
+
+Symbol plan and mapper
+~~~~~~~~~~~~~~~~~~~~~~
+
+``sym_timer`` registers the South timing inputs. At each ``rx_sym_start`` it
+shifts the next period's schedule into the current one and takes the new next
+one: for each line, whether it has a downstream symbol, and whether that symbol
+is the RMC symbol. A line's words for a symbol are ``rx_alloc_rmc_words`` for
+the RMC symbol and ``rx_alloc_data_words`` otherwise, capped at 1104.
+
+In a period with a downstream symbol the mapper of the line sends exactly that
+many words on its lane, one in every read slot from the first slot 0 after
+``rx_sym_start``, with ``sym_start`` on the first. It sends the words of DTUs in
+order: first the DTU that was in progress at the end of the last symbol, which
+continues in this one, then whole DTUs of the replay ring, then whole DTUs of
+the new-DTU ring. A DTU is started only when all its words are in staging. When
+none can be started the mapper sends an idle word (``sym_idle`` high, data
+zero), so idle words fall only between DTUs. A DTU may span symbols, so that a
+cut in the line's rate never leaves a DTU that no longer fits.
+
+At each ``rx_sym_start`` after which the line has a downstream symbol, the line
+compares the words of whole unsent DTUs in staging with the words of that
+symbol. When they are fewer and the framer holds an open DTU, the framer is
+asked to close it, so that a single packet on an idle line leaves within two
+symbol periods.
+
+When the mapper starts a DTU it reports the SID to the ack window, marked new
+or replay.
+
+Ack window
+~~~~~~~~~~
+
+Each line has ACK_WINDOW entries in flops (64, from the first synthesis; 48 to
+96 in steps of 16 are supported). Entries are taken in order, one for each
+closed DTU, from a tail pointer, and the oldest live entry is at the head. An
+entry holds these flags:
+
+========== ============================================================
+Flag       Set when
+========== ============================================================
+valid      the DTU closed
+written    its DRAM write, header included, has completed (AXI B)
+sent       the mapper started it, new or replayed
+covered    an upstream interval started after it was last sent
+resend     a NACK marked it, and it was not picked yet
+pending    it was picked for replay and has not been sent again
+========== ============================================================
+
+An ack word names a line, the SID of its first bit and a count of 1 to 32 bits.
+A bit of 1 acknowledges its DTU, which is retired. A bit of 0 is a NACK. It
+marks the entry for resend only when the entry is valid, covered and neither
+marked nor pending. The covered rule keeps a DTU whose replay has not been sent,
+or was sent after the acknowledgement was formed, from being marked again. Bits
+for SIDs outside the window are ignored, and an ack word none of whose bits
+falls in the window is counted in ``ACK_DROPS``.
+
+When a DTU closes while the window is full, the oldest entry is retired first
+and counted in ``EXPIRED`` if it was not acknowledged. A full window therefore
+never stalls the line. It protects every DTU of one downstream interval only if
+DTUs are long enough: with 28 downstream symbols of 552 words, the average DTU
+must be at least 242 words at ACK_WINDOW = 64.
+
+Ack to replay request
+~~~~~~~~~~~~~~~~~~~~~
+
+From an ack word at the South pins to its replay request entering the line's
+memory request queue takes exactly 9 ``clk_sym`` edges when no other pick
+competes. The pipeline has no spare stage.
+
+====== ==================================================================
+Edge   Register written
+====== ==================================================================
+1      South input registers of ``ack_decode``
+2      decoded ack word (line, ack and NACK vectors aligned to the
+       window's entries), broadcast to the four windows; the line's gate
+       enable is set in the same edge
+3      window merged
+4      first level of the pick in each window: the first marked and
+       written entry in each group of 16
+5      ``rtx_sched`` selects one line and one group (round robin over
+       lines); the selected SID drives the descriptor read address; the
+       entry's resend flag is cleared and its pending flag set
+6      descriptor SRAM clocked
+7      descriptor word captured beside the SRAM
+8      replay request built, retry count checked and written back
+9      request written into the line's memory request queue
+====== ==================================================================
+
+A candidate of edge 4 whose entry is held in edges 5 to 8 of the same line is
+masked, and the retry write-back of edge 8 is forwarded to a descriptor read of
+the same SID, so that one NACK gives exactly one replay read. A DTU whose retry
+count has reached ``RETRY_LIMIT`` is not read again. Its entry is retired and
+counted in ``FAILED``.
+
+A replay is read only for a DTU whose write has completed, because AXI4 does not
+order a read after a write on the other channel. The pick takes only entries
+that are written.
+
+Payload store and AXI4 master
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the clk_sym side, ``payload_store`` moves write bursts from the four DRAM
+queues into one clk_sym to clk_mem FIFO, each burst's data words followed by a
+command word (address, length, line). On the clk_mem side the master collects a
+burst into its own 8-word buffer, and issues AW only when the command word has
+arrived, so that the whole burst is on the clk_mem side before AW. W follows
+AW. All writes and reads of a line use AXI ID equal to the line number, so
+responses of one line return in order.
+
+Replay requests wait in one queue of 4 entries per line. Bursts of at most 8
+beats are issued round robin over the lines whose next burst fits (see Staging).
+Read data returns through a clk_mem to clk_sym FIFO and is steered by AXI ID to
+the line's readback buffer. The last word of a replayed DTU is marked, so that
+the replay ring counts whole DTUs. B responses return through the same kind of
+FIFO. The B of a DTU's header beat sets the entry's written flag.
+
+Regional clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Each line region is clocked through ``clk_gate`` (a latch-based integrated gate
+with a test enable) whose enable is a flop in ``rtx_sched``. The enable is high
+when the line is enabled and not in low power, and any of these holds:
+
+- the line has a downstream symbol in the current or the next period,
+- an ack word for the line is in the pipeline, or a pick, a replay burst, a
+  readback word or a DRAM queue burst of the line is in progress,
+- an ingress word for the line is waiting,
+- an event for the line is held on the shared side (below),
+- the line is being flushed after a disable, or is closing an aborted packet.
+
+Two rules keep transfers whole across the gate:
+
+1. A transfer from the shared side into a region (a word, an event, a pop) is
+   presented only in a cycle in which the region's enable flop is high, so that
+   the next edge reaches the region. Otherwise it is held on the shared side.
+2. A region's outputs are register values that the shared side may read at any
+   time. Events out of a region are handshakes whose acknowledge is a transfer
+   under rule 1, or free-running counts.
+
+The mapper drives ``sym_valid`` and ``sym_start`` low at its last open edge, so
+a closed gate never leaves a lane valid. In mode shift ``test_mode`` forces
+every gate open.
+
+Special cases
+-------------
+
+Disable and low power
+~~~~~~~~~~~~~~~~~~~~~
+
+``LINE_CTRL`` enables a line and puts it in low power. A change takes effect at
+the next ``rx_sym_start``. At that boundary the ingress discards the rest of an
+open packet of the line through its last word, and the framer closes that
+packet as aborted (trailer bit 15) and pads the open DTU. The gate stays open
+until that is done and until every replay burst in flight for the line has been
+written into staging. On disable, the line is then flushed: framer, window,
+staging pointers, mapper and the line's queues in ``payload_store`` are cleared,
+the SID restarts at 0, and the gate closes. Ack words, readback words and
+ingress packets of a disabled or low-power line are dropped and counted.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. A reset of
+one domain alone flushes both sides of every FIFO that it touches, through the
+other side's synchronizers, and the interface stays not ready until both sides
+are out of reset.
+
+============== =============================================================
+Reset alone    Effect
+============== =============================================================
+``rst_pkt_n``  ``pkt_ready`` low. The ingress FIFO is flushed. A packet that
+               was open on any line is closed by the framer as aborted.
+``rst_sym_n``  All line state, windows, queues, SIDs and symbol timing are
+               cleared. The clk_sym sides of every FIFO are flushed and the
+               other sides flush through their synchronizers. The clk_mem side
+               finishes bursts already issued and discards responses that
+               predate the reset. The lines stay disabled until
+               ``apb_regs`` has sent the configuration again.
+``rst_mem_n``  Must be asserted only together with the AXI slave's reset. The
+               master drops everything. A DTU whose write was outstanding is
+               never marked written, so it is not replayed, and it leaves its
+               window when it is acknowledged or expires. A replay whose read
+               was outstanding is finished with zero words, so the replay ring
+               stays aligned to whole DTUs.
+``rst_apb_n``  Registers return to their reset values and are sent to the
+               clk_sym domain again, so every line is disabled. Counters in
+               the other domains are kept.
+============== =============================================================
+
+After any reset ``apb_regs`` sends every configuration register to the clk_sym
+domain again, and the lines stay disabled until it has. An APB write completes
+without waiting for the other domains.
+
+Scan
+----
+
+Every flop is on a scan chain. Chains never mix clocks, hold at most 600 flops
+and are stitched by location within a region. The chain count is set from the
+first synthesis, and fixes the width of ``scan_in`` and ``scan_out``. No chain
+ends on the first stage of a synchronizer. In mode shift every clock runs at 25
+MHz, ``test_mode`` and ``scan_en`` are high, and every clock gate is open.
