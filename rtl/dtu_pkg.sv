@@ -1,11 +1,8 @@
 package dtu_pkg;
 
   localparam int LINES = 4;
-  localparam int SID_BITS = 8;
-  localparam int WORD_BITS = 64;
 
   // staging map, in words
-  localparam int STAGE_WORDS = 1024;
   localparam int NEW_RING_WORDS = 768;
   localparam int REPLAY_RING_BASE = 768;
   localparam int REPLAY_RING_WORDS = 256;

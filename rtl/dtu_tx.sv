@@ -212,6 +212,9 @@ module dtu_tx
   assign sym_data = lane_data;
 
   // scan chains are stitched in layout
+  logic scan_unused;
+
+  assign scan_unused = scan_en ^ (^scan_in);
   assign scan_out = '0;
 
   apb_regs u_apb_regs (

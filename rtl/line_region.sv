@@ -111,8 +111,9 @@ module line_region
   logic        sent_valid;
   logic [7:0]  sent_sid;
   logic        sent_replay;
+  logic        mapper_busy;
 
-  assign line_busy = framer_busy | staging_busy;
+  assign line_busy = framer_busy | staging_busy | mapper_busy;
 
   dtu_framer #(.LINE(LINE)) u_framer (
     .clk, .rst_n, .flush,
@@ -142,7 +143,7 @@ module line_region
     .new_rd_ptr, .replay_rd_ptr,
     .open_dtu, .close_req,
     .sent_valid, .sent_sid, .sent_replay,
-    .sym_valid, .sym_start, .sym_idle, .sym_data
+    .sym_valid, .sym_start, .sym_idle, .sym_data, .mapper_busy
   );
 
   ack_window #(.ACK_WINDOW(ACK_WINDOW)) u_window (
