@@ -205,8 +205,8 @@ Memory request queue             one write per cycle, from edge 9 of the pipelin
 Window merge against pick        both in one edge on one entry: the merge sees the
                                  flags before the pick; a NACK on an entry being
                                  picked is ignored because the entry is marked
-Window merge against close       an entry taken in the edge before the merge is
-                                 not merged
+Window merge against close       an entry taken in the two edges before the
+                                 merge is not merged
 Ack and written event            independent flags, both take effect
 AXI write bursts                 round robin over the lines' DRAM queues
 AXI replay bursts                round robin over lines whose burst fits

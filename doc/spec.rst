@@ -221,16 +221,16 @@ Edge   Register written
 4      first level of the pick in each window: the first marked and
        written entry in each group of 16
 5      ``rtx_sched`` selects one line and one group (round robin over
-       lines); the selected SID drives the descriptor read address; the
-       entry's resend flag is cleared and its pending flag set
-6      descriptor SRAM clocked
+       lines); the selected SID drives the descriptor read address
+6      descriptor SRAM clocked; the entry's resend flag is cleared and
+       its pending flag set
 7      descriptor word captured beside the SRAM
 8      replay request built, retry count checked and written back
 9      request written into the line's memory request queue
 ====== ==================================================================
 
 A candidate of edge 4 whose entry is held in edges 5 to 8 of the same line is
-masked, and the retry write-back of edge 8 is forwarded to a descriptor read of
+masked, as is the entry that the window's head left in the cycle before, and the retry write-back of edge 8 is forwarded to a descriptor read of
 the same SID, so that one NACK gives exactly one replay read. A DTU whose retry
 count has reached ``RETRY_LIMIT`` is not read again. Its entry is retired and
 counted in ``FAILED``.

@@ -18,6 +18,6 @@ package dtu_pkg;
   localparam int MAX_PACKET_BYTES = 1522;
   localparam int ADMIT_WORDS = 200;
 
-  localparam int SCAN_CHAINS = 32;
+  localparam int SCAN_CHAINS = 48;
 
 endpackage

@@ -1,7 +1,7 @@
 module dtu_tx
   import dtu_pkg::*;
 #(
-  parameter int ACK_WINDOW = 64
+  parameter int ACK_WINDOW = 48
 ) (
   input  logic                   clk_sym,
   input  logic                   clk_pkt,

@@ -1,0 +1,110 @@
+include tools/tools.mk
+
+BUILD ?= build/dtu_tx
+FILE_LIST ?= rtl/files.f
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL := $(shell sed -e 's/\s*\(#\|\/\/\).*//' -e '/^\s*$$/d' $(FILE_LIST))
+SYNTH := $(BUILD)/synth
+LAYOUT := $(BUILD)/layout
+FLOW_COMMON := flow/views.tcl flow/settings.tcl
+
+.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fails FORCE
+all: place
+
+# A stage runs again when the content of its inputs changes: each product
+# depends on a sum file that is rewritten only when the sums differ.
+define inputs
+@mkdir -p $(dir $@)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(SYNTH)/inputs.sum: $(FILE_LIST) $(RTL) tools/synth.tcl constraints/dtu_tx.sdc FORCE
+	$(inputs)
+
+$(SYNTH)/dtu_tx.v: $(SYNTH)/inputs.sum
+	rm -rf $(SYNTH)/hints && mkdir -p $(SYNTH)
+	$(call synthesize,$(FILE_LIST),$(SYNTH))
+
+synth: $(SYNTH)/dtu_tx.v
+
+# floorplan, scan swap and power grid
+$(LAYOUT)/1_floorplan.sum: $(SYNTH)/dtu_tx.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.sum
+	$(call layout,flow/floorplan.tcl,$(LAYOUT)/1_floorplan.log,NETLIST=$(SYNTH)/dtu_tx.v OUT_DB=$@)
+
+$(LAYOUT)/2_scan.sum: $(LAYOUT)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/2_scan.odb: $(LAYOUT)/2_scan.sum
+	$(call layout,flow/scan_swap.tcl,$(LAYOUT)/2_scan.log,IN_DB=$(LAYOUT)/1_floorplan.odb OUT_DB=$@)
+
+$(LAYOUT)/3_pdn.sum: $(LAYOUT)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/3_pdn.odb: $(LAYOUT)/3_pdn.sum
+	$(call layout,flow/pdn.tcl,$(LAYOUT)/3_pdn.log,IN_DB=$(LAYOUT)/2_scan.odb OUT_DB=$@)
+
+floorplan: $(LAYOUT)/3_pdn.odb
+
+# first placement, scan stitching by location, timing-driven placement
+$(LAYOUT)/4_global.sum: $(LAYOUT)/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/4_global.odb: $(LAYOUT)/4_global.sum
+	$(call layout,flow/global_place.tcl,$(LAYOUT)/4_global.log,IN_DB=$(LAYOUT)/3_pdn.odb OUT_DB=$@)
+
+$(LAYOUT)/5_stitch.sum: $(LAYOUT)/4_global.odb flow/scan_stitch.tcl flow/clock_source.tcl constraints/scan_chains.tcl \
+                        $(FLOW_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/5_stitch.odb: $(LAYOUT)/5_stitch.sum
+	$(call layout,flow/scan_stitch.tcl,$(LAYOUT)/5_stitch.log,IN_DB=$(LAYOUT)/4_global.odb OUT_DB=$@ \
+	  CHAIN_REPORT=$(LAYOUT)/scan_chains.tsv)
+
+$(LAYOUT)/6_place.sum: $(LAYOUT)/5_stitch.odb flow/place.tcl constraints/dtu_tx.sdc constraints/dtu_tx_scan.sdc \
+                       $(FLOW_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/6_place.odb: $(LAYOUT)/6_place.sum
+	$(call layout,flow/place.tcl,$(LAYOUT)/6_place.log,IN_DB=$(LAYOUT)/5_stitch.odb OUT_DB=$@ \
+	  OUT_DEF=$(LAYOUT)/6_place.def OUT_NETLIST=$(LAYOUT)/6_place.v TIMING_REPORT=$(LAYOUT)/place_timing.tsv)
+	cat $(LAYOUT)/place_timing.tsv
+
+place: $(LAYOUT)/6_place.odb
+
+# checks of the flow and of the floorplan and scan targets
+check-floorplan: $(LAYOUT)/6_place.odb
+	$(call layout,flow/check_floorplan.tcl,$(LAYOUT)/check_floorplan.log,STAGE=floorplan CHECK_DB=$(LAYOUT)/3_pdn.odb \
+	  SETTINGS=flow/settings.tcl)
+	$(call layout,flow/check_floorplan.tcl,$(LAYOUT)/check_placed.log,STAGE=placed CHECK_DB=$(LAYOUT)/6_place.odb \
+	  SETTINGS=flow/settings.tcl)
+	@echo "floorplan and scan targets met"
+
+# the bad settings of the test case must fail the check
+check-floorplan-fails: $(LAYOUT)/6_place.odb
+	@if $(call layout_status,flow/check_floorplan.tcl,$(LAYOUT)/check_floorplan_bad.log,STAGE=floorplan \
+	    CHECK_DB=$(LAYOUT)/3_pdn.odb SETTINGS=tests/cases/bad_settings.tcl); then \
+	  echo "the check passed tests/cases/bad_settings.tcl"; exit 1; fi
+	@grep -q 'FAULT: settings' $(LAYOUT)/check_floorplan_bad.log || { echo "no settings fault reported"; exit 1; }
+	@grep 'FAULT' $(LAYOUT)/check_floorplan_bad.log
+	@echo "bad settings refused as expected"
+
+ci-flow: $(LAYOUT)/6_place.odb
+	$(call layout,flow/check_flow.tcl,$(LAYOUT)/check_flow.log,IN_DB=$(LAYOUT)/6_place.odb)
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+	@echo "flow checks clean"
+
+equivalence: $(LAYOUT)/6_place.odb
+	$(call prove,$(BUILD)/equivalence,$(LAYOUT)/6_place.v,$(SYNTH)/hints)
+	@echo "layout netlist equals the RTL"
+
+early: $(LAYOUT)/6_place.odb
+	signoff run signoff/dtu_tx.toml --early $(LAYOUT)/6_place.def
+
+FORCE:

@@ -1,0 +1,6 @@
+source [file dirname [info script]]/views.tcl
+read_db $::env(IN_DB)
+
+# a quick placement that only orders the scan chains
+global_placement -density $place_density -skip_io
+write_db $::env(OUT_DB)
