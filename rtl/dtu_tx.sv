@@ -174,7 +174,7 @@ module dtu_tx
   logic                         req_valid;
   logic [1:0]                   req_line;
   logic [7:0]                   req_sid;
-  logic [19:0]                  req_addr;
+  logic [20:0]                  req_addr;
   logic [7:0]                   req_len;
   logic [LINES-1:0][2:0]        req_free;
 

@@ -50,7 +50,7 @@ module rtx_sched
   output logic                                 req_valid,
   output logic [1:0]                           req_line,
   output logic [7:0]                           req_sid,
-  output logic [19:0]                          req_addr,
+  output logic [20:0]                          req_addr,
   output logic [7:0]                           req_len,
   input  logic [LINES-1:0][2:0]                req_free,
 
@@ -414,7 +414,7 @@ module rtx_sched
   assign write_back_word = {retries + 3'd1, replay_word[28:0]};
 
   logic        final_retire;
-  logic [19:0] final_addr;
+  logic [20:0] final_addr;
   logic [7:0]  final_len;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -427,7 +427,7 @@ module rtx_sched
       final_request <= write_back;
       final_retire  <= stage_valid[2] && exhausted;
       if (stage_valid[2]) begin
-        final_addr <= replay_word[19:0];
+        final_addr <= replay_word[20:0];
         final_len  <= replay_word[28:21];
       end
     end

@@ -1,0 +1,313 @@
+module store_writer
+  import dtu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [10:0]            cfg_dram_base,
+  input  logic [LINES-1:0]       gate_en,
+  input  logic [LINES-1:0]       line_flush,
+  input  logic                   mem_down,
+
+  // dram queues
+  input  logic [LINES-1:0]       dq_valid,
+  input  logic [LINES-1:0][63:0] dq_data,
+  input  logic [LINES-1:0]       dq_header,
+  input  logic [LINES-1:0][4:0]  dq_words,
+  input  logic [LINES-1:0]       dq_has_header,
+  output logic [LINES-1:0]       dq_pop,
+
+  // burst words to clk_mem
+  output logic                   burst_valid,
+  input  logic                   burst_ready,
+  output logic [98:0]            burst_data,
+
+  // write responses from clk_mem
+  input  logic                   resp_valid,
+  output logic                   resp_ready,
+  input  logic [11:0]            resp_data,
+
+  output logic [LINES-1:0]       wr_done_valid,
+  output logic [7:0]             wr_done_sid,
+  output logic [LINES-1:0]       busy,
+  output logic [LINES-1:0]       err_inc
+);
+
+  typedef struct packed {
+    logic        first;
+    logic        last;
+    logic        report;
+    logic [2:0]  len1;
+    logic [28:0] addr;
+    logic [63:0] data;
+  } burst_word_t;
+
+  typedef struct packed {
+    logic [1:0] line;
+    logic [7:0] sid;
+    logic       report;
+    logic       error;
+  } resp_t;
+
+  function automatic logic [1:0] round_robin(logic [LINES-1:0] request, logic [1:0] last);
+    logic [1:0] result;
+    result = last;
+    for (int step = LINES; step >= 1; step--) begin
+      if (request[2'(last + 2'(step))]) begin
+        result = 2'(last + 2'(step));
+      end
+    end
+    return result;
+  endfunction
+
+  // per-line write state
+  logic [LINES-1:0][7:0] wr_sid;
+  logic [LINES-1:0][7:0] wr_offset;
+  logic [LINES-1:0]      damaged;
+  logic [LINES-1:0][5:0] hdr_pending;
+  logic [LINES-1:0][5:0] hdr_drop;
+
+  // selection: the line being popped
+  logic       sel_valid;
+  logic [1:0] sel_line;
+  logic [2:0] sel_count;
+  logic [1:0] rr_last;
+
+  // one popped word waits until its burst position is known
+  logic        pend_valid;
+  logic [1:0]  pend_line;
+  logic [63:0] pend_data;
+  logic        pend_header;
+  logic        pend_eighth;
+  logic [2:0]  push_count;
+  logic [1:0]  push_line;
+
+  // wr_done held for the line's gate
+  logic       done_valid;
+  logic [1:0] done_line;
+  logic [7:0] done_sid;
+
+  logic [LINES-1:0] has_burst;
+  logic [LINES-1:0] candidates;
+  logic [1:0]       pick;
+  logic             reselect;
+  logic             pend_flushed;
+  logic             pend_known;
+  logic             pend_last;
+  logic             push;
+  logic             pend_free;
+  logic             pop;
+  logic             pop_header;
+  logic             sel_done;
+  burst_word_t      word;
+
+  resp_t      resp;
+  logic       done_fire;
+  logic       resp_expected;
+  logic       resp_deliver;
+  logic       resp_take;
+  logic       push_report;
+
+  // burst selection
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      has_burst[line] = (dq_words[line] >= 5'(BURST_WORDS)) || dq_has_header[line];
+    end
+  end
+
+  // a line whose selection ends now is left out of the next pick, because its
+  // queue outputs do not yet show the word popped at this edge
+  always_comb begin
+    candidates = has_burst & ~line_flush;
+    if (sel_valid) begin
+      candidates[sel_line] = 1'b0;
+    end
+  end
+
+  assign pick = round_robin(candidates, rr_last);
+
+  // pending word and burst end
+  assign pend_flushed = line_flush[pend_line];
+  assign pend_known = pend_header || pend_eighth || dq_valid[pend_line];
+  assign pend_last = pend_header || pend_eighth || (dq_valid[pend_line] && dq_header[pend_line]);
+  assign push = pend_valid && pend_known && !pend_flushed && burst_ready && !mem_down;
+  assign pend_free = !pend_valid || push || pend_flushed;
+
+  assign pop = sel_valid && gate_en[sel_line] && dq_valid[sel_line] && !line_flush[sel_line] && pend_free;
+  assign pop_header = dq_header[sel_line];
+  assign sel_done = pop && (pop_header || sel_count == 3'd7);
+  assign reselect = !sel_valid || sel_done || line_flush[sel_line];
+
+  always_comb begin
+    dq_pop = '0;
+    dq_pop[sel_line] = pop;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_valid <= 1'b0;
+      sel_line <= '0;
+      sel_count <= '0;
+      rr_last <= 2'd3;
+    end else if (reselect) begin
+      sel_valid <= |candidates;
+      sel_line <= pick;
+      sel_count <= '0;
+      if (|candidates) begin
+        rr_last <= pick;
+      end
+    end else if (pop) begin
+      sel_count <= sel_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      pend_line <= '0;
+      pend_data <= '0;
+      pend_header <= 1'b0;
+      pend_eighth <= 1'b0;
+    end else if (pop) begin
+      pend_valid <= 1'b1;
+      pend_line <= sel_line;
+      pend_data <= dq_data[sel_line];
+      pend_header <= pop_header;
+      pend_eighth <= !pop_header && sel_count == 3'd7;
+    end else if (push || pend_flushed) begin
+      pend_valid <= 1'b0;
+    end
+  end
+
+  // burst word toward clk_mem
+  assign push_report = pend_header && !damaged[pend_line];
+
+  always_comb begin
+    word.first = pend_header || push_count == 3'd0;
+    word.last = pend_last;
+    word.report = push_report;
+    word.len1 = pend_header ? 3'd0 : push_count;
+    word.addr = {cfg_dram_base, pend_line, wr_sid[pend_line], pend_header ? 8'd0 : wr_offset[pend_line] - 8'(push_count)};
+    word.data = pend_data;
+  end
+
+  assign burst_valid = push;
+  assign burst_data = word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_count <= '0;
+      push_line <= '0;
+    end else if (push) begin
+      push_line <= pend_line;
+      push_count <= (pend_header || pend_last) ? 3'd0 : push_count + 3'd1;
+    end else if (line_flush[push_line]) begin
+      push_count <= '0;
+    end
+  end
+
+  // write responses
+  assign resp = resp_data;
+  assign done_fire = done_valid && gate_en[done_line];
+  assign resp_expected = resp.report && hdr_pending[resp.line] != '0;
+  assign resp_deliver = resp_expected && hdr_drop[resp.line] == '0;
+  assign resp_take = resp_valid && !mem_down && (!resp_deliver || !done_valid || done_fire);
+  assign resp_ready = resp_take;
+
+  always_comb begin
+    err_inc = '0;
+    err_inc[resp.line] = resp_take && resp.error;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_line <= '0;
+      done_sid <= '0;
+    end else if (resp_take && resp_deliver && !line_flush[resp.line]) begin
+      done_valid <= 1'b1;
+      done_line <= resp.line;
+      done_sid <= resp.sid;
+    end else if (done_fire || line_flush[done_line]) begin
+      done_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    wr_done_valid = '0;
+    wr_done_valid[done_line] = done_fire;
+  end
+
+  assign wr_done_sid = done_sid;
+
+  // per-line sid, offset and header accounting
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_sid <= '0;
+      wr_offset <= {LINES{8'd1}};
+      damaged <= '0;
+      hdr_pending <= '0;
+      hdr_drop <= '0;
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        logic       pushed;
+        logic       taken;
+        logic [5:0] pending_next;
+        logic [5:0] drop_next;
+
+        pushed = push && pend_line == 2'(line);
+        taken = resp_take && resp_expected && resp.line == 2'(line);
+
+        pending_next = hdr_pending[line];
+        drop_next = hdr_drop[line];
+        if (taken) begin
+          pending_next = pending_next - 6'd1;
+          if (drop_next != '0) begin
+            drop_next = drop_next - 6'd1;
+          end
+        end
+        if (pushed && push_report) begin
+          pending_next = pending_next + 6'd1;
+        end
+
+        if (line_flush[line]) begin
+          wr_sid[line] <= '0;
+          wr_offset[line] <= 8'd1;
+          damaged[line] <= 1'b0;
+          hdr_pending[line] <= pending_next;
+          hdr_drop[line] <= pending_next;
+        end else begin
+          if (pushed && pend_header) begin
+            wr_sid[line] <= wr_sid[line] + 8'd1;
+            wr_offset[line] <= 8'd1;
+          end else if (pushed) begin
+            wr_offset[line] <= wr_offset[line] + 8'd1;
+          end
+
+          // words pushed before a clk_mem reset may be lost, so the DTU in
+          // progress is written without reporting its header
+          if (mem_down) begin
+            damaged[line] <= damaged[line] || wr_offset[line] != 8'd1;
+            hdr_pending[line] <= '0;
+            hdr_drop[line] <= '0;
+          end else begin
+            if (pushed && pend_header) begin
+              damaged[line] <= 1'b0;
+            end
+            hdr_pending[line] <= pending_next;
+            hdr_drop[line] <= drop_next;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      busy[line] = has_burst[line]
+                || (sel_valid && sel_line == 2'(line))
+                || (pend_valid && pend_line == 2'(line))
+                || (done_valid && done_line == 2'(line));
+    end
+  end
+
+endmodule
