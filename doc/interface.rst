@@ -125,19 +125,19 @@ Registers
 
 Offsets are bytes. Fields not named read as zero.
 
-======= ================ ====== ====== ===============================================
-Offset  Name             Access Reset  Fields
-======= ================ ====== ====== ===============================================
+======= ================ ====== ========== ===============================================
+Offset  Name             Access Reset      Fields
+======= ================ ====== ========== ===============================================
 0x000   ``ID``           RO     0x44540001 block identifier and version
-0x004   ``LINE_CTRL``    RW     0      bits 3..0 enable of line 0..3, bits 7..4 low
-                                       power of line 0..3
-0x008   ``RETRY_LIMIT``  RW     2      bits 2..0: replays allowed for one DTU, 0 to 7
-0x00C   ``DRAM_BASE``    RW     0      bits 31..21: base of the four DRAM rings
-                                       (2 MiB aligned)
-0x010   ``STATUS``       RO     0      bit 0: configuration in force in the clk_sym
-                                       domain; bits 7..4: gate enable of each line
-0x100   counters         RO     0      line k at 0x100 + 0x20 k, see below
-======= ================ ====== ====== ===============================================
+0x004   ``LINE_CTRL``    RW     0          bits 3..0 enable of line 0..3, bits 7..4 low
+                                           power of line 0..3
+0x008   ``RETRY_LIMIT``  RW     2          bits 2..0: replays allowed for one DTU, 0 to 7
+0x00C   ``DRAM_BASE``    RW     0          bits 31..21: base of the four DRAM rings
+                                           (2 MiB aligned)
+0x010   ``STATUS``       RO     0          bit 0: configuration in force in the clk_sym
+                                           domain; bits 7..4: gate enable of each line
+0x100   counters         RO     0          line k at 0x100 + 0x20 k, see below
+======= ================ ====== ========== ===============================================
 
 Every line has these counters, 16 bits each, wrapping, cleared only by the
 reset of the domain that counts them:

@@ -243,11 +243,13 @@ Payload store and AXI4 master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the clk_sym side, ``payload_store`` moves write bursts from the four DRAM
-queues into one clk_sym to clk_mem FIFO, each burst's data words followed by a
-command word (address, length, line). On the clk_mem side the master collects a
-burst into its own 8-word buffer, and issues AW only when the command word has
-arrived, so that the whole burst is on the clk_mem side before AW. W follows
-AW. All writes and reads of a line use AXI ID equal to the line number, so
+queues into one clk_sym to clk_mem FIFO. The burst's last entry also carries
+its command (address, length, line), because a separate command entry would
+hold the write path below one word per cycle. On the clk_mem side the master
+collects bursts into a 16-word buffer and issues AW only when a burst's last
+entry has arrived, so that the whole burst is on the clk_mem side before AW.
+W follows AW, and the next burst's AW may be issued while W is still
+sending. All writes and reads of a line use AXI ID equal to the line number, so
 responses of one line return in order.
 
 Replay requests wait in one queue of 4 entries per line. Bursts of at most 8

@@ -1,0 +1,83 @@
+Design review
+=============
+
+The plan was reviewed before design work began, working from the
+requirements and the plan alone. A second review of the plan later added the
+cases D1 to D5. Each row gives a failing case, its severity, the fix that the
+specification adopted, and the bench run, check or flow run that covers it.
+Bench runs are named as in doc/verification.rst.
+
+First review
+------------
+
+==== ======== ============================================ ============================================ ================================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ================================
+R1   high     Whole 191-word frames of one line throttle   The West stream may interleave lines word by bench ``workload`` (unequal
+              ingress to the staging write rate of one     word. Per-line framer input buffer of 16     lines), ``oversubscribed``
+              line, 0.5 words per cycle, and unequal lines words. A packet is dropped at its first
+              hold all four to 54% of the rate.            word when its line cannot take a maximum
+                                                           packet.
+R2   high     A gate closes while the shared side still    Rules 1 and 2 of "Regional clock gates":     bench ``gates``; pipeline model
+              hands the region a word, or a lane stays     every transfer into a region waits for the   (doc/models.rst)
+              valid. A disable in mid-symbol leaves        enable, region outputs are registers or
+              half-built state.                            handshakes. Disable and low power take
+                                                           effect at a symbol boundary, and the gate
+                                                           stays open for cleanup.
+R3   medium   65-byte packets give 0.90 payload words per  The ingress FIFO delivers two words of one   bench ``packets65``
+              cycle when the clk_sym side pops one word    line per cycle, and the framer packs up to
+              per cycle.                                   eight bytes per cycle from its buffer.
+R4   medium   One NACK selects one SID two or three times  The pick masks entries held in edges 5 to 8  bench ``replay_request``;
+              through the pick pipeline, and the retry     and the write-back is forwarded. Pending and RTL assertions in ``rtx_sched``;
+              limit is multiplied.                         covered flags stop a second mark.            both models
+R5   medium   A 16-beat replay burst fills a 2-word        Per-line readback buffer of one burst (8     bench ``common_loss``
+              buffer and stalls the shared readback path.  words), space reserved at issue, bursts
+                                                           rotate over lines.
+R6   high     A lone 64-byte packet waits in an open DTU   At a symbol boundary the line asks the       bench ``single_packet``
+              forever, because only whole DTUs are sent.   framer to close and pad its open DTU when
+                                                           staging cannot fill the next symbols.
+R7   medium   Short DTUs fill a 64-entry window halfway    A full window retires its oldest entry and   bench ``short_dtus``
+              through a downstream interval.               counts it. The minimum DTU length for full
+                                                           protection is stated.
+R8   high     A reset of one domain alone offsets every    AW is issued only with the whole burst on    benches ``reset_pkt``,
+              later AXI burst, or loses B responses.       the clk_mem side, issued bursts complete,    ``reset_sym``, ``reset_mem``,
+                                                           stale responses are dropped, and an open     ``reset_apb`` with the AXI
+                                                           packet is closed as aborted.                 slave's burst checks
+R9   medium   rst_sym_n alone resets the configuration     The register file resends the configuration  benches ``reset_sym``,
+              shadows while the register file still reads  after any reset, and lines stay disabled     ``reset_apb``
+              the programmed values.                       until it has.
+R10  medium   16 chains of 600 flops hold fewer flops than Chain count from the first synthesis: 48     flow check of chain lengths
+              the design has.                              chains of at most 600 flops.                 (``check-floorplan``)
+R11  high     With 5% OCV below the last common point,     One common trunk to a split point beside the clock measurement script on the
+              gate-output spread and skew exceed their     macro column, symmetric branches, and SRAM   routed database (not yet run)
+              limits.                                      hold met with delay cells only.
+R12  medium   The standard cells were under-estimated, so  The outline is recomputed from the first     floorplan utilization check
+              the core and channels shrink.                synthesis (see doc/floorplan.rst).           (``check-floorplan``)
+==== ======== ============================================ ============================================ ================================
+
+Second review
+-------------
+
+==== ======== ============================================ ============================================ ================================
+ID   Severity Failing case                                 Outcome                                      Covered by
+==== ======== ============================================ ============================================ ================================
+D1   high     DTUs that cannot span symbols hang a line    Fixed. A DTU continues into the line's next  bench ``workload`` (DTU lengths
+              after a rate cut, and two 242-word DTUs fill downstream symbol, so symbols are filled     that do not divide the symbol)
+              only 512 of 552 words.                       exactly and idle words fall only between
+                                                           DTUs.
+D2   high     Low power in mid-packet blocks ingress for   Fixed. At the boundary the ingress discards  bench ``gates``
+              every line, or joins the next packet to the  the rest of the packet and the framer closes
+              first words of the old one.                  it as aborted. The gate stays open until
+                                                           that and the line's replay bursts are done.
+D3   high     Sustained rate needs the switch to           Open. The interface states the rule. A       listed in signoff/pending
+              interleave lines; whole 191-word packets of  shared ingress buffer per line of 128 words
+              one line give about 0.55 words per cycle.    or more would need memory that the block
+                                                           does not have.
+D4   medium   A DTU whose replay has not yet been sent is  Fixed. Pending and covered flags: a NACK     bench ``replay_request``;
+              marked again by the next ack word.           marks an entry only after an upstream        message model
+                                                           interval has begun since it was last sent.
+D5   medium   Planning a whole symbol one period ahead     Fixed. No symbol is planned ahead. The       bench ``workload``
+              needs more staging than the SRAM holds.      mapper takes whole DTUs as it reads, and the
+                                                           gate follows the downstream schedule and
+                                                           pending work.
+==== ======== ============================================ ============================================ ================================
