@@ -59,13 +59,24 @@ module ack_decode
   // the line select off the edge-2 path. An entry that a window allocates at
   // edge 1 or 2 is therefore unknown to the decode, and the window does not
   // merge into an entry taken in either of the two edges before the merge.
-  logic [LINES-1:0][7:0]        line_bias;
-  logic [LINES-1:0][SLOT_BITS:0] line_end;
+  // The bias and end of every line are formed before the select, and the
+  // select is an AND-OR of the decoded line, so that synthesis does not move
+  // the sums behind rx_ack_line, which arrives late.
+  logic [LINES-1:0]               line_named;
+  logic [LINES-1:0][7:0]          line_bias;
+  logic [LINES-1:0][SLOT_BITS:0]  line_end;
+  logic [7:0]                     named_bias;
+  logic [SLOT_BITS:0]             named_end;
 
   always_comb begin
+    named_bias = '0;
+    named_end  = '0;
     for (int line = 0; line < LINES; line++) begin
-      line_bias[line] = 8'(head_slot[line]) - head_sid[line];
-      line_end[line]  = (SLOT_BITS + 1)'(head_slot[line]) + win_count[line];
+      line_named[line] = rx_ack_line == 2'(line);
+      line_bias[line]  = 8'(head_slot[line]) - head_sid[line];
+      line_end[line]   = (SLOT_BITS + 1)'(head_slot[line]) + win_count[line];
+      named_bias      |= {8{line_named[line]}} & line_bias[line];
+      named_end       |= {(SLOT_BITS + 1){line_named[line]}} & line_end[line];
     end
   end
 
@@ -83,10 +94,10 @@ module ack_decode
       snap_end       <= '0;
       snap_count     <= '0;
     end else if (rx_ack_valid) begin
-      snap_bias      <= line_bias[rx_ack_line];
+      snap_bias      <= named_bias;
       snap_head_sid  <= head_sid[rx_ack_line];
       snap_head_slot <= head_slot[rx_ack_line];
-      snap_end       <= line_end[rx_ack_line];
+      snap_end       <= named_end;
       snap_count     <= win_count[rx_ack_line];
     end
   end

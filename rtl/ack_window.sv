@@ -21,6 +21,7 @@ module ack_window
 
   output logic [GROUPS-1:0]           cand_valid,
   output logic [GROUPS-1:0][3:0]      cand_index,
+  output logic [GROUPS-1:0][7:0]      cand_sid,
   input  logic                        pick_valid,
   input  logic [SLOT_BITS-1:0]        pick_slot,
   input  logic                        retire_valid,
@@ -91,15 +92,15 @@ module ack_window
   end
 
   // events that name a SID are matched on unrolled positions: entry j holds
-  // SID head_sid - head_slot + q for the one live q of j and j + ACK_WINDOW.
+  // SID sid_base + q for the one live q of j and j + ACK_WINDOW. sid_base and
+  // live_end are registers kept equal to head_sid - head_slot and
+  // head_slot + win_count, which takes the sums off the match.
   logic [7:0]       sid_base;
   logic [SLOT_BITS:0] live_end;
   logic [7:0]       wr_done_pos;
   logic [7:0]       sent_pos;
   logic [SPAN-1:0]  live_pos;
 
-  assign sid_base    = head_sid - 8'(head_slot);
-  assign live_end    = (SLOT_BITS + 1)'(head_slot) + win_count;
   assign wr_done_pos = wr_done_sid - sid_base;
   assign sent_pos    = sent_sid - sid_base;
 
@@ -192,6 +193,8 @@ module ack_window
       head_slot       <= '0;
       tail_slot       <= '0;
       head_sid        <= '0;
+      sid_base        <= '0;
+      live_end        <= '0;
       win_count       <= '0;
       fresh_valid     <= 1'b0;
       fresh_slot      <= '0;
@@ -201,6 +204,8 @@ module ack_window
       head_slot       <= '0;
       tail_slot       <= '0;
       head_sid        <= '0;
+      sid_base        <= '0;
+      live_end        <= '0;
       win_count       <= '0;
       fresh_valid     <= 1'b0;
       fresh_slot      <= '0;
@@ -213,8 +218,17 @@ module ack_window
       if (advance) begin
         head_slot <= slot_inc(head_slot);
         head_sid  <= head_sid + 8'd1;
+        if (head_slot == SLOT_BITS'(ACK_WINDOW - 1)) begin
+          sid_base <= sid_base + 8'(ACK_WINDOW);
+        end
       end else if (alloc_valid && empty) begin
         head_sid  <= alloc_sid;
+        sid_base  <= alloc_sid - 8'(head_slot);
+      end
+      if (advance && head_slot == SLOT_BITS'(ACK_WINDOW - 1)) begin
+        live_end <= live_end + (SLOT_BITS + 1)'(alloc_valid) - FULL;
+      end else begin
+        live_end <= live_end + (SLOT_BITS + 1)'(alloc_valid);
       end
       if (alloc_valid && !advance) begin
         win_count <= win_count + 1'b1;
@@ -229,38 +243,78 @@ module ack_window
   end
 
   // expired entries
+  // the event is registered before the count, so the counter runs a cycle
+  // late. The gate stays open for that edge because desc_req rises with
+  // alloc_valid.
+  logic expired;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      expired     <= 1'b0;
       cnt_expired <= '0;
-    end else if (alloc_valid && full && head_live && !head_kill) begin
-      cnt_expired <= cnt_expired + 16'd1;
+    end else begin
+      expired <= alloc_valid && full && head_live && !head_kill;
+      if (expired) begin
+        cnt_expired <= cnt_expired + 16'd1;
+      end
     end
   end
 
   // first level of the pick
+  // each candidate carries its SID, so that the second level is a select. An
+  // entry below the head slot lies one window further on. Both sums are
+  // formed and the wrap, found from the index, picks one.
   logic [ACK_WINDOW-1:0] ready;
+  logic [7:0]            sid_base_wrap;
 
-  assign ready = valid & resend & written;
+  assign ready         = valid & resend & written;
+  assign sid_base_wrap = sid_base + 8'(ACK_WINDOW);
+
+  logic [GROUPS-1:0][3:0] first_index;
+  logic [GROUPS-1:0][7:0] first_plain;
+  logic [GROUPS-1:0][7:0] first_wrapped;
+  logic [GROUPS-1:0]      first_wraps;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      first_index[group] = '0;
+      for (int index = 15; index >= 0; index--) begin
+        if (ready[16 * group + index]) begin
+          first_index[group] = 4'(index);
+        end
+      end
+      first_plain[group]   = sid_base + 8'(16 * group + int'(first_index[group]));
+      first_wrapped[group] = sid_base_wrap + 8'(16 * group + int'(first_index[group]));
+      first_wraps[group]   = 32'(head_slot) > 16 * group + 15 ||
+                             (32'(head_slot) >= 16 * group &&
+                              first_index[group] < 4'(head_slot[3:0]));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= '0;
       cand_index <= '0;
+      cand_sid   <= '0;
     end else if (flush) begin
       cand_valid <= '0;
       cand_index <= '0;
+      cand_sid   <= '0;
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
         cand_valid[group] <= |ready[16 * group +: 16];
-        cand_index[group] <= '0;
-        for (int index = 15; index >= 0; index--) begin
-          if (ready[16 * group + index]) begin
-            cand_index[group] <= 4'(index);
-          end
-        end
+        cand_index[group] <= first_index[group];
+        cand_sid[group]   <= first_wraps[group] ? first_wrapped[group] : first_plain[group];
       end
     end
   end
+
+  // disable iff samples rst_n on the clock, which lint reads as a synchronous reset
+  /* verilator lint_off SYNCASYNCNET */
+  a_sid_base: assert property (@(posedge clk) disable iff (!rst_n) sid_base == head_sid - 8'(head_slot));
+  a_live_end: assert property (@(posedge clk) disable iff (!rst_n)
+    live_end == (SLOT_BITS + 1)'(head_slot) + win_count);
+  /* verilator lint_on SYNCASYNCNET */
 
   logic unused_sent_replay;
   assign unused_sent_replay = sent_replay;

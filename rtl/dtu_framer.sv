@@ -224,6 +224,9 @@ module dtu_framer
   // packer and DTU state
   logic [55:0]  residue;
   logic [2:0]   residue_bytes;
+  // a copy of residue_bytes for the byte shifter, so that the shifter's load
+  // stays off the open and close decisions
+  logic [2:0]   residue_shift;
   logic         dtu_open;
   logic [7:0]   dtu_sid;
   logic [7:0]   dtu_len_m1;
@@ -269,7 +272,7 @@ module dtu_framer
 
   assign total_bytes = {1'b0, residue_bytes} + chunk_count;
   assign emit = total_bytes[3];
-  assign merged = ({56'd0, chunk_data} << {residue_bytes, 3'b000}) | {64'd0, residue};
+  assign merged = ({56'd0, chunk_data} << {residue_shift, 3'b000}) | {64'd0, residue};
   assign residue_next = emit ? merged[119:64] : merged[55:0];
   assign residue_bytes_next = total_bytes[2:0];
 
@@ -312,6 +315,7 @@ module dtu_framer
     if (!rst_n) begin
       residue <= '0;
       residue_bytes <= '0;
+      residue_shift <= '0;
       dtu_open <= 1'b0;
       dtu_sid <= '0;
       dtu_len_m1 <= '0;
@@ -331,6 +335,7 @@ module dtu_framer
     end else if (flush) begin
       residue <= '0;
       residue_bytes <= '0;
+      residue_shift <= '0;
       dtu_open <= 1'b0;
       dtu_sid <= '0;
       dtu_len_m1 <= '0;
@@ -366,6 +371,7 @@ module dtu_framer
       if (absorb) begin
         residue <= residue_next;
         residue_bytes <= residue_bytes_next;
+        residue_shift <= residue_bytes_next;
         dtu_bytes <= dtu_bytes + {7'd0, chunk_count};
         if (chunk_end) begin
           end_offset <= dtu_bytes + {7'd0, chunk_count};
@@ -376,6 +382,7 @@ module dtu_framer
       if (pad_emit) begin
         residue <= '0;
         residue_bytes <= '0;
+        residue_shift <= '0;
       end
 
       if (word_emit) begin

@@ -159,6 +159,7 @@ module dtu_tx
   // pick
   logic [LINES-1:0][GROUPS-1:0]      cand_valid;
   logic [LINES-1:0][GROUPS-1:0][3:0] cand_index;
+  logic [LINES-1:0][GROUPS-1:0][7:0] cand_sid;
   logic [LINES-1:0]             pick_valid;
   logic [SLOT_BITS-1:0]         pick_slot;
   logic [LINES-1:0]             retire_valid;
@@ -259,7 +260,7 @@ module dtu_tx
     .ack_s1_valid, .ack_s1_line, .dec_valid,
     .ing_busy, .store_busy, .line_busy,
     .gate_en, .line_active, .line_stop, .line_flush, .up_event,
-    .head_sid, .head_slot, .cand_valid, .cand_index,
+    .head_slot, .cand_valid, .cand_index, .cand_sid,
     .pick_valid, .pick_slot, .retire_valid, .retire_slot,
     .desc_req, .desc_sid, .desc_len, .desc_ack,
     .req_valid, .req_line, .req_sid, .req_addr, .req_len, .req_free,
@@ -294,7 +295,7 @@ module dtu_tx
     .dtu_words(dtu_words[0]), .sym_count, .up_event(up_event[0]),
     .dec_valid(dec_valid[0]), .dec_ack, .dec_nack,
     .head_sid(head_sid[0]), .head_slot(head_slot[0]), .win_count(win_count[0]),
-    .cand_valid(cand_valid[0]), .cand_index(cand_index[0]),
+    .cand_valid(cand_valid[0]), .cand_index(cand_index[0]), .cand_sid(cand_sid[0]),
     .pick_valid(pick_valid[0]), .pick_slot, .retire_valid(retire_valid[0]), .retire_slot,
     .desc_req(desc_req[0]), .desc_sid(desc_sid[0]), .desc_len(desc_len[0]), .desc_ack(desc_ack[0]),
     .dq_valid(dq_valid[0]), .dq_data(dq_data[0]), .dq_header(dq_header[0]), .dq_words(dq_words[0]),
@@ -317,7 +318,7 @@ module dtu_tx
     .dtu_words(dtu_words[1]), .sym_count, .up_event(up_event[1]),
     .dec_valid(dec_valid[1]), .dec_ack, .dec_nack,
     .head_sid(head_sid[1]), .head_slot(head_slot[1]), .win_count(win_count[1]),
-    .cand_valid(cand_valid[1]), .cand_index(cand_index[1]),
+    .cand_valid(cand_valid[1]), .cand_index(cand_index[1]), .cand_sid(cand_sid[1]),
     .pick_valid(pick_valid[1]), .pick_slot, .retire_valid(retire_valid[1]), .retire_slot,
     .desc_req(desc_req[1]), .desc_sid(desc_sid[1]), .desc_len(desc_len[1]), .desc_ack(desc_ack[1]),
     .dq_valid(dq_valid[1]), .dq_data(dq_data[1]), .dq_header(dq_header[1]), .dq_words(dq_words[1]),
@@ -340,7 +341,7 @@ module dtu_tx
     .dtu_words(dtu_words[2]), .sym_count, .up_event(up_event[2]),
     .dec_valid(dec_valid[2]), .dec_ack, .dec_nack,
     .head_sid(head_sid[2]), .head_slot(head_slot[2]), .win_count(win_count[2]),
-    .cand_valid(cand_valid[2]), .cand_index(cand_index[2]),
+    .cand_valid(cand_valid[2]), .cand_index(cand_index[2]), .cand_sid(cand_sid[2]),
     .pick_valid(pick_valid[2]), .pick_slot, .retire_valid(retire_valid[2]), .retire_slot,
     .desc_req(desc_req[2]), .desc_sid(desc_sid[2]), .desc_len(desc_len[2]), .desc_ack(desc_ack[2]),
     .dq_valid(dq_valid[2]), .dq_data(dq_data[2]), .dq_header(dq_header[2]), .dq_words(dq_words[2]),
@@ -363,7 +364,7 @@ module dtu_tx
     .dtu_words(dtu_words[3]), .sym_count, .up_event(up_event[3]),
     .dec_valid(dec_valid[3]), .dec_ack, .dec_nack,
     .head_sid(head_sid[3]), .head_slot(head_slot[3]), .win_count(win_count[3]),
-    .cand_valid(cand_valid[3]), .cand_index(cand_index[3]),
+    .cand_valid(cand_valid[3]), .cand_index(cand_index[3]), .cand_sid(cand_sid[3]),
     .pick_valid(pick_valid[3]), .pick_slot, .retire_valid(retire_valid[3]), .retire_slot,
     .desc_req(desc_req[3]), .desc_sid(desc_sid[3]), .desc_len(desc_len[3]), .desc_ack(desc_ack[3]),
     .dq_valid(dq_valid[3]), .dq_data(dq_data[3]), .dq_header(dq_header[3]), .dq_words(dq_words[3]),

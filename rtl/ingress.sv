@@ -107,6 +107,8 @@ module ingress
       ready_q <= !skid_valid_next && fifo_wr_ready && sym_alive;
       skid_valid <= skid_valid_next;
 
+      // an empty register takes the port word whether or not it is valid, so
+      // that pkt_valid, which arrives late, drives only the valid flags
       if (hold_load) begin
         hold_valid <= skid_valid || accept;
         if (skid_valid) begin
@@ -114,13 +116,13 @@ module ingress
           hold_keep <= skid_keep;
           hold_last <= skid_last;
           hold_line <= skid_line;
-        end else if (accept) begin
+        end else begin
           hold_data <= pkt_data;
           hold_keep <= pkt_keep;
           hold_last <= pkt_last;
           hold_line <= pkt_line;
         end
-      end else if (accept) begin
+      end else if (!skid_valid) begin
         skid_data <= pkt_data;
         skid_keep <= pkt_keep;
         skid_last <= pkt_last;

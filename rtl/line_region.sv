@@ -39,6 +39,7 @@ module line_region
   // pick
   output logic [GROUPS-1:0]           cand_valid,
   output logic [GROUPS-1:0][3:0]      cand_index,
+  output logic [GROUPS-1:0][7:0]      cand_sid,
   input  logic                        pick_valid,
   input  logic [SLOT_BITS-1:0]        pick_slot,
   input  logic                        retire_valid,
@@ -151,7 +152,7 @@ module line_region
     .alloc_valid, .alloc_sid,
     .dec_valid, .dec_ack, .dec_nack,
     .head_sid, .head_slot, .win_count,
-    .cand_valid, .cand_index,
+    .cand_valid, .cand_index, .cand_sid,
     .pick_valid, .pick_slot, .retire_valid, .retire_slot,
     .wr_done_valid, .wr_done_sid,
     .sent_valid, .sent_sid, .sent_replay,

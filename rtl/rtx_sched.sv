@@ -33,10 +33,10 @@ module rtx_sched
   output logic [LINES-1:0]                     line_flush,
   output logic [LINES-1:0]                     up_event,
 
-  input  logic [LINES-1:0][7:0]                head_sid,
   input  logic [LINES-1:0][SLOT_BITS-1:0]      head_slot,
   input  logic [LINES-1:0][GROUPS-1:0]         cand_valid,
   input  logic [LINES-1:0][GROUPS-1:0][3:0]    cand_index,
+  input  logic [LINES-1:0][GROUPS-1:0][7:0]    cand_sid,
   output logic [LINES-1:0]                     pick_valid,
   output logic [SLOT_BITS-1:0]                 pick_slot,
   output logic [LINES-1:0]                     retire_valid,
@@ -66,13 +66,16 @@ module rtx_sched
   logic [STAGES-1:0][SLOT_BITS-1:0] stage_slot;
   logic [STAGES-1:0][7:0]           stage_sid;
 
-  logic [LINES-1:0] stage_holds;
+  // stage_on[stage][line] = stage_valid[stage] && stage_line[stage] == line,
+  // kept as a register of its own so that the pick does not decode lines
+  logic [STAGES-1:0][LINES-1:0] stage_on;
+  logic [LINES-1:0]             stage_holds;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       stage_holds[line] = 1'b0;
       for (int stage = 0; stage < STAGES; stage++) begin
-        stage_holds[line] |= stage_valid[stage] && stage_line[stage] == 2'(line);
+        stage_holds[line] |= stage_on[stage][line];
       end
     end
   end
@@ -205,28 +208,19 @@ module rtx_sched
   // the slots held in edges 5 to 8, and the slot that the head left at edge 4,
   // which a full window may have handed to a new DTU.
   logic [LINES-1:0][GROUPS-1:0][SLOT_BITS-1:0] cand_slot;
-  logic [LINES-1:0][GROUPS-1:0][7:0]           cand_sid;
   logic [LINES-1:0][GROUPS-1:0]                cand_open;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       for (int group = 0; group < GROUPS; group++) begin
-        logic                 held;
-        logic [SLOT_BITS:0]   distance;
+        logic held;
 
         cand_slot[line][group] = SLOT_BITS'(16 * group) | SLOT_BITS'(cand_index[line][group]);
         held = head_moved[line] && cand_slot[line][group] == head_slot_prev[line];
         for (int stage = 0; stage < STAGES; stage++) begin
-          held |= stage_valid[stage] && stage_line[stage] == 2'(line) &&
-                  stage_slot[stage] == cand_slot[line][group];
+          held |= stage_on[stage][line] && stage_slot[stage] == cand_slot[line][group];
         end
         cand_open[line][group] = cand_valid[line][group] && !held;
-
-        distance = (SLOT_BITS + 1)'(cand_slot[line][group]) - (SLOT_BITS + 1)'(head_slot[line]);
-        if (cand_slot[line][group] < head_slot[line]) begin
-          distance = distance + (SLOT_BITS + 1)'(ACK_WINDOW);
-        end
-        cand_sid[line][group] = head_sid[line] + 8'(distance);
       end
     end
   end
@@ -240,9 +234,9 @@ module rtx_sched
     for (int line = 0; line < LINES; line++) begin
       in_flight[line] = '0;
       for (int stage = 0; stage < STAGES - 1; stage++) begin
-        in_flight[line] += 3'(stage_valid[stage] && stage_line[stage] == 2'(line));
+        in_flight[line] += 3'(stage_on[stage][line]);
       end
-      in_flight[line] += 3'(final_request && stage_line[STAGES-1] == 2'(line));
+      in_flight[line] += 3'(final_request && stage_on[STAGES-1][line]);
       eligible[line] = gate_en[line] && line_active[line] && |cand_open[line] &&
                        (req_free[line] > in_flight[line]);
     end
@@ -293,11 +287,13 @@ module rtx_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      stage_on    <= '0;
       stage_line  <= '0;
       stage_slot  <= '0;
       stage_sid   <= '0;
     end else begin
       stage_valid[0] <= pick_any;
+      stage_on[0]    <= pick_any ? LINES'(1) << pick_line : '0;
       if (pick_any) begin
         stage_line[0] <= pick_line;
         stage_slot[0] <= line_slot[pick_line];
@@ -305,6 +301,7 @@ module rtx_sched
       end
       for (int stage = 1; stage < STAGES; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
+        stage_on[stage]    <= stage_on[stage-1];
         if (stage_valid[stage-1]) begin
           stage_line[stage] <= stage_line[stage-1];
           stage_slot[stage] <= stage_slot[stage-1];
@@ -316,7 +313,7 @@ module rtx_sched
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      pick_valid[line] = stage_valid[0] && stage_line[0] == 2'(line);
+      pick_valid[line] = stage_on[0][line];
     end
   end
 
@@ -350,8 +347,8 @@ module rtx_sched
     for (int line = 0; line < LINES; line++) begin
       logic own_write;
 
-      own_write = write_back && stage_line[2] == 2'(line);
-      desc_rd_en[line] = stage_valid[0] && stage_line[0] == 2'(line);
+      own_write = write_back && stage_on[2][line];
+      desc_rd_en[line] = stage_on[0][line];
       desc_ack[line]   = desc_req[line] && gate_en[line] && !own_write;
       desc_wr_en[line] = own_write || desc_ack[line];
       if (own_write) begin
@@ -386,7 +383,7 @@ module rtx_sched
       forward_word       <= '0;
     end else begin
       for (int line = 0; line < LINES; line++) begin
-        if (stage_valid[1] && stage_line[1] == 2'(line)) begin
+        if (stage_on[1][line]) begin
           desc_word[line] <= desc_rd_data[line];
         end
       end
@@ -442,7 +439,7 @@ module rtx_sched
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      retire_valid[line] = final_retire && stage_line[3] == 2'(line);
+      retire_valid[line] = final_retire && stage_on[3][line];
     end
   end
 
@@ -472,6 +469,12 @@ module rtx_sched
         !(stage_valid[first] && stage_valid[second] &&
           stage_line[first] == stage_line[second] && stage_sid[first] == stage_sid[second]));
     end
+  end
+
+  // the decoded copy follows the stage registers
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_on
+    a_stage_on: assert property (@(posedge clk) disable iff (!rst_n)
+      stage_on[stage] == (stage_valid[stage] ? LINES'(1) << stage_line[stage] : LINES'(0)));
   end
 
   // a candidate with no competing pick is taken at edge 5, and a pick leaves
