@@ -239,6 +239,25 @@ A replay is read only for a DTU whose write has completed, because AXI4 does not
 order a read after a write on the other channel. The pick takes only entries
 that are written.
 
+The protocol models (doc/models.rst) fixed these rules of the pipeline:
+
+- The second level takes no candidate whose entry is held in edges 5 to 8 of
+  the same line, and selects a line only when the line's request queue has
+  room for every request of that line in edges 5 to 8.
+- A marked and written entry, an ack word in edges 1 to 3 and a pick in edges 5
+  to 8 each keep the line's gate open, the last two also across a disable or
+  low-power boundary, so the 9-edge bound holds on a quiet line and no
+  first-level candidate is left stale.
+- An entry may retire (acknowledged or expired) while its replay is in flight.
+  The replay then completes and is sent, which the far end discards as a
+  duplicate. Its DRAM slot and descriptor stay the DTU's own because a SID is
+  reused only after 256 further closes, and far fewer can close before the
+  replay is sent: the new-DTU ring holds at most 48 DTUs, and the mapper sends
+  a whole replay DTU ahead of new ones.
+- A written event names its SID, and at most the 16 words of the DRAM queue and
+  the bursts in the write path are unwritten at once, so an old B response never
+  meets a newer DTU with the same SID.
+
 Payload store and AXI4 master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

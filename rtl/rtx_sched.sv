@@ -188,8 +188,9 @@ module rtx_sched
       ack_holds[line]  = (ack_s1_valid && ack_s1_line == 2'(line)) || dec_valid[line] || dec_late[line];
       cand_holds[line] = |cand_valid[line];
       gate_next[line]  = (line_active[line] &&
-                          (down_now[line] || down_next[line] || ack_holds[line] ||
+                          (down_now[line] || down_next[line] ||
                            cand_holds[line] || up_hold[line] || head_moved[line])) ||
+                         ack_holds[line] ||
                          line_busy[line] || store_busy[line] || ing_busy[line] ||
                          stage_holds[line] || flush_start[line] || line_flush[line];
     end
