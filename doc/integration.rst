@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+dtu_tx is delivered as one hard block with its GDS, LEF, Liberty views,
+netlist, SPEF and the SDC of both modes. This page lists what the chip must
+provide around it. Ports and registers are defined in doc/interface.rst.
+
+Clocks
+------
+
+================ ============ ===============================================
+Clock            Frequency    Source and entry
+================ ============ ===============================================
+``clk_sym``      105.984 MHz  sample-clock PLL divided by 2, North edge at its
+                              centre, from the chip's clock spine
+``clk_pkt``      125 MHz      Ethernet switch, West edge beside ingress
+``clk_mem``      133.33 MHz   DRAM controller, North edge beside AXI
+``clk_apb``      50 MHz       system bus, North edge beside APB
+================ ============ ===============================================
+
+The four clocks are asynchronous to each other. ``clk_sym`` must be driven
+from the spine with a slew no worse than that of an sg13g2_buf_8 into the pin,
+because the block's trunk starts at the pin and its insertion delay and skew
+budgets count from there. The regional clock gates of the four line regions
+are inside the block and need nothing from the chip.
+
+Resets
+------
+
+Each reset is active low, may be asserted asynchronously, and is synchronized
+inside the block. They may be released in any order. ``rst_mem_n`` must be
+asserted only together with the reset of the AXI slave. After ``rst_sym_n`` or
+``rst_apb_n`` the lines stay disabled until the register file has sent its
+configuration to the ``clk_sym`` domain, which ``STATUS`` bit 0 shows.
+
+Bring-up
+--------
+
+1. Release the resets and wait for ``STATUS`` bit 0.
+2. Write ``DRAM_BASE`` (a 2 MiB aligned region of DRAM owned by the block) and
+   ``RETRY_LIMIT``.
+3. Drive the South allocation word of every line that will be enabled, then
+   enable the lines through ``LINE_CTRL``.
+
+The block reads and writes DRAM only inside the region at ``DRAM_BASE``: line
+k uses 512 KiB from ``DRAM_BASE + k * 512 KiB``.
+
+Interface rules
+---------------
+
+- The switch must interleave the lines on the West port, sending at most 8
+  consecutive words of one line while another line has data, to reach the
+  full rate. A line whose input buffer is full holds ingress for every line.
+- Ack words must arrive at most one per ``clk_sym`` cycle. An ack word names
+  at most 32 SIDs.
+- The DTU length and the ack window size set the protection. The window
+  (ACK_WINDOW = 48 in this build) covers every DTU sent between two
+  acknowledgements only when the words sent in that time are at most 48 times
+  the average DTU length. With 28 downstream symbols and DTUs of 256 words,
+  that is 438 words per symbol, below the average of 552 that four equal lines
+  carry at full rate. Above it the oldest entries of a full window are retired
+  unprotected and counted in ``EXPIRED``. ACK_WINDOW = 64 would cover 552
+  words per symbol with DTUs of 242 words or more.
+
+Test
+----
+
+``test_mode`` high forces every clock gate open and lets the reset pins drive
+the flops directly. ``scan_en`` high shifts the chains. In shift every clock
+runs at 25 MHz. The chains, their clocks and lengths are listed in the
+constraints (``constraints/scan_chains.tcl``). No chain mixes clocks, so shift
+needs no lockup latch between domains. Both pins must be low in function.
+
+Power
+-----
+
+The block's supply pins ``VDD`` and ``VSS`` are on TopMetal1 straps. The chip
+feeds them from its TopMetal2 straps through TopVia2 where the two cross.
+TopMetal2 over the block belongs to the chip. The static drop limit of 3% per
+rail is shared between the chip's grid and the block's.
