@@ -108,7 +108,7 @@ The master uses AW, W, B, AR and R with these fields: ``axi_awid``,
 ``axi_rlast``, ``axi_rvalid``, ``axi_rready``. IDs are 4 bits and carry the line
 number. Data is 64 bits. Every burst is INCR, size 3 (8 bytes), at most 8 beats,
 with every strobe set, inside one 2 KiB DTU slot. AW is issued only when all of
-the burst's data is held on the clk_mem side. An error response is counted in
+the burst's data has crossed to the clk_mem side. An error response is counted in
 ``AXI_ERRORS`` and otherwise treated as a normal response.
 
 North: APB3 (clk_apb)
@@ -116,9 +116,12 @@ North: APB3 (clk_apb)
 
 ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` (12 bits, byte
 address, word aligned), ``apb_pwdata`` (32), ``apb_prdata`` (32),
-``apb_pready``, ``apb_pslverr``. Every access completes in its first access
-cycle. ``apb_pslverr`` is high for an address that is not in the register map,
-and for a write to a read-only register, which then has no effect.
+``apb_pready``, ``apb_pslverr``. A read of ``STATUS`` or of a counter fetches
+the value from the clk_sym domain and holds ``apb_pready`` low until the value
+is back, for three to five wait states (see Registers). Every other access
+completes in its first access cycle. ``apb_pslverr`` is high for an address
+that is not in the register map, and for a write to a read-only register, which
+then has no effect.
 
 Registers
 ---------
@@ -156,8 +159,15 @@ Offset Name             Counts
 0x1C   ``AXI_ERRORS``   error responses on B or R for the line
 ====== ================ ===========================================================
 
-A counter read returns a value sampled on the clk_sym or clk_mem side within 8
-``clk_apb`` cycles before the read.
+A read of ``STATUS`` or of a counter sends a request to the clk_sym domain
+through a toggle handshake. The addressed value is sampled there after the
+access has started and returned to the read data register. The request needs at
+most four ``clk_sym`` periods (37.7 ns) to be answered, counting one edge for a
+synchronizer that resolves late, so the answer changes before the second
+``clk_apb`` edge of the access. Two synchronizer edges and the edge that
+registers the read data follow, and one more edge covers a late synchronizer,
+so the access takes at most five wait states. While ``rst_sym_n`` is asserted
+such a read completes without wait states and returns zero.
 
 Word formats
 ------------

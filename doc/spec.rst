@@ -262,13 +262,12 @@ Payload store and AXI4 master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the clk_sym side, ``payload_store`` moves write bursts from the four DRAM
-queues into one clk_sym to clk_mem FIFO. The burst's last entry also carries
-its command (address, length, line), because a separate command entry would
-hold the write path below one word per cycle. On the clk_mem side the master
-collects bursts into a 16-word buffer and issues AW only when a burst's last
-entry has arrived, so that the whole burst is on the clk_mem side before AW.
-W follows AW, and the next burst's AW may be issued while W is still
-sending. All writes and reads of a line use AXI ID equal to the line number, so
+queues into the crossing to ``clk_mem``: payload data through a FIFO of 16
+words, and each burst's command (address, length, line) through a FIFO of 8
+entries, written in the same edge as the burst's last word. The master issues
+AW only once the whole burst is visible to the ``clk_mem`` side, and streams W
+straight from the data FIFO. Up to two bursts' AW may be issued ahead of their
+W. All writes and reads of a line use AXI ID equal to the line number, so
 responses of one line return in order.
 
 Replay requests wait in one queue of 4 entries per line. Bursts of at most 8
@@ -337,8 +336,9 @@ Reset alone    Effect
 ``rst_sym_n``  All line state, windows, queues, SIDs and symbol timing are
                cleared. The clk_sym sides of every FIFO are flushed and the
                other sides flush through their synchronizers. The clk_mem side
-               finishes bursts already issued and discards responses that
-               predate the reset. The lines stay disabled until
+               finishes bursts already issued, with zero data for words that
+               the flush removed, and discards responses that predate the
+               reset. The lines stay disabled until
                ``apb_regs`` has sent the configuration again.
 ``rst_mem_n``  Must be asserted only together with the AXI slave's reset. The
                master drops everything. A DTU whose write was outstanding is

@@ -36,7 +36,6 @@ module apb_regs
   localparam logic [31:0] BLOCK_ID = 32'h4454_0001;
   localparam logic [2:0]  RETRY_RESET = 3'd2;
   localparam int CFG_BITS = 2 * LINES + 3 + 11;
-  localparam int SNAP_BITS = 1 + LINES + LINES * 8 * 16;
 
   // register offsets, in words
   localparam logic [9:0] ID_WORD = 10'h000;
@@ -50,8 +49,8 @@ module apb_regs
   logic apb_alive;
   logic cfg_ack;
   logic cfg_req_sym;
-  logic snap_ack;
-  logic snap_req_sym;
+  logic fetch_ack;
+  logic fetch_req_sym;
 
   // clk_apb side
   logic [2*LINES-1:0]     line_ctrl;
@@ -70,6 +69,7 @@ module apb_regs
   logic        writable;
   logic        setup;
   logic        write_access;
+  logic        fetch_start;
 
   assign word = apb_paddr[11:2];
   assign is_counter = (word[9:5] == COUNTER_BLOCK);
@@ -77,45 +77,62 @@ module apb_regs
   assign writable = (word == LINE_CTRL_WORD) || (word == RETRY_LIMIT_WORD) || (word == DRAM_BASE_WORD);
   assign setup = apb_psel && !apb_penable;
   assign write_access = apb_psel && apb_penable && apb_pwrite && writable;
-  assign apb_pready = 1'b1;
+  assign fetch_start = setup && !apb_pwrite && (is_counter || word == STATUS_WORD) && apb_paddr[1:0] == 2'b00;
 
-  // counter snapshot as seen on the clk_apb side
-  logic [SNAP_BITS-1:0]          snap_apb;
-  logic                          status_cfg_valid;
-  logic [LINES-1:0]              status_gate_en;
-  logic [LINES-1:0][7:0][15:0]   counters_apb;
+  // fetch of a counter or STATUS from the clk_sym side
+  // the read waits in its access phase until the addressed value is back
+  logic        fetch_req;
+  logic        fetch_ack_apb;
+  logic        fetching;
+  logic [5:0]  fetch_select;
+  logic [15:0] fetch_hold;
 
-  assign {status_cfg_valid, status_gate_en, counters_apb} = snap_apb;
+  sync_bit u_fetch_ack (.clk(clk_apb), .rst_n(apb_rst_n), .d(fetch_ack), .q(fetch_ack_apb));
 
-  // read data and error are registered in the setup phase, so the access
-  // phase drives them from flops
+  assign apb_pready = !fetching;
+
+  // read data and error of the other registers are registered in the setup
+  // phase, so the access phase drives them from flops
   logic [31:0] read_value;
 
   always_comb begin
-    read_value = '0;
-    if (is_counter) begin
-      read_value = {16'd0, counters_apb[word[4:3]][word[2:0]]};
-    end else begin
-      case (word)
-        ID_WORD: read_value = BLOCK_ID;
-        LINE_CTRL_WORD: read_value = {24'd0, line_ctrl};
-        RETRY_LIMIT_WORD: read_value = {29'd0, retry_limit};
-        DRAM_BASE_WORD: read_value = {dram_base, 21'd0};
-        STATUS_WORD: read_value = {24'd0, status_gate_en, 3'd0, status_cfg_valid};
-        default: read_value = '0;
-      endcase
-    end
+    case (word)
+      ID_WORD: read_value = BLOCK_ID;
+      LINE_CTRL_WORD: read_value = {24'd0, line_ctrl};
+      RETRY_LIMIT_WORD: read_value = {29'd0, retry_limit};
+      DRAM_BASE_WORD: read_value = {dram_base, 21'd0};
+      default: read_value = '0;
+    endcase
   end
 
+  // a clk_sym side in reset has no handshake to answer, so a fetch then ends
+  // at once and reads zero, the counters' reset value
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
-    end else if (setup) begin
-      apb_prdata <= apb_pwrite ? 32'd0 : read_value;
-      apb_pslverr <= !mapped || (apb_pwrite && !writable);
+      fetch_req <= 1'b0;
+      fetching <= 1'b0;
+      fetch_select <= '0;
     end else begin
-      apb_pslverr <= 1'b0;
+      if (setup) begin
+        apb_prdata <= apb_pwrite ? 32'd0 : read_value;
+        apb_pslverr <= !mapped || (apb_pwrite && !writable);
+      end else begin
+        apb_pslverr <= 1'b0;
+      end
+
+      if (!sym_alive) begin
+        fetch_req <= 1'b0;
+        fetching <= 1'b0;
+      end else if (fetch_start) begin
+        fetch_req <= !fetch_req;
+        fetching <= 1'b1;
+        fetch_select <= {word == STATUS_WORD, word[4:0]};
+      end else if (fetching && fetch_ack_apb == fetch_req) begin
+        apb_prdata <= {16'd0, fetch_hold};
+        fetching <= 1'b0;
+      end
     end
   end
 
@@ -170,38 +187,11 @@ module apb_regs
     end
   end
 
-  // snapshot handshake, clk_apb side
-  // the first round after either reset only starts the handshake, because
-  // the clk_sym holding register may not have been written yet
-  logic                 snap_req;
-  logic                 snap_ack_apb;
-  logic                 snap_primed;
-  logic [SNAP_BITS-1:0] snap_hold;
-
-  sync_bit u_snap_ack (.clk(clk_apb), .rst_n(apb_rst_n), .d(snap_ack), .q(snap_ack_apb));
-
-  always_ff @(posedge clk_apb or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      snap_req <= 1'b0;
-      snap_primed <= 1'b0;
-      snap_apb <= '0;
-    end else if (!sym_alive) begin
-      snap_req <= 1'b0;
-      snap_primed <= 1'b0;
-    end else if (snap_ack_apb == snap_req) begin
-      snap_req <= !snap_req;
-      snap_primed <= 1'b1;
-      if (snap_primed) begin
-        snap_apb <= snap_hold;
-      end
-    end
-  end
-
   // clk_sym side
 
   sync_bit u_apb_alive (.clk(clk_sym), .rst_n(apb_rst_n), .d(1'b1), .q(apb_alive));
   sync_bit u_cfg_req (.clk(clk_sym), .rst_n(sym_rst_n), .d(cfg_req), .q(cfg_req_sym));
-  sync_bit u_snap_req (.clk(clk_sym), .rst_n(sym_rst_n), .d(snap_req), .q(snap_req_sym));
+  sync_bit u_fetch_req (.clk(clk_sym), .rst_n(sym_rst_n), .d(fetch_req), .q(fetch_req_sym));
 
   // lines read as disabled while the clk_apb side is in reset
   always_ff @(posedge clk_sym or negedge sym_rst_n) begin
@@ -226,31 +216,43 @@ module apb_regs
     end
   end
 
-  // the snapshot holding register has no reset, for the same reason as
-  // cfg_hold: the clk_apb side may be copying it when rst_sym_n is asserted
+  // fetch, clk_sym side
+  // the holding register has no reset, for the same reason as cfg_hold: the
+  // clk_apb side may be copying it when rst_sym_n is asserted
+  logic [LINES-1:0][7:0][15:0] counters;
+  logic [15:0]                 fetch_value;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      counters[line][0] = cnt_admit[line];
+      counters[line][1] = cnt_drop[line];
+      counters[line][2] = cnt_dtus[line];
+      counters[line][3] = cnt_replays[line];
+      counters[line][4] = cnt_expired[line];
+      counters[line][5] = cnt_failed[line];
+      counters[line][6] = cnt_ack_drops[line];
+      counters[line][7] = cnt_axi_errors[line];
+    end
+    if (fetch_select[5]) begin
+      fetch_value = {8'd0, gate_en, 3'd0, cfg_valid};
+    end else begin
+      fetch_value = counters[fetch_select[4:3]][fetch_select[2:0]];
+    end
+  end
+
   always_ff @(posedge clk_sym or negedge sym_rst_n) begin
     if (!sym_rst_n) begin
-      snap_ack <= 1'b0;
+      fetch_ack <= 1'b0;
     end else if (!apb_alive) begin
-      snap_ack <= 1'b0;
-    end else if (snap_req_sym != snap_ack) begin
-      snap_ack <= snap_req_sym;
+      fetch_ack <= 1'b0;
+    end else if (fetch_req_sym != fetch_ack) begin
+      fetch_ack <= fetch_req_sym;
     end
   end
 
   always_ff @(posedge clk_sym) begin
-    if (apb_alive && snap_req_sym != snap_ack) begin
-      for (int line = 0; line < LINES; line++) begin
-        snap_hold[line*128 +: 16] <= cnt_admit[line];
-        snap_hold[line*128 + 16 +: 16] <= cnt_drop[line];
-        snap_hold[line*128 + 32 +: 16] <= cnt_dtus[line];
-        snap_hold[line*128 + 48 +: 16] <= cnt_replays[line];
-        snap_hold[line*128 + 64 +: 16] <= cnt_expired[line];
-        snap_hold[line*128 + 80 +: 16] <= cnt_failed[line];
-        snap_hold[line*128 + 96 +: 16] <= cnt_ack_drops[line];
-        snap_hold[line*128 + 112 +: 16] <= cnt_axi_errors[line];
-      end
-      snap_hold[SNAP_BITS-1 -: 1 + LINES] <= {cfg_valid, gate_en};
+    if (apb_alive && fetch_req_sym != fetch_ack) begin
+      fetch_hold <= fetch_value;
     end
   end
 

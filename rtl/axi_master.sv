@@ -5,10 +5,13 @@ module axi_master
   input  logic        rst_n,
   input  logic        sym_down,
 
-  // burst words from clk_sym
-  input  logic        burst_valid,
-  output logic        burst_ready,
-  input  logic [98:0] burst_data,
+  // burst data and commands from clk_sym
+  input  logic        data_valid,
+  output logic        data_ready,
+  input  logic [63:0] data_word,
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  logic [32:0] cmd_data,
 
   // read commands from clk_sym
   input  logic        ar_cmd_valid,
@@ -57,18 +60,8 @@ module axi_master
   output logic        axi_rready
 );
 
-  localparam int BUFFER_WORDS = 2 * BURST_WORDS;
-  localparam int COMMANDS = 4;
   localparam int TRACK_DEPTH = 8;
-
-  typedef struct packed {
-    logic        first;
-    logic        last;
-    logic        report;
-    logic [2:0]  len1;
-    logic [28:0] addr;
-    logic [63:0] data;
-  } burst_word_t;
+  localparam int AHEAD = 2;
 
   typedef struct packed {
     logic [28:0] addr;
@@ -101,112 +94,44 @@ module axi_master
   assign axi_arsize = 3'd3;
   assign axi_arburst = 2'b01;
 
-  // input register for burst words
-  logic        in_valid;
-  burst_word_t in_word;
-  logic        in_take;
-
-  // write buffer, pointers one bit wider than the index
-  logic [BUFFER_WORDS-1:0][63:0] buffer;
-  logic [4:0] buf_read;
-  logic [4:0] buf_write;
-  logic [4:0] buf_commit;
-  logic [4:0] buf_aw_end;
-  logic [4:0] buf_used;
-  logic       buf_space;
-
-  // collected bursts from collection to the end of W
-  write_cmd_t [COMMANDS-1:0] cmd;
-  logic [2:0] cmd_write;
-  logic [2:0] cmd_aw;
-  logic [2:0] cmd_aw_done;
-  logic [2:0] cmd_w;
-  logic       cmd_full;
-
-  logic       collecting;
-  logic [3:0] collect_count;
-  logic       in_discard;
-  logic [4:0] write_pos;
-  logic [3:0] count_new;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_word <= '0;
-    end else if (burst_ready) begin
-      in_valid <= burst_valid;
-      in_word <= burst_data;
-    end
-  end
-
-  assign burst_ready = !in_valid || in_take;
-
-  // burst collection
-  // a FIFO flush by either reset can cut a burst, so a burst is kept only
-  // when it arrives whole, from its first word to a last word of its length
-  assign buf_used = buf_write - buf_read;
-  assign buf_space = buf_used != 5'(BUFFER_WORDS);
-  assign cmd_full = (cmd_write - cmd_w) == 3'(COMMANDS);
-  assign in_discard = sym_down || (!in_word.first && !collecting);
-  assign in_take = in_valid && (in_discard || (buf_space && !cmd_full));
-  assign write_pos = in_word.first ? buf_commit : buf_write;
-  assign count_new = in_word.first ? 4'd1 : collect_count + 4'd1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer <= '0;
-      buf_write <= '0;
-      buf_commit <= '0;
-      cmd <= '0;
-      cmd_write <= '0;
-      collecting <= 1'b0;
-      collect_count <= '0;
-    end else if (sym_down) begin
-      // bursts whose AW is out are finished, the rest are dropped
-      buf_write <= buf_aw_end;
-      buf_commit <= buf_aw_end;
-      cmd_write <= cmd_aw;
-      collecting <= 1'b0;
-    end else if (in_take && !in_discard) begin
-      buffer[write_pos[3:0]] <= in_word.data;
-      if (in_word.last) begin
-        collecting <= 1'b0;
-        if (count_new == 4'(in_word.len1) + 4'd1) begin
-          cmd[cmd_write[1:0]] <= '{addr: in_word.addr, len1: in_word.len1, report: in_word.report};
-          cmd_write <= cmd_write + 3'd1;
-          buf_write <= write_pos + 5'd1;
-          buf_commit <= write_pos + 5'd1;
-        end else begin
-          buf_write <= buf_commit;
-        end
-      end else if (count_new == 4'(BURST_WORDS)) begin
-        collecting <= 1'b0;
-        buf_write <= buf_commit;
-      end else begin
-        collecting <= 1'b1;
-        collect_count <= count_new;
-        buf_write <= write_pos + 5'd1;
-      end
-    end
-  end
-
   // write completion tracking, per line in AW order, oldest at entry 0
   track_t [LINES-1:0][TRACK_DEPTH-1:0] track;
   logic [LINES-1:0][3:0] track_count;
 
-  // AW
+  // command register
+  // a command is written in the same clk_sym edge as its burst's last word,
+  // but the two FIFOs synchronize their pointers apart, so the data pointer
+  // can show one cycle later than the command's. Taking the command into a
+  // register gives that cycle, and the whole burst is then visible.
+  logic       cmd_held;
   write_cmd_t aw_cmd;
-  logic [1:0] aw_line;
   logic       aw_load;
-  logic       aw_done;
 
-  assign aw_cmd = cmd[cmd_aw[1:0]];
+  assign cmd_ready = !cmd_held || aw_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_held <= 1'b0;
+      aw_cmd <= '0;
+    end else if (cmd_ready) begin
+      cmd_held <= cmd_valid;
+      aw_cmd <= cmd_data;
+    end
+  end
+
+  // AW
+  logic [1:0] aw_line;
+
+  // bursts whose AW is loaded and whose W is not finished, oldest first
+  logic [AHEAD-1:0]      wq_valid;
+  logic [AHEAD-1:0][2:0] wq_len1;
+  logic [AHEAD-1:0]      wq_lost;
+
   assign aw_line = aw_cmd.addr[17:16];
   // AW is loaded only into an empty register, which keeps awready out of the
   // tracker's write enables; one AW every two cycles is ample for bursts that
   // average well over two beats
-  assign aw_load = !axi_awvalid && cmd_aw != cmd_write && !sym_down && track_count[aw_line] != 4'(TRACK_DEPTH);
-  assign aw_done = axi_awvalid && axi_awready;
+  assign aw_load = !axi_awvalid && cmd_held && !sym_down && !wq_valid[AHEAD-1] && track_count[aw_line] != 4'(TRACK_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,57 +139,80 @@ module axi_master
       axi_awid <= '0;
       axi_awaddr <= '0;
       axi_awlen <= '0;
-      cmd_aw <= '0;
-      cmd_aw_done <= '0;
-      buf_aw_end <= '0;
-    end else begin
-      if (aw_load) begin
-        axi_awvalid <= 1'b1;
-        axi_awid <= {2'b00, aw_line};
-        axi_awaddr <= {aw_cmd.addr, 3'b000};
-        axi_awlen <= {5'd0, aw_cmd.len1};
-        cmd_aw <= cmd_aw + 3'd1;
-        buf_aw_end <= buf_aw_end + 5'(aw_cmd.len1) + 5'd1;
-      end else if (aw_done) begin
-        axi_awvalid <= 1'b0;
-      end
-      if (aw_done) begin
-        cmd_aw_done <= cmd_aw_done + 3'd1;
-      end
+    end else if (aw_load) begin
+      axi_awvalid <= 1'b1;
+      axi_awid <= {2'b00, aw_line};
+      axi_awaddr <= {aw_cmd.addr, 3'b000};
+      axi_awlen <= {5'd0, aw_cmd.len1};
+    end else if (axi_awready) begin
+      axi_awvalid <= 1'b0;
     end
   end
 
-  // W follows the AW of its burst
-  logic [2:0] w_len1;
+  // W, streamed from the data FIFO after the burst's AW is accepted
+  // the data of every queued burst is visible, so an empty FIFO means that a
+  // clk_sym reset has flushed it. The bursts already issued are then finished
+  // with zero data, and their responses are stale.
   logic [2:0] w_beat;
+  logic       w_allowed;
   logic       w_load;
   logic       w_final;
+  logic       w_flushed;
+  logic       w_lost;
+  logic       wq_pop;
 
-  assign w_len1 = cmd[cmd_w[1:0]].len1;
-  assign w_load = (!axi_wvalid || axi_wready) && cmd_w != cmd_aw_done;
-  assign w_final = w_beat == w_len1;
+  assign w_allowed = wq_valid[0] && (wq_valid[1] || !axi_awvalid);
+  assign w_flushed = !data_valid && |(wq_valid & ~wq_lost);
+  assign w_lost = wq_lost[0] || w_flushed;
+  assign w_load = (!axi_wvalid || axi_wready) && w_allowed;
+  assign w_final = w_beat == wq_len1[0];
+  assign wq_pop = w_load && w_final;
+  assign data_ready = w_load && !w_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
       axi_wdata <= '0;
       axi_wlast <= 1'b0;
-      buf_read <= '0;
-      cmd_w <= '0;
       w_beat <= '0;
     end else if (w_load) begin
       axi_wvalid <= 1'b1;
-      axi_wdata <= buffer[buf_read[3:0]];
+      axi_wdata <= w_lost ? '0 : data_word;
       axi_wlast <= w_final;
-      buf_read <= buf_read + 5'd1;
-      if (w_final) begin
-        w_beat <= '0;
-        cmd_w <= cmd_w + 3'd1;
-      end else begin
-        w_beat <= w_beat + 3'd1;
-      end
+      w_beat <= w_final ? 3'd0 : w_beat + 3'd1;
     end else if (axi_wready) begin
       axi_wvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wq_valid <= '0;
+      wq_len1 <= '0;
+      wq_lost <= '0;
+    end else begin
+      logic [AHEAD-1:0]      valid_next;
+      logic [AHEAD-1:0][2:0] len1_next;
+      logic [AHEAD-1:0]      lost_next;
+
+      valid_next = wq_valid;
+      len1_next = wq_len1;
+      lost_next = wq_lost | {AHEAD{w_flushed}};
+      if (wq_pop) begin
+        valid_next = valid_next >> 1;
+        len1_next = len1_next >> 3;
+        lost_next = lost_next >> 1;
+      end
+      for (int slot = AHEAD - 1; slot >= 0; slot--) begin
+        if (aw_load && !valid_next[slot] && (slot == 0 || valid_next[slot - 1])) begin
+          valid_next[slot] = 1'b1;
+          len1_next[slot] = aw_cmd.len1;
+          lost_next[slot] = 1'b0;
+        end
+      end
+      wq_valid <= valid_next;
+      wq_len1 <= len1_next;
+      wq_lost <= lost_next;
     end
   end
 

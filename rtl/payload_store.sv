@@ -74,24 +74,34 @@ module payload_store
 );
 
   // each domain sees the other one's reset
+  // the clk_sym side takes rst_mem_n as the reset of its synchronizer, as the
+  // FIFOs do, so that a clk_mem reset shorter than a clk_sym cycle is still
+  // seen by the writer, which must drop a burst that the FIFOs lost
   logic mem_up;
   logic sym_up;
   logic mem_down;
   logic sym_down;
 
-  sync_bit u_sync_mem_up (.clk(clk_sym), .rst_n(sym_rst_n), .d(mem_rst_n), .q(mem_up));
+  sync_bit u_sync_mem_up (.clk(clk_sym), .rst_n(mem_rst_n), .d(1'b1), .q(mem_up));
   sync_bit u_sync_sym_up (.clk(clk_mem), .rst_n(mem_rst_n), .d(sym_rst_n), .q(sym_up));
 
   assign mem_down = !mem_up;
   assign sym_down = !sym_up;
 
   // crossings
-  logic        burst_in_valid;
-  logic        burst_in_ready;
-  logic [98:0] burst_in_data;
-  logic        burst_out_valid;
-  logic        burst_out_ready;
-  logic [98:0] burst_out_data;
+  logic        data_in_valid;
+  logic        data_in_ready;
+  logic [63:0] data_in_word;
+  logic        data_out_valid;
+  logic        data_out_ready;
+  logic [63:0] data_out_word;
+
+  logic        cmd_in_valid;
+  logic        cmd_in_ready;
+  logic [32:0] cmd_in_data;
+  logic        cmd_out_valid;
+  logic        cmd_out_ready;
+  logic [32:0] cmd_out_data;
 
   logic        ar_in_valid;
   logic        ar_in_ready;
@@ -116,8 +126,10 @@ module payload_store
 
   // second read ports of the FIFOs are not used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        burst_second_valid;
-  logic [98:0] burst_second_data;
+  logic        data_second_valid;
+  logic [63:0] data_second_word;
+  logic        cmd_second_valid;
+  logic [32:0] cmd_second_data;
   logic        ar_second_valid;
   logic [31:0] ar_second_data;
   logic        resp_second_valid;
@@ -126,12 +138,25 @@ module payload_store
   logic [66:0] rdata_second_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  cdc_fifo #(.WIDTH(99), .DEPTH(8)) u_burst_fifo (
+  // write data is streamed to W from this FIFO, so it holds two bursts: one
+  // being written while the one before it is sent
+  cdc_fifo #(.WIDTH(64), .DEPTH(2 * BURST_WORDS)) u_data_fifo (
     .wr_clk(clk_sym), .wr_rst_n(sym_rst_n),
-    .wr_valid(burst_in_valid), .wr_ready(burst_in_ready), .wr_data(burst_in_data),
+    .wr_valid(data_in_valid), .wr_ready(data_in_ready), .wr_data(data_in_word),
     .rd_clk(clk_mem), .rd_rst_n(mem_rst_n),
-    .rd_valid(burst_out_valid), .rd_ready(burst_out_ready), .rd_data(burst_out_data),
-    .rd_valid2(burst_second_valid), .rd_data2(burst_second_data), .rd_ready2(1'b0)
+    .rd_valid(data_out_valid), .rd_ready(data_out_ready), .rd_data(data_out_word),
+    .rd_valid2(data_second_valid), .rd_data2(data_second_word), .rd_ready2(1'b0)
+  );
+
+  // a command's entry is seen free by the writer about seven clk_sym cycles
+  // after it is written, and header bursts of four lines can write one every
+  // two cycles, so four entries would stall the writer
+  cdc_fifo #(.WIDTH(33), .DEPTH(8)) u_cmd_fifo (
+    .wr_clk(clk_sym), .wr_rst_n(sym_rst_n),
+    .wr_valid(cmd_in_valid), .wr_ready(cmd_in_ready), .wr_data(cmd_in_data),
+    .rd_clk(clk_mem), .rd_rst_n(mem_rst_n),
+    .rd_valid(cmd_out_valid), .rd_ready(cmd_out_ready), .rd_data(cmd_out_data),
+    .rd_valid2(cmd_second_valid), .rd_data2(cmd_second_data), .rd_ready2(1'b0)
   );
 
   cdc_fifo #(.WIDTH(32), .DEPTH(4)) u_ar_fifo (
@@ -168,7 +193,8 @@ module payload_store
     .clk(clk_sym), .rst_n(sym_rst_n),
     .cfg_dram_base, .gate_en, .line_flush, .mem_down,
     .dq_valid, .dq_data, .dq_header, .dq_words, .dq_has_header, .dq_pop,
-    .burst_valid(burst_in_valid), .burst_ready(burst_in_ready), .burst_data(burst_in_data),
+    .data_valid(data_in_valid), .data_ready(data_in_ready), .data_word(data_in_word),
+    .cmd_valid(cmd_in_valid), .cmd_ready(cmd_in_ready), .cmd_data(cmd_in_data),
     .resp_valid(resp_out_valid), .resp_ready(resp_out_ready), .resp_data(resp_out_data),
     .wr_done_valid, .wr_done_sid,
     .busy(write_busy), .err_inc(write_error)
@@ -214,7 +240,8 @@ module payload_store
   // clk_mem side
   axi_master u_master (
     .clk(clk_mem), .rst_n(mem_rst_n), .sym_down,
-    .burst_valid(burst_out_valid), .burst_ready(burst_out_ready), .burst_data(burst_out_data),
+    .data_valid(data_out_valid), .data_ready(data_out_ready), .data_word(data_out_word),
+    .cmd_valid(cmd_out_valid), .cmd_ready(cmd_out_ready), .cmd_data(cmd_out_data),
     .ar_cmd_valid(ar_out_valid), .ar_cmd_ready(ar_out_ready), .ar_cmd_data(ar_out_data),
     .resp_valid(resp_in_valid), .resp_ready(resp_in_ready), .resp_data(resp_in_data),
     .rdata_valid(rdata_in_valid), .rdata_ready(rdata_in_ready), .rdata_data(rdata_in_data),

@@ -16,10 +16,13 @@ module store_writer
   input  logic [LINES-1:0]       dq_has_header,
   output logic [LINES-1:0]       dq_pop,
 
-  // burst words to clk_mem
-  output logic                   burst_valid,
-  input  logic                   burst_ready,
-  output logic [98:0]            burst_data,
+  // burst data and, with each burst's last word, its command to clk_mem
+  output logic                   data_valid,
+  input  logic                   data_ready,
+  output logic [63:0]            data_word,
+  output logic                   cmd_valid,
+  input  logic                   cmd_ready,
+  output logic [32:0]            cmd_data,
 
   // write responses from clk_mem
   input  logic                   resp_valid,
@@ -33,13 +36,10 @@ module store_writer
 );
 
   typedef struct packed {
-    logic        first;
-    logic        last;
-    logic        report;
-    logic [2:0]  len1;
     logic [28:0] addr;
-    logic [63:0] data;
-  } burst_word_t;
+    logic [2:0]  len1;
+    logic        report;
+  } burst_cmd_t;
 
   typedef struct packed {
     logic [1:0] line;
@@ -78,8 +78,9 @@ module store_writer
   logic [63:0] pend_data;
   logic        pend_header;
   logic        pend_eighth;
+  logic        pend_close;
+  logic        cut;
   logic [2:0]  push_count;
-  logic [1:0]  push_line;
 
   // wr_done held for the line's gate
   logic       done_valid;
@@ -94,11 +95,13 @@ module store_writer
   logic             pend_known;
   logic             pend_last;
   logic             push;
+  logic             consume;
+  logic             fifo_ready;
   logic             pend_free;
   logic             pop;
   logic             pop_header;
   logic             sel_done;
-  burst_word_t      word;
+  burst_cmd_t       command;
 
   resp_t      resp;
   logic       done_fire;
@@ -126,11 +129,15 @@ module store_writer
   assign pick = round_robin(candidates, rr_last);
 
   // pending word and burst end
-  assign pend_flushed = line_flush[pend_line];
-  assign pend_known = pend_header || pend_eighth || dq_valid[pend_line];
-  assign pend_last = pend_header || pend_eighth || (dq_valid[pend_line] && dq_header[pend_line]);
-  assign push = pend_valid && pend_known && !pend_flushed && burst_ready && !mem_down;
-  assign pend_free = !pend_valid || push || pend_flushed;
+  // a flush of the pending word's line ends the burst at that word, so that
+  // every burst already started in the FIFO is closed by a command
+  assign pend_flushed = line_flush[pend_line] || pend_close;
+  assign pend_known = pend_header || pend_eighth || pend_flushed || dq_valid[pend_line];
+  assign pend_last = pend_header || pend_eighth || pend_flushed || (dq_valid[pend_line] && dq_header[pend_line]);
+  assign fifo_ready = data_ready && (cmd_ready || !pend_last);
+  assign consume = pend_valid && pend_known && (cut || (fifo_ready && !mem_down));
+  assign push = consume && !cut;
+  assign pend_free = !pend_valid || consume;
 
   assign pop = sel_valid && gate_en[sel_line] && dq_valid[sel_line] && !line_flush[sel_line] && pend_free;
   assign pop_header = dq_header[sel_line];
@@ -167,41 +174,51 @@ module store_writer
       pend_data <= '0;
       pend_header <= 1'b0;
       pend_eighth <= 1'b0;
+      pend_close <= 1'b0;
     end else if (pop) begin
       pend_valid <= 1'b1;
       pend_line <= sel_line;
       pend_data <= dq_data[sel_line];
       pend_header <= pop_header;
       pend_eighth <= !pop_header && sel_count == 3'd7;
-    end else if (push || pend_flushed) begin
+      pend_close <= 1'b0;
+    end else if (consume) begin
       pend_valid <= 1'b0;
+      pend_close <= 1'b0;
+    end else if (pend_valid && line_flush[pend_line]) begin
+      pend_close <= 1'b1;
     end
   end
 
-  // burst word toward clk_mem
-  assign push_report = pend_header && !damaged[pend_line];
+  // burst data and command toward clk_mem
+  // a header pushed while or after its line is flushed is not reported,
+  // because its SID belongs to the line's state before the flush
+  assign push_report = pend_header && !damaged[pend_line] && !pend_flushed;
 
-  always_comb begin
-    word.first = pend_header || push_count == 3'd0;
-    word.last = pend_last;
-    word.report = push_report;
-    word.len1 = pend_header ? 3'd0 : push_count;
-    word.addr = {cfg_dram_base, pend_line, wr_sid[pend_line], pend_header ? 8'd0 : wr_offset[pend_line] - 8'(push_count)};
-    word.data = pend_data;
-  end
+  assign command.addr = {cfg_dram_base, pend_line, wr_sid[pend_line], pend_header ? 8'd0 : wr_offset[pend_line] - 8'(push_count)};
+  assign command.len1 = push_count;
+  assign command.report = push_report;
 
-  assign burst_valid = push;
-  assign burst_data = word;
+  assign data_valid = push;
+  assign data_word = pend_data;
+  assign cmd_valid = push && pend_last;
+  assign cmd_data = command;
 
+  // a clk_mem reset flushes both FIFOs, so the rest of a burst that had words
+  // in them is popped from the queue and dropped, and no command is sent for it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_count <= '0;
-      push_line <= '0;
-    end else if (push) begin
-      push_line <= pend_line;
-      push_count <= (pend_header || pend_last) ? 3'd0 : push_count + 3'd1;
-    end else if (line_flush[push_line]) begin
-      push_count <= '0;
+      cut <= 1'b0;
+    end else begin
+      if (consume) begin
+        push_count <= pend_last ? 3'd0 : push_count + 3'd1;
+      end
+      if (consume && pend_last) begin
+        cut <= 1'b0;
+      end else if (mem_down && push_count != '0) begin
+        cut <= 1'b1;
+      end
     end
   end
 
@@ -254,7 +271,7 @@ module store_writer
         logic [5:0] pending_next;
         logic [5:0] drop_next;
 
-        pushed = push && pend_line == 2'(line);
+        pushed = consume && pend_line == 2'(line);
         taken = resp_take && resp_expected && resp.line == 2'(line);
 
         pending_next = hdr_pending[line];
@@ -265,7 +282,7 @@ module store_writer
             drop_next = drop_next - 6'd1;
           end
         end
-        if (pushed && push_report) begin
+        if (pushed && push_report && !cut) begin
           pending_next = pending_next + 6'd1;
         end
 
