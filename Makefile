@@ -1,4 +1,8 @@
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
 
 BUILD ?= build/dtu_tx
 FILE_LIST ?= rtl/files.f
@@ -9,8 +13,12 @@ RTL := $(shell sed -e 's/\s*\(#\|\/\/\).*//' -e '/^\s*$$/d' $(FILE_LIST))
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
 FLOW_COMMON := flow/views.tcl flow/settings.tcl
+PYTHON_EXE ?= python3
+KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan place picture ci-flow equivalence early crossings check-floorplan check-floorplan-fails FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each product
@@ -53,7 +61,7 @@ $(LAYOUT)/3_pdn.odb: $(LAYOUT)/3_pdn.sum
 floorplan: $(LAYOUT)/3_pdn.odb
 
 # first placement, scan stitching by location, timing-driven placement
-$(LAYOUT)/4_global.sum: $(LAYOUT)/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT)/4_global.sum: $(LAYOUT)/3_pdn.odb flow/global_place.tcl flow/capture_flops.tcl $(FLOW_COMMON) FORCE
 	$(inputs)
 
 $(LAYOUT)/4_global.odb: $(LAYOUT)/4_global.sum
@@ -77,6 +85,58 @@ $(LAYOUT)/6_place.odb: $(LAYOUT)/6_place.sum
 	cat $(LAYOUT)/place_timing.tsv
 
 place: $(LAYOUT)/6_place.odb
+
+.PHONY: cts route finish clock-trunk clock-trunk-fails
+ROUTE_COMMON := $(FLOW_COMMON) constraints/dtu_tx.sdc constraints/dtu_tx_scan.sdc
+
+# trunk, regional gates, clock trees and repair
+$(LAYOUT)/7_cts.sum: $(LAYOUT)/6_place.odb flow/cts.tcl tools/hooks/clock_tree.tcl $(ROUTE_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/7_cts.odb: $(LAYOUT)/7_cts.sum
+	$(call layout,flow/cts.tcl,$(LAYOUT)/7_cts.log,IN_DB=$(LAYOUT)/6_place.odb OUT_DB=$@ OUT_DEF=$(LAYOUT)/7_cts.def)
+
+cts: $(LAYOUT)/7_cts.odb
+
+# global route, repair, antennas and detailed route
+$(LAYOUT)/8_route.sum: $(LAYOUT)/7_cts.odb flow/route.tcl $(ROUTE_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/8_route.odb: $(LAYOUT)/8_route.sum
+	$(call layout,flow/route.tcl,$(LAYOUT)/8_route.log,IN_DB=$(LAYOUT)/7_cts.odb OUT_DB=$@)
+
+route: $(LAYOUT)/8_route.odb
+
+# fillers, final DEF, netlist and GDS
+$(LAYOUT)/final.sum: $(LAYOUT)/8_route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/final.odb: $(LAYOUT)/final.sum
+	$(call layout,flow/finish.tcl,$(LAYOUT)/final.log,IN_DB=$(LAYOUT)/8_route.odb OUT_DB=$@)
+
+finish: $(LAYOUT)/final.odb
+
+# trunk figures against the specification's targets, from the routed layout
+# unless CLOCK_DB names another
+CLOCK_DB ?= $(LAYOUT)/8_route.odb
+clock-trunk: $(CLOCK_DB)
+	$(call layout,flow/measure_clock.tcl,$(LAYOUT)/clock_trunk.log,IN_DB=$(CLOCK_DB) REPORT=$(LAYOUT)/clock_trunk.txt)
+	@cat $(LAYOUT)/clock_trunk.txt
+
+# the tight targets of the test case must fail the measurement
+clock-trunk-fails: $(CLOCK_DB)
+	@if $(call layout_status,flow/measure_clock.tcl,$(LAYOUT)/clock_trunk_tight.log,IN_DB=$(CLOCK_DB) \
+	    REPORT=$(LAYOUT)/clock_trunk_tight.txt CLOCK_TARGETS=tests/cases/tight_clock_targets.tcl); then \
+	  echo "the measurement passed tests/cases/tight_clock_targets.tcl"; exit 1; fi
+	@grep -q 'MISSED' $(LAYOUT)/clock_trunk_tight.txt || { echo "no missed target reported"; exit 1; }
+	@grep 'MISSED' $(LAYOUT)/clock_trunk_tight.txt
+	@echo "tight clock targets refused as expected"
+
+# macros, regions, fixed cells and cell density of the placed DEF
+$(LAYOUT)/placed.png: $(LAYOUT)/6_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(LAYOUT)/6_place.def $@ $(KIT_LEFS)
+
+picture: $(LAYOUT)/placed.png
 
 # checks of the flow and of the floorplan and scan targets
 check-floorplan: $(LAYOUT)/6_place.odb
@@ -105,6 +165,10 @@ equivalence: $(LAYOUT)/6_place.odb
 	@echo "layout netlist equals the RTL"
 
 early: $(LAYOUT)/6_place.odb
-	signoff run signoff/dtu_tx.toml --early $(LAYOUT)/6_place.def
+	signoff run signoff/dtu_tx.toml -j $(THREADS) --early $(LAYOUT)/6_place.def
+
+# clock crossings of the placed netlist against the entries of the sign-off file
+crossings: $(LAYOUT)/6_place.odb
+	signoff run signoff/dtu_tx.toml -j $(THREADS) -D stage=6_place --only crossings
 
 FORCE:

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/clock_source.tcl
 source [file dirname [info script]]/../constraints/scan_chains.tcl
+source [file dirname [info script]]/capture_flops.tcl
 source $::env(SETTINGS)
 
 set faults {}
@@ -15,6 +16,8 @@ set target_utilization 56.0
 set utilization_margin 2.0
 set target_aspect 1.4
 set least_halo 5.0
+set capture_reach 50.0
+set least_captured [expr {4 * 64 + 4 * 32}]
 set top_signal_layer 5
 set expected_sides {
   left   {pkt_* clk_pkt}
@@ -156,8 +159,8 @@ foreach line {0 1 2} {
 set clock_x [expr {([[[$block findBTerm clk_sym] getBBox] xMin] + [[[$block findBTerm clk_sym] getBBox] xMax]) / 2}]
 if {abs($clock_x - ([$die xMin] + [$die xMax]) / 2) > 0.05 * [$die dx]} { fault "clk_sym is not at the North centre" }
 
-# scan chains: walk each from its input port, through the buffers that
-# placement puts on ports and long nets
+# scan chains: walk each from its input port, through the buffers and
+# inverter pairs that placement and repair put on ports and long nets
 proc scan_loads {net} {
   set shifts {}
   set ports [lmap port [$net getBTerms] { $port getName }]
@@ -167,8 +170,9 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend shifts $inst
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-      lassign [scan_loads [[$inst findITerm X] getNet]] more outside
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+      lassign [scan_loads [[$inst findITerm $output] getNet]] more outside
       lappend shifts {*}$more
       lappend ports {*}$outside
     }
@@ -199,7 +203,11 @@ foreach bterm [$block getBTerms] {
     incr length
     set clock [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]
     if {$clock ni $clocks} { lappend clocks $clock }
+    set last $inst
     set net [[$inst findITerm Q] getNet]
+  }
+  if {$length > 0 && [first_stage $last [lindex $clocks 0]]} {
+    fault "scan chain $chain ends on the first synchronizer stage [$last getName]"
   }
   if {$length == 0} { fault "scan chain $chain holds no flops" }
   if {$length > $scan_chain_limit} { fault "scan chain $chain holds $length flops, limit $scan_chain_limit" }
@@ -214,6 +222,28 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $width chains hold $chained of $flops scan flops"
 if {$chained != $flops} { fault "[expr {$flops - $chained}] scan flops are on no chain" }
+
+# read-capture registers fixed at their macro output pins; repair may have
+# put one more buffer in front of them
+set captured 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    foreach inst [capture_registers [$iterm getNet] [expr {$capture_depth + 1}]] {
+      set data [[$inst findITerm D] getBBox]
+      set distance [expr {(abs([$data xMin] - [$pin xMin]) + abs([$data yMin] - [$pin yMin])) / double($dbu)}]
+      if {$distance > $capture_reach} {
+        fault [format "read-capture register %s is %.0f um from its pin, limit %.0f um" [$inst getName] $distance $capture_reach]
+      }
+      if {![$inst isFixed]} { fault "read-capture register [$inst getName] is not fixed" }
+      incr captured
+    }
+  }
+}
+puts "read capture: $captured registers at macro output pins"
+if {$captured < $least_captured} { fault "found $captured read-capture registers, expected $least_captured or more" }
 }
 
 if {[llength $faults]} {

@@ -24,21 +24,6 @@ foreach key [lsort [array names members]] {
   dict set flops $clock $region $members($key)
 }
 
-# a first synchronizer stage reads a flop of another clock; no chain ends on
-# one, because its output would then reach a port
-proc first_stage {inst clock} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set clk [$driver findITerm CLK]
-    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} { return 0 }
-    return [expr {[lindex [clock_source [$clk getNet]] 0] ne $clock}]
-  }
-  return 0
-}
-
 # order along the region's longer side, then in serpentine rows
 proc serpentine {insts} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

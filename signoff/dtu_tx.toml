@@ -1,9 +1,13 @@
 include = "signoff/dtu_tx.limits.toml"
 design = "design.json"
 
+# stage = "6_place" judges the placed DEF, for the checks that need no routes
+[vars]
+stage = "final"
+
 [files]
 synth = "build/dtu_tx/synth/dtu_tx.v"
-def = "build/dtu_tx/layout/final.def"
+def = "build/dtu_tx/layout/$stage.def"
 gds = "build/dtu_tx/layout/final.gds"
 
 [[mode]]
@@ -39,6 +43,14 @@ from = ["rst_sym_n", "rst_pkt_n", "rst_mem_n", "rst_apb_n"]
 modes = ["shift"]
 reason = "test_mode drives every reset straight from its pin while the chains shift"
 
+# each domain's synchronized reset also clears the alive flags that tell the
+# other domains it is running
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sym.stage[1]", "u_rst_pkt.stage[1]", "u_rst_mem.stage[1]", "u_rst_apb.stage[1]"]
+modes = ["func"]
+reason = "synchronized reset of one domain, asserted asynchronously on the alive flags of the domains it talks to. Each flag is a two-stage sync_bit with a constant 1 input, so its release is synchronized in the flag's own clock"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.wr_gray*", "*.rd_gray*"]
@@ -46,10 +58,25 @@ reason = "Gray-coded pointers of the clock-crossing FIFOs, one sync_bit per bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.rd_fresh*", "*.rd_ack*", "*.flush_req*", "u_apb_regs.cfg_req*", "u_apb_regs.cfg_ack*", "u_apb_regs.snap_req*", "u_apb_regs.snap_ack*"]
-reason = "request and acknowledge toggles of the FIFO flush and configuration handshakes"
+from = ["*.rd_fresh*", "*.rd_ack*", "*.flush_req*", "u_apb_regs.cfg_req*", "u_apb_regs.cfg_ack*", "u_apb_regs.fetch_req", "u_apb_regs.fetch_ack"]
+reason = "request and acknowledge toggles of the FIFO flush, configuration and register fetch handshakes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*.storage*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_hold"]
+reason = "configuration held in clk_apb while cfg_req toggles, copied into the clk_sym registers only once the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.fetch_select"]
+reason = "counter select held in clk_apb while fetch_req toggles, used in clk_sym only once the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.fetch_hold"]
+reason = "fetched counter held in clk_sym while fetch_ack toggles, copied into apb_prdata only once the toggle has passed its synchronizer"

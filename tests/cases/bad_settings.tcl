@@ -36,3 +36,5 @@ set scan_map {
 
 # placement
 set place_density 0.62
+set capture_depth 3
+set capture_rows 4
