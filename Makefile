@@ -18,7 +18,7 @@ KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place picture ci-flow equivalence early crossings check-floorplan check-floorplan-fails FORCE
+.PHONY: all ci synth floorplan place picture ci-flow equivalence early crossings check-floorplan check-floorplan-fails FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each product
@@ -169,6 +169,12 @@ early: $(LAYOUT)/6_place.odb
 
 # clock crossings of the placed netlist against the entries of the sign-off file
 crossings: $(LAYOUT)/6_place.odb
-	signoff run signoff/dtu_tx.toml -j $(THREADS) -D stage=6_place --only crossings
+	signoff run signoff/dtu_tx.toml -j $(THREADS) --out $(BUILD)/signoff/crossings -D stage=6_place --only crossings
+
+# continuous integration: the sign-off command's source checks and the bench,
+# then the flow through placement with its checks, proof and early sign-off
+ci:
+	signoff run signoff/dtu_tx.toml -j $(THREADS) --out $(BUILD)/signoff/ci --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow equivalence early
 
 FORCE:

@@ -73,12 +73,32 @@
   "bench": {
     "top": "dtu_tx_tb",
     "files": [
+      "tb/dtu_ref_pkg.sv",
+      "tb/pkt_source.sv",
+      "tb/south_driver.sv",
+      "tb/lane_monitor.sv",
+      "tb/axi_slave.sv",
+      "tb/apb_master.sv",
       "tb/dtu_tx_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=oversubscribed",
+      "+test=gates",
+      "+test=packets65",
+      "+test=replay_request",
+      "+test=common_loss",
+      "+test=single_packet",
+      "+test=short_dtus",
+      "+test=reset_pkt",
+      "+test=reset_sym",
+      "+test=reset_mem",
+      "+test=reset_apb"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": null,

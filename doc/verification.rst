@@ -1,0 +1,212 @@
+dtu_tx verification
+===================
+
+The top-level testbench ``dtu_tx_tb`` drives every port of ``dtu_tx`` from the
+interface specification (doc/interface.rst) and judges what comes out against a
+reference model written from the specification (doc/spec.rst). The design
+stands once, as ``dut``, with its default ``ACK_WINDOW`` of 64. The bench reads
+nothing inside it. Scan inputs, ``scan_en`` and ``test_mode`` are held at 0.
+
+Structure
+---------
+
+================== ==================================================================
+File               Contents
+================== ==================================================================
+``dtu_ref_pkg.sv`` reference model: packet contents, the byte stream of each line,
+                   dtu bookkeeping, the far end that acknowledges, error reporting
+``pkt_source.sv``  West stream: packets per line, interleaved at most 8 words at a
+                   time, each line paced to its symbol rate plus a surplus
+``south_driver.sv`` TDD frames, ``rx_sym_start`` with the next period's plan,
+                   allocation words and ack words
+``lane_monitor.sv`` East lanes: symbol framing, dtu decode, words per period
+``axi_slave.sv``   DRAM model with burst checks and per-SID read counts
+``apb_master.sv``  APB3 accesses and register checks
+``dtu_tx_tb.sv``   clocks, resets, the design and the runs
+================== ==================================================================
+
+The four clocks run at their own periods from unrelated start phases. The
+``clk_sym`` period comes from ``+period_ns`` (9.435 ns by default). Every reset
+is asserted from time 0, so outputs are judged only after reset has acted.
+Inputs driven from a task change 1 ns after their clock edge, never at it.
+Every run starts with the register checks, then writes ``DRAM_BASE``,
+``RETRY_LIMIT`` and ``LINE_CTRL``, waits for ``STATUS`` bit 0 and starts the
+frames. A TDD frame has four downstream symbol periods and one upstream period
+of 2208 cycles each. The first downstream symbol of a frame is the RMC symbol.
+Allocation words for every line are sent once before the first frame and again
+ahead of every frame.
+
+Packets carry their own identity. Bytes 0 and 1 hold the packet's sequence
+number on its line, and every other payload byte is a hash of line, sequence
+number and index that never equals the low byte of its own index. The model
+can therefore parse each line's byte stream with one byte of lookahead, tell an
+abort trailer from payload, and find dropped packets as gaps in the sequence.
+
+Checks in every run
+-------------------
+
+East lanes:
+
+- a lane carries words only in a period whose plan gave the line a symbol,
+  starts with ``sym_start`` within 24 cycles of ``rx_sym_start``, never in two
+  consecutive cycles, and carries exactly the symbol's words
+  (``rx_alloc_rmc_words`` or ``rx_alloc_data_words``, capped at 1104)
+- ``sym_valid`` is low while ``rst_sym_n`` is asserted
+- idle words have zero data and fall only between dtus
+- a dtu whose SID is the next one in order is new: its line field, length, byte
+  count, padding (zero), end offset and time stamp are checked, and its payload
+  continues the line's byte stream, which must equal the admitted packets in
+  order, each followed by its trailer
+- any other SID is a replay, which must have been lost at the far end and must
+  equal the first sending word for word
+
+The time stamp must not fall, must not exceed the bench's count of
+``rx_sym_start`` pulses, and must not precede the arrival of the packet that
+holds the dtu's first byte. An aborted packet is accepted only after an event
+that allows one (low power, disable or a reset).
+
+AXI slave:
+
+- INCR bursts of size 3 and at most 8 beats, aligned, inside one 2 KiB slot,
+  all strobes set, ``wlast`` on beat ``awlen`` + 1 and nowhere else
+- the address is ``DRAM_BASE`` + line × 512 KiB + SID × 2 KiB, and the ID is
+  the line
+- a header is one beat at offset 0, names the slot's line and SID, and follows
+  exactly L - 1 payload words
+- a read names a slot whose header write has had its B response, and stays
+  inside the dtu
+- W is never offered ahead of its AW, and no channel changes its payload or drops
+  valid before the handshake
+- no valid is offered while ``rst_mem_n`` is asserted or in the first
+  ``clk_mem`` cycle after it
+
+APB: register reset values, ``pslverr`` for addresses outside the map and for
+writes to read-only registers (which then have no effect), unnamed fields read
+as zero, and completion in the first access cycle outside resets.
+
+West: ``pkt_ready`` is low while ``rst_pkt_n`` or ``rst_sym_n`` is asserted and
+in the first ``clk_pkt`` cycle after either ends.
+
+At the end of every run the bench stops ingress, raises every line to 1104
+words per symbol with no upstream period until the lanes fall quiet, and reads
+all 32 counters. By default each must equal the model's count: packets seen
+(delivered or aborted), packets missing from the stream, new dtus, replays,
+expected failures, ack words it sent to be dropped, and error responses it
+injected.
+
+Far end
+-------
+
+At every upstream interval, 64 cycles after ``rx_tdd_up`` rises, the model
+acknowledges every dtu that was completely received since the last interval,
+new ones in runs of up to 32 SIDs and each replay in a word of its own. A run
+marks dtus lost at random, by SID or by the symbol period they were sent in.
+A lost dtu below the retry limit must be replayed before the next interval.
+One at the limit is counted as an expected failure and must not be read again.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``.
+
+================= ========================= ===============================================
+Run               Design review finding     What it does and checks
+================= ========================= ===============================================
+workload          R1, R5 (load)             lines at 300, 500, 700 and 708 words per data
+                                            symbol (352, 552, 652 and 652 per RMC symbol),
+                                            dtus of 256, 256, 200 and 256 words, mixed
+                                            packets of 64 to 1522 bytes at 1.15 times each
+                                            line's rate, 4% of dtus lost, retry limit 3,
+                                            four frames
+oversubscribed    R1                        line 0 offered twice its rate, the others 1.1
+                                            times theirs: lines 1 to 3 carry no idle word
+                                            in frames 2 and 3, line 0 drops packets, and
+                                            ``DROP_PKTS`` matches the gaps in its stream
+gates             R2                        line 2 into low power and back, line 3
+                                            disabled in the middle of its symbol and
+                                            enabled again, line 1 with sparse packets and a
+                                            symbol in one of three periods so its gate
+                                            closes and reopens in traffic, acks and losses
+                                            reaching line 1 while its gate is closed, one
+                                            ack word to line 2 in low power (counted in
+                                            ``ACK_DROPS``), ``STATUS`` gate bits polled
+packets65         R3                        65-byte packets on every line at full ingress
+                                            rate, lanes full in frames 2 and 3
+replay_request    R4, ack to request        one NACK sent three times and once more 20
+                                            cycles later gives exactly one replay read of
+                                            the dtu, inside the bound below; the same dtu
+                                            lost again is read once more, then fails at the
+                                            default retry limit of 2; one ack word outside
+                                            the window (``ACK_DROPS``); one B and one R
+                                            error response (``AXI_ERRORS``)
+common_loss       R5                        dtus of 128 words, everything sent in one
+                                            downstream period lost on all four lines,
+                                            replays complete before the next upstream
+                                            interval
+single_packet     R6                        one 64-byte packet on an idle line leaves
+                                            within two symbol periods
+short_dtus        R7                        16-word dtus fill the window: lanes stay full
+                                            and ``EXPIRED`` is at least the model's bound
+reset_pkt         R8                        ``rst_pkt_n`` alone in mid-traffic, a first
+                                            word waiting at the port through the reset
+reset_sym         R8, R9                    ``rst_sym_n`` alone: all lines restart at SID 0
+                                            without new register writes, an allocation and
+                                            an ack word in the first cycle after
+reset_mem         R8                        ``rst_mem_n`` with the AXI slave's reset, while
+                                            no replay read is outstanding
+reset_apb         R8, R9                    ``rst_apb_n`` alone with a write waiting at the
+                                            port, registers back to reset values, counters
+                                            kept, configuration written again with a new
+                                            ``DRAM_BASE``
+================= ========================= ===============================================
+
+The replay request bound follows the specification's pipeline. The ack word is
+sampled at edge 1 and its request enters the queue at edge 9, 8 periods later.
+Three more ``clk_sym`` edges are allowed for the queue read and the write into
+the clock-crossing FIFO, and four ``clk_mem`` edges for the phase, the two
+synchronizer stages and the AR register. The first AR must follow the ack word's
+sampling edge within 11 × 9.435 ns + 4 × 7.5 ns = 133.8 ns, with ``arready``
+held high.
+
+Figures
+-------
+
+=================================== ==================================================
+Figure                              Meaning
+=================================== ==================================================
+``sym_words_per_kcycle``            workload: dtu words (new and replayed, headers
+                                    included, idle words excluded) on the four lanes
+                                    per 1000 ``clk_sym`` cycles over the downstream
+                                    periods of frames 2 to 4; the goal is 1000
+``oversubscribed_other_words_per_kcycle`` the same over lines 1 to 3 in frames 2 and 3
+``oversubscribed_drops``            packets of line 0 dropped
+``gate_reopenings_line1``           times ``STATUS`` showed line 1's gate reopen
+``packets65_words_per_kcycle``      as ``sym_words_per_kcycle``, frames 2 and 3
+``ack_to_read_ps``                  ack word sampled to the first AR of its replay
+``replay_words_per_kcycle``         replayed words on the four lanes per 1000 cycles,
+                                    from the start of the next downstream interval to
+                                    the last replay
+``replay_cycles``                   cycles that the replays of the lost symbol took
+``single_packet_cycles``            last word of the packet accepted to the end of
+                                    its dtu on the lane
+``short_dtus_words_per_kcycle``     as ``sym_words_per_kcycle``, frames 2 and 3
+``short_dtus_expired_bound_line0``  lower bound on ``EXPIRED`` for line 0
+=================================== ==================================================
+
+What is not checked
+-------------------
+
+- that AW waits until the whole burst is on the ``clk_mem`` side, which the
+  ports cannot show
+- a replay read outstanding at ``rst_mem_n``, which the specification finishes
+  with zero words; the bench waits for replays to end before that reset
+- packets longer than 1522 bytes, which the interface does not allow
+- the order of replays ahead of new dtus within a symbol, and the exact cycle
+  of a close request
+- exact ``EXPIRED`` and ``ACK_DROPS`` values when the window overflows, and the
+  packet counters of lines whose staging is flushed by a disable or a reset;
+  these are held to bounds
+- the payload count of dtus written across a ``DRAM_BASE`` change or a
+  ``clk_mem`` reset, which split a dtu between two slots or cut its bursts
+- time stamps beyond the bounds above
+- scan shift and ``test_mode``, which have their own simulation

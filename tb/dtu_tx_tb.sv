@@ -1,0 +1,1200 @@
+`timescale 1ns/1ps
+
+module dtu_tx_tb;
+  import dtu_ref_pkg::*;
+
+  localparam int CHAINS = dtu_pkg::SCAN_CHAINS;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] LINE_CTRL = 12'h004;
+  localparam logic [11:0] RETRY_LIMIT = 12'h008;
+  localparam logic [11:0] DRAM_BASE = 12'h00c;
+  localparam logic [11:0] STATUS = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h4454_0001;
+
+  // counters, in register order
+  localparam int ADMIT_PKTS = 0;
+  localparam int DROP_PKTS = 1;
+  localparam int DTUS = 2;
+  localparam int REPLAYS = 3;
+  localparam int EXPIRED = 4;
+  localparam int FAILED = 5;
+  localparam int ACK_DROPS = 6;
+  localparam int AXI_ERRORS = 7;
+  localparam int COUNTERS = 8;
+
+  // how a counter is judged at the end of a run
+  localparam int SKIP = 0;
+  localparam int EQUAL = 1;
+  localparam int AT_MOST = 2;
+  localparam int AT_LEAST = 3;
+
+  logic clk_sym;
+  logic clk_pkt;
+  logic clk_mem;
+  logic clk_apb;
+  logic rst_sym_n;
+  logic rst_pkt_n;
+  logic rst_mem_n;
+  logic rst_apb_n;
+
+  logic [CHAINS-1:0] scan_out;
+
+  logic        pkt_valid;
+  logic        pkt_ready;
+  logic [63:0] pkt_data;
+  logic [7:0]  pkt_keep;
+  logic        pkt_last;
+  logic [1:0]  pkt_line;
+
+  logic        rx_ack_valid;
+  logic [1:0]  rx_ack_line;
+  logic [7:0]  rx_ack_sid;
+  logic [5:0]  rx_ack_count;
+  logic [31:0] rx_ack_bitmap;
+  logic        rx_alloc_valid;
+  logic [1:0]  rx_alloc_line;
+  logic [10:0] rx_alloc_data_words;
+  logic [10:0] rx_alloc_rmc_words;
+  logic [8:0]  rx_alloc_dtu_words;
+  logic        rx_sym_start;
+  logic        rx_sym_rmc;
+  logic [3:0]  rx_sym_down;
+  logic        rx_tdd_up;
+
+  logic [3:0]   sym_valid;
+  logic [3:0]   sym_start;
+  logic [3:0]   sym_idle;
+  logic [255:0] sym_data;
+
+  logic [3:0]  axi_awid;
+  logic [31:0] axi_awaddr;
+  logic [7:0]  axi_awlen;
+  logic [2:0]  axi_awsize;
+  logic [1:0]  axi_awburst;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [63:0] axi_wdata;
+  logic [7:0]  axi_wstrb;
+  logic        axi_wlast;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [3:0]  axi_bid;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [3:0]  axi_arid;
+  logic [31:0] axi_araddr;
+  logic [7:0]  axi_arlen;
+  logic [2:0]  axi_arsize;
+  logic [1:0]  axi_arburst;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [3:0]  axi_rid;
+  logic [63:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+  logic        axi_rvalid;
+  logic        axi_rready;
+
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic        checking;
+
+  dtu_tx dut (
+    .clk_sym             (clk_sym),
+    .clk_pkt             (clk_pkt),
+    .clk_mem             (clk_mem),
+    .clk_apb             (clk_apb),
+    .rst_sym_n           (rst_sym_n),
+    .rst_pkt_n           (rst_pkt_n),
+    .rst_mem_n           (rst_mem_n),
+    .rst_apb_n           (rst_apb_n),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             ({CHAINS{1'b0}}),
+    .scan_out            (scan_out),
+    .pkt_valid           (pkt_valid),
+    .pkt_ready           (pkt_ready),
+    .pkt_data            (pkt_data),
+    .pkt_keep            (pkt_keep),
+    .pkt_last            (pkt_last),
+    .pkt_line            (pkt_line),
+    .rx_ack_valid        (rx_ack_valid),
+    .rx_ack_line         (rx_ack_line),
+    .rx_ack_sid          (rx_ack_sid),
+    .rx_ack_count        (rx_ack_count),
+    .rx_ack_bitmap       (rx_ack_bitmap),
+    .rx_alloc_valid      (rx_alloc_valid),
+    .rx_alloc_line       (rx_alloc_line),
+    .rx_alloc_data_words (rx_alloc_data_words),
+    .rx_alloc_rmc_words  (rx_alloc_rmc_words),
+    .rx_alloc_dtu_words  (rx_alloc_dtu_words),
+    .rx_sym_start        (rx_sym_start),
+    .rx_sym_rmc          (rx_sym_rmc),
+    .rx_sym_down         (rx_sym_down),
+    .rx_tdd_up           (rx_tdd_up),
+    .sym_valid           (sym_valid),
+    .sym_start           (sym_start),
+    .sym_idle            (sym_idle),
+    .sym_data            (sym_data),
+    .axi_awid            (axi_awid),
+    .axi_awaddr          (axi_awaddr),
+    .axi_awlen           (axi_awlen),
+    .axi_awsize          (axi_awsize),
+    .axi_awburst         (axi_awburst),
+    .axi_awvalid         (axi_awvalid),
+    .axi_awready         (axi_awready),
+    .axi_wdata           (axi_wdata),
+    .axi_wstrb           (axi_wstrb),
+    .axi_wlast           (axi_wlast),
+    .axi_wvalid          (axi_wvalid),
+    .axi_wready          (axi_wready),
+    .axi_bid             (axi_bid),
+    .axi_bresp           (axi_bresp),
+    .axi_bvalid          (axi_bvalid),
+    .axi_bready          (axi_bready),
+    .axi_arid            (axi_arid),
+    .axi_araddr          (axi_araddr),
+    .axi_arlen           (axi_arlen),
+    .axi_arsize          (axi_arsize),
+    .axi_arburst         (axi_arburst),
+    .axi_arvalid         (axi_arvalid),
+    .axi_arready         (axi_arready),
+    .axi_rid             (axi_rid),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp),
+    .axi_rlast           (axi_rlast),
+    .axi_rvalid          (axi_rvalid),
+    .axi_rready          (axi_rready),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr)
+  );
+
+  pkt_source u_source (
+    .clk_pkt   (clk_pkt),
+    .rst_pkt_n (rst_pkt_n),
+    .rst_sym_n (rst_sym_n),
+    .active    (checking),
+    .pkt_valid (pkt_valid),
+    .pkt_ready (pkt_ready),
+    .pkt_data  (pkt_data),
+    .pkt_keep  (pkt_keep),
+    .pkt_last  (pkt_last),
+    .pkt_line  (pkt_line)
+  );
+
+  south_driver u_south (
+    .clk_sym             (clk_sym),
+    .rst_sym_n           (rst_sym_n),
+    .rx_ack_valid        (rx_ack_valid),
+    .rx_ack_line         (rx_ack_line),
+    .rx_ack_sid          (rx_ack_sid),
+    .rx_ack_count        (rx_ack_count),
+    .rx_ack_bitmap       (rx_ack_bitmap),
+    .rx_alloc_valid      (rx_alloc_valid),
+    .rx_alloc_line       (rx_alloc_line),
+    .rx_alloc_data_words (rx_alloc_data_words),
+    .rx_alloc_rmc_words  (rx_alloc_rmc_words),
+    .rx_alloc_dtu_words  (rx_alloc_dtu_words),
+    .rx_sym_start        (rx_sym_start),
+    .rx_sym_rmc          (rx_sym_rmc),
+    .rx_sym_down         (rx_sym_down),
+    .rx_tdd_up           (rx_tdd_up)
+  );
+
+  lane_monitor u_lanes (
+    .clk_sym   (clk_sym),
+    .rst_sym_n (rst_sym_n),
+    .active    (checking),
+    .sym_valid (sym_valid),
+    .sym_start (sym_start),
+    .sym_idle  (sym_idle),
+    .sym_data  (sym_data)
+  );
+
+  axi_slave u_axi (
+    .clk_mem     (clk_mem),
+    .rst_mem_n   (rst_mem_n),
+    .active      (checking),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready)
+  );
+
+  apb_master u_apb (
+    .clk_apb     (clk_apb),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // run settings
+  string       test;
+  real         period_sym;
+  int          seed;
+  realtime     time_limit;
+  logic [31:0] dram_base;
+  int          counter_mode[LINES][COUNTERS];
+  int          baseline[LINES][COUNTERS];
+  int          expected_ack_drops[LINES];
+  bit          acks_auto;
+  int          line_words[LINES];
+  int          line_rmc[LINES];
+  int          line_length[LINES];
+  real         surplus;
+  string       figures[$];
+
+  // clocks
+  // The four clocks start at unrelated phases, so no two edges keep a fixed
+  // relation over a run.
+  task automatic start_clocks();
+    real sym_high;
+    sym_high = $rtoi(period_sym * 500.0) / 1000.0;
+    fork
+      begin
+        #1.7;
+        forever begin
+          clk_sym = 1;
+          #(sym_high);
+          clk_sym = 0;
+          #(period_sym - sym_high);
+        end
+      end
+      begin
+        #2.9;
+        forever begin
+          clk_pkt = 1;
+          #4.0;
+          clk_pkt = 0;
+          #4.0;
+        end
+      end
+      begin
+        #0.45;
+        forever begin
+          clk_mem = 1;
+          #3.75;
+          clk_mem = 0;
+          #3.75;
+        end
+      end
+      begin
+        #6.3;
+        forever begin
+          clk_apb = 1;
+          #10.0;
+          clk_apb = 0;
+          #10.0;
+        end
+      end
+    join_none
+  endtask
+
+  // reporting
+  task automatic finish_run();
+    foreach (figures[f])
+      $display("%s", figures[f]);
+    $display("NOTE checks %0d, errors %0d", checks, errors);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic void figure(string name, int value);
+    figures.push_back($sformatf("FIGURE %s %0d", name, value));
+  endfunction
+
+  // waits
+  task automatic sym_cycles(int count);
+    repeat (count) @(posedge clk_sym);
+  endtask
+
+  task automatic wait_period(int target);
+    while (period_index < target)
+      @(posedge clk_sym);
+  endtask
+
+  task automatic wait_config_in_force();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_apb.read(STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 200);
+    if (!status[0])
+      fail("STATUS never shows the configuration in force");
+  endtask
+
+  // registers
+  task automatic read_counter(int line, int index, output int value);
+    logic [31:0] data;
+    u_apb.read(12'(12'h100 + 32 * line + 4 * index), data);
+    if (data[31:16] != 0)
+      fail($sformatf("counter %0d of line %0d reads %08x", index, line, data));
+    value = int'(data[15:0]);
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] data;
+    int value;
+    u_apb.expect_read(ID_ADDRESS, ID_VALUE);
+    u_apb.expect_read(LINE_CTRL, 0);
+    u_apb.expect_read(RETRY_LIMIT, 2);
+    u_apb.expect_read(DRAM_BASE, 0);
+    u_apb.read(STATUS, data);
+    if ((data & 32'hffff_fffe) != 0)
+      fail($sformatf("STATUS after reset reads %08x", data));
+    for (int k = 0; k < LINES; k++)
+      for (int c = 0; c < COUNTERS; c++) begin
+        read_counter(k, c, value);
+        if (value != 0)
+          fail($sformatf("counter %0d of line %0d is %0d after reset", c, k, value));
+      end
+
+    // addresses outside the map, and writes to read-only registers
+    u_apb.read(12'h014, data, 1);
+    u_apb.read(12'h0fc, data, 1);
+    u_apb.read(12'h180, data, 1);
+    u_apb.read(12'hffc, data, 1);
+    u_apb.write(12'h018, 32'hffff_ffff, 1);
+    u_apb.write(ID_ADDRESS, 32'h1234_5678, 1);
+    u_apb.write(STATUS, 32'hffff_ffff, 1);
+    u_apb.write(12'h100, 32'h0000_ffff, 1);
+    u_apb.write(12'h17c, 32'h0000_ffff, 1);
+    u_apb.expect_read(ID_ADDRESS, ID_VALUE);
+    u_apb.expect_read(12'h100, 0);
+    u_apb.expect_read(12'h17c, 0);
+
+    // unnamed fields read as zero
+    u_apb.write(RETRY_LIMIT, 32'hffff_fffd);
+    u_apb.expect_read(RETRY_LIMIT, 5);
+    u_apb.write(DRAM_BASE, 32'h1234_56ff);
+    u_apb.expect_read(DRAM_BASE, 32'h1220_0000);
+    u_apb.write(LINE_CTRL, 32'hffff_ff00);
+    u_apb.expect_read(LINE_CTRL, 0);
+    u_apb.write(RETRY_LIMIT, 2);
+    u_apb.write(DRAM_BASE, 0);
+  endtask
+
+  task automatic configure(logic [31:0] base, int retry, logic [7:0] control);
+    dram_base = base;
+    base_allowed.push_back(longint'(base[31:21]));
+    u_apb.write(DRAM_BASE, base);
+    u_apb.write(RETRY_LIMIT, retry);
+    u_apb.write(LINE_CTRL, control);
+    u_apb.expect_read(DRAM_BASE, base);
+    u_apb.expect_read(RETRY_LIMIT, retry);
+    u_apb.expect_read(LINE_CTRL, control);
+    for (int k = 0; k < LINES; k++)
+      lines[k].retry_limit = retry;
+    wait_config_in_force();
+    sym_cycles(40);
+  endtask
+
+  task automatic send_allocs();
+    for (int k = 0; k < LINES; k++)
+      u_south.send_alloc(k, line_words[k], line_rmc[k], line_length[k]);
+  endtask
+
+  // traffic at the lines' symbol rates plus a surplus
+  task automatic set_rates(real factor);
+    for (int k = 0; k < LINES; k++)
+      u_source.rate[k] = factor * line_words[k] / SYMBOL_CYCLES;
+  endtask
+
+  // acknowledgements from the far end at every upstream interval
+  task automatic ack_batch();
+    ack_word_t words[$];
+    for (int k = 0; k < LINES; k++) begin
+      words.delete();
+      lines[k].build_acks(words);
+      foreach (words[w])
+        u_south.send_ack(words[w]);
+    end
+  endtask
+
+
+  // the receive path repeats every line's allocation ahead of each frame
+  bit allocs_auto;
+
+  initial begin
+    allocs_auto = 0;
+    forever begin
+      @(posedge clk_sym);
+      if (rx_sym_start && rx_sym_rmc && allocs_auto) begin
+        sym_cycles(100);
+        send_allocs();
+      end
+    end
+  end
+
+  initial begin
+    acks_auto = 0;
+    forever begin
+      @(posedge rx_tdd_up);
+      if (acks_auto) begin
+        sym_cycles(64);
+        ack_batch();
+      end
+    end
+  end
+
+  // dtu words per 1000 cycles over the downstream periods in a range
+  function automatic int words_per_kcycle(int first, int last, bit [3:0] lanes);
+    longint words;
+    longint periods;
+    words = 0;
+    periods = 0;
+    for (int p = first; p <= last && p < PERIODS; p++)
+      if (period_downstream[p]) begin
+        periods++;
+        for (int k = 0; k < LINES; k++)
+          if (lanes[k])
+            words += period_dtu_words[p][k];
+      end
+    if (periods == 0)
+      return 0;
+    return int'(words * 1000 / (periods * SYMBOL_CYCLES));
+  endfunction
+
+  function automatic int idle_words(int first, int last, int lane);
+    int words;
+    words = 0;
+    for (int p = first; p <= last && p < PERIODS; p++)
+      words += period_idle_words[p][lane];
+    return words;
+  endfunction
+
+  // stop ingress and send everything that is staged
+  task automatic drain();
+    int quiet;
+    int start;
+    u_source.enable = 0;
+    while (!u_source.idle())
+      @(posedge clk_pkt);
+    wait_period(period_index + 1);
+    sym_cycles(200);
+    for (int k = 0; k < LINES; k++) begin
+      line_words[k] = 1104;
+      line_rmc[k] = 1104;
+    end
+    send_allocs();
+    u_south.up_periods = 0;
+    for (int k = 0; k < LINES; k++)
+      u_south.line_every[k] = 1;
+    start = period_index;
+    quiet = 0;
+    while (quiet == 0 && period_index < start + 10) begin
+      wait_period(period_index + 1);
+      if (period_index >= start + 3) begin
+        quiet = 1;
+        for (int k = 0; k < LINES; k++)
+          if (period_dtu_words[period_index - 1][k] != 0 || lines[k].replays_outstanding())
+            quiet = 0;
+      end
+    end
+    if (quiet == 0)
+      fail("lanes still busy ten periods after ingress stopped");
+    for (int k = 0; k < LINES; k++)
+      lines[k].drop_tail();
+  endtask
+
+  task automatic snapshot_baseline();
+    for (int k = 0; k < LINES; k++) begin
+      baseline[k][ADMIT_PKTS] = lines[k].delivered + lines[k].aborted;
+      baseline[k][DROP_PKTS] = lines[k].dropped;
+      baseline[k][DTUS] = lines[k].new_dtus;
+      baseline[k][REPLAYS] = lines[k].replays_seen;
+      baseline[k][EXPIRED] = 0;
+      baseline[k][FAILED] = lines[k].expected_failed;
+      baseline[k][ACK_DROPS] = expected_ack_drops[k];
+      baseline[k][AXI_ERRORS] = u_axi.errors_sent[k];
+    end
+  endtask
+
+  task automatic final_counters();
+    int value;
+    int expected;
+    $display("NOTE axi: %0d write bursts, %0d read bursts", u_axi.writes_total, u_axi.reads_total);
+    for (int k = 0; k < LINES; k++) begin
+      if (lines[k].replay_check && lines[k].replays_outstanding())
+        fail($sformatf("line %0d: lost dtus were never replayed", k));
+      for (int c = 0; c < COUNTERS; c++) begin
+        case (c)
+          ADMIT_PKTS: expected = lines[k].delivered + lines[k].aborted;
+          DROP_PKTS:  expected = lines[k].dropped;
+          DTUS:       expected = lines[k].new_dtus;
+          REPLAYS:    expected = lines[k].replays_seen;
+          EXPIRED:    expected = lines[k].expire_bound;
+          FAILED:     expected = lines[k].expected_failed;
+          ACK_DROPS:  expected = expected_ack_drops[k];
+          default:    expected = u_axi.errors_sent[k];
+        endcase
+        expected = (expected - baseline[k][c]) & 'hffff;
+        read_counter(k, c, value);
+        case (counter_mode[k][c])
+          EQUAL:
+            if (value != expected)
+              fail($sformatf("line %0d counter %0d is %0d, expected %0d", k, c, value, expected));
+          AT_MOST:
+            if (value > expected)
+              fail($sformatf("line %0d counter %0d is %0d, expected at most %0d", k, c, value, expected));
+          AT_LEAST:
+            if (value < expected)
+              fail($sformatf("line %0d counter %0d is %0d, expected at least %0d", k, c, value, expected));
+          default: ;
+        endcase
+      end
+      $display("NOTE line %0d: %0d packets delivered, %0d aborted, %0d dropped, %0d dtus, %0d replays, %0d failed",
+               k, lines[k].delivered, lines[k].aborted, lines[k].dropped, lines[k].new_dtus,
+               lines[k].replays_seen, lines[k].expected_failed);
+    end
+  endtask
+
+  // common start of every run
+  task automatic bring_up(logic [7:0] control, int retry);
+    configure(32'h6ae0_0000, retry, control);
+    send_allocs();
+    u_south.start();
+    allocs_auto = 1;
+    wait_period(1);
+    u_source.enable = 1;
+    acks_auto = 1;
+  endtask
+
+  task automatic finish_traffic();
+    acks_auto = 0;
+    allocs_auto = 0;
+    drain();
+    final_counters();
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int figure_value;
+    line_words = '{300, 500, 700, 708};
+    line_rmc = '{352, 552, 652, 652};
+    line_length = '{256, 256, 200, 256};
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].nack_enable = 1;
+      lines[k].nack_permille = 40;
+    end
+    set_rates(1.15);
+    bring_up(8'h0f, 3);
+    wait_period(21);
+    figure_value = words_per_kcycle(6, 19, 4'b1111);
+    figure("sym_words_per_kcycle", figure_value);
+    for (int k = 0; k < LINES; k++)
+      $display("NOTE lane %0d: %0d idle words in periods 6 to 19", k, idle_words(6, 19, k));
+    finish_traffic();
+  endtask
+
+  task automatic run_oversubscribed();
+    int rate_other;
+    set_rates(1.1);
+    u_source.rate[0] = 2.0 * line_words[0] / SYMBOL_CYCLES;
+    bring_up(8'h0f, 2);
+    wait_period(16);
+    for (int k = 1; k < LINES; k++)
+      if (idle_words(6, 14, k) != 0)
+        fail($sformatf("lane %0d: %0d idle words while line 0 is over-subscribed", k, idle_words(6, 14, k)));
+    rate_other = words_per_kcycle(6, 14, 4'b1110);
+    figure("oversubscribed_other_words_per_kcycle", rate_other);
+    finish_traffic();
+    if (lines[0].dropped == 0)
+      fail("line 0 was over-subscribed but dropped no packet");
+    figure("oversubscribed_drops", lines[0].dropped);
+  endtask
+
+  // gate enables seen in STATUS
+  int gate_closed_seen[LINES];
+  int gate_reopened[LINES];
+  bit gate_last[LINES];
+
+  task automatic poll_until(int target, int offset);
+    logic [31:0] status;
+    while (period_index < target || (period_index == target
+           && u_south.phase < offset)) begin
+      u_apb.read(STATUS, status);
+      for (int k = 0; k < LINES; k++) begin
+        if (!status[4 + k])
+          gate_closed_seen[k]++;
+        if (status[4 + k] && !gate_last[k])
+          gate_reopened[k]++;
+        gate_last[k] = status[4 + k];
+      end
+      repeat (20) @(posedge clk_apb);
+    end
+  endtask
+
+  task automatic run_gates();
+    ack_word_t word;
+    int closed_low_power;
+    int closed_disabled;
+    for (int k = 0; k < LINES; k++) begin
+      gate_closed_seen[k] = 0;
+      gate_reopened[k] = 0;
+      gate_last[k] = 1;
+    end
+    set_rates(1.1);
+    u_south.line_every[1] = 3;
+    u_source.rate[1] = 0.01;
+    lines[1].nack_enable = 1;
+    lines[1].nack_permille = 150;
+    lines[0].nack_enable = 1;
+    lines[0].nack_permille = 50;
+    bring_up(8'h0f, 2);
+
+    // line 2 into low power in the middle of period 7
+    poll_until(6, 600);
+    u_south.line_on[2] = 0;
+    poll_until(7, 600);
+    u_apb.write(LINE_CTRL, 32'h4f);
+    lines[2].aborts_allowed++;
+    lines[2].ack_hold = 1;
+
+    // line 3 disabled in the middle of its symbol of period 9
+    poll_until(8, 600);
+    u_south.line_on[3] = 0;
+    poll_until(9, 600);
+    u_apb.write(LINE_CTRL, 32'h47);
+    lines[3].ack_hold = 1;
+
+    // an ack word for a line in low power is dropped
+    poll_until(10, 300);
+    word.line = 2;
+    word.sid = (lines[2].next_sid + 255) % 256;
+    word.count = 1;
+    word.bitmap = 1;
+    u_south.send_ack(word);
+    expected_ack_drops[2]++;
+    closed_low_power = gate_closed_seen[2];
+    closed_disabled = gate_closed_seen[3];
+
+    // line 2 back from low power, line 3 enabled again
+    poll_until(11, 600);
+    if (gate_closed_seen[2] == 0)
+      fail("gate of line 2 never closed in low power");
+    u_apb.write(LINE_CTRL, 32'h07);
+    poll_until(12, 100);
+    u_south.line_on[2] = 1;
+    lines[2].ack_hold = 0;
+    poll_until(12, 600);
+    if (gate_closed_seen[3] == 0)
+      fail("gate of line 3 never closed while disabled");
+    u_apb.write(LINE_CTRL, 32'h0f);
+    lines[3].restart();
+    u_lanes.restart_lane(3);
+    lines[3].ack_hold = 0;
+    poll_until(13, 100);
+    u_south.line_on[3] = 1;
+    poll_until(21, 0);
+
+    if (gate_reopened[1] < 2)
+      fail($sformatf("gate of line 1 reopened %0d times in traffic", gate_reopened[1]));
+    figure("gate_reopenings_line1", gate_reopened[1]);
+    for (int c = 0; c < COUNTERS; c++)
+      counter_mode[3][c] = SKIP;
+    counter_mode[3][ADMIT_PKTS] = AT_LEAST;
+    counter_mode[3][DROP_PKTS] = AT_MOST;
+    counter_mode[3][DTUS] = AT_LEAST;
+    counter_mode[3][REPLAYS] = AT_LEAST;
+    finish_traffic();
+  endtask
+
+  task automatic run_short_packets();
+    int figure_value;
+    for (int k = 0; k < LINES; k++) begin
+      u_source.fixed_bytes[k] = 65;
+      u_source.rate[k] = 0.3;
+    end
+    bring_up(8'h0f, 2);
+    wait_period(16);
+    figure_value = words_per_kcycle(6, 14, 4'b1111);
+    figure("packets65_words_per_kcycle", figure_value);
+    if (figure_value < 1000)
+      fail($sformatf("65-byte packets give %0d words per 1000 cycles", figure_value));
+    finish_traffic();
+  endtask
+
+  task automatic run_replay_request();
+    ack_word_t words[$];
+    ack_word_t nack_word;
+    ack_word_t word;
+    int target;
+    int found;
+    realtime ack_time;
+    realtime latency;
+    realtime bound;
+    u_south.down_periods = 2;
+    set_rates(1.1);
+    u_axi.ready_permille = 1000;
+    u_axi.b_errors[2] = 1;
+    u_axi.r_errors[0] = 1;
+    configure(32'h6ae0_0000, 2, 8'h0f);
+    u_apb.expect_read(RETRY_LIMIT, 2);
+    send_allocs();
+    u_south.start();
+    allocs_auto = 1;
+    wait_period(1);
+    u_source.enable = 1;
+
+    // one NACK for line 0 at the first upstream interval
+    wait_period(3);
+    sym_cycles(64);
+    if (lines[0].received.size() < 2) begin
+      fail("line 0 sent fewer than two dtus in the first frame");
+      return;
+    end
+    target = lines[0].received[1].sid;
+    lines[0].force_nack[target] = 1;
+    lines[0].nack_enable = 1;
+    lines[0].build_acks(words);
+    found = -1;
+    foreach (words[w])
+      for (int b = 0; b < words[w].count; b++)
+        if (!words[w].bitmap[b])
+          found = w;
+    if (found < 0) begin
+      fail("no NACK word was built");
+      return;
+    end
+    nack_word = words[found];
+    u_south.send_ack(nack_word);
+    u_south.wait_acks_sent();
+    ack_time = u_south.ack_sample_time;
+
+    // the same NACK again while the replay is pending
+    u_south.send_ack(nack_word);
+    u_south.send_ack(nack_word);
+    foreach (words[w])
+      if (w != found)
+        u_south.send_ack(words[w]);
+    for (int k = 1; k < LINES; k++) begin
+      words.delete();
+      lines[k].build_acks(words);
+      foreach (words[w])
+        u_south.send_ack(words[w]);
+    end
+    word.line = 1;
+    word.sid = (lines[1].next_sid + 64) % 256;
+    word.count = 4;
+    word.bitmap = 32'hf;
+    u_south.send_ack(word);
+    expected_ack_drops[1]++;
+    sym_cycles(20);
+    u_south.send_ack(nack_word);
+
+    sym_cycles(400);
+    if (u_axi.first_read_time[0][target] < 0) begin
+      fail($sformatf("no replay read of line 0 sid %0d after its NACK", target));
+    end else begin
+      latency = u_axi.first_read_time[0][target] - ack_time;
+      bound = 11 * period_sym + 4 * 7.5;
+      figure("ack_to_read_ps", int'(latency * 1000));
+      if (latency > bound)
+        fail($sformatf("first replay read %0.3f ns after the ack word, bound %0.3f ns", latency, bound));
+    end
+
+    // the replay reads are paced by the readback buffer, so count them later
+    acks_auto = 1;
+    wait_period(6);
+    if (u_axi.header_reads[0][target] != 1)
+      fail($sformatf("one NACK gave %0d replay reads of sid %0d", u_axi.header_reads[0][target], target));
+    if (u_axi.read_words[0][target] != line_length[0])
+      fail($sformatf("replay of sid %0d read %0d words", target, u_axi.read_words[0][target]));
+
+    // two more NACKs of the same dtu: one replay, then the retry limit
+    wait_period(13);
+    if (u_axi.header_reads[0][target] != 2)
+      fail($sformatf("sid %0d was read %0d times, the retry limit allows 2",
+                     target, u_axi.header_reads[0][target]));
+    if (lines[0].expected_failed != 1)
+      fail("the retry limit was not reached");
+    finish_traffic();
+  endtask
+
+  task automatic run_common_loss();
+    int replay_words_before;
+    int replay_words;
+    int start_cycle;
+    int cycles;
+    for (int k = 0; k < LINES; k++) begin
+      line_length[k] = 128;
+      lines[k].nack_enable = 1;
+      lines[k].lost_period = 8;
+    end
+    set_rates(1.1);
+    bring_up(8'h0f, 2);
+    wait_period(11);
+    replay_words_before = 0;
+    for (int k = 0; k < LINES; k++)
+      replay_words_before += lines[k].replay_words;
+    start_cycle = period_start_cycle[11];
+    wait_period(15);
+    replay_words = -replay_words_before;
+    for (int k = 0; k < LINES; k++) begin
+      replay_words += lines[k].replay_words;
+      if (lines[k].replays_outstanding())
+        fail($sformatf("line %0d: replays of the lost symbol not complete by period 15", k));
+    end
+    cycles = u_lanes.last_replay_cycle - start_cycle;
+    if (replay_words == 0 || cycles <= 0) begin
+      fail("no replay of the lost symbol");
+    end else begin
+      figure("replay_words_per_kcycle", replay_words * 1000 / cycles);
+      figure("replay_cycles", cycles);
+    end
+    wait_period(16);
+    finish_traffic();
+  endtask
+
+  task automatic run_single_packet();
+    realtime latency;
+    for (int k = 0; k < LINES; k++) begin
+      u_source.packets_left[k] = 0;
+      u_source.rate[k] = 0.0;
+    end
+    configure(32'h6ae0_0000, 2, 8'h0f);
+    send_allocs();
+    u_south.start();
+    allocs_auto = 1;
+    acks_auto = 1;
+    wait_period(1);
+    sym_cycles(800);
+    u_source.fixed_bytes[2] = 64;
+    u_source.packets_left[2] = 1;
+    u_source.rate[2] = 1.0;
+    u_source.enable = 1;
+    while (lines[2].packet_bytes.size() == 0 || !u_source.idle())
+      @(posedge clk_pkt);
+    wait_period(4);
+    if (lines[2].new_dtus != 1) begin
+      fail("the single packet has not left by period 4");
+    end else begin
+      latency = u_lanes.dtu_end_time[2] - u_source.last_accept_time[2];
+      figure("single_packet_cycles", int'(latency / period_sym));
+      if (latency > 2 * SYMBOL_CYCLES * period_sym)
+        fail($sformatf("single packet took %0.1f cycles", latency / period_sym));
+    end
+    if (lines[2].delivered != 1)
+      fail("the single packet was not delivered");
+    finish_traffic();
+  endtask
+
+  task automatic run_short_dtus();
+    int figure_value;
+    for (int k = 0; k < LINES; k++)
+      line_length[k] = 16;
+    set_rates(1.1);
+    bring_up(8'h0f, 2);
+    wait_period(16);
+    figure_value = words_per_kcycle(6, 14, 4'b1111);
+    figure("short_dtus_words_per_kcycle", figure_value);
+    if (figure_value < 1000)
+      fail($sformatf("16-word dtus give %0d words per 1000 cycles", figure_value));
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].count_expiry();
+      counter_mode[k][EXPIRED] = AT_LEAST;
+      counter_mode[k][ACK_DROPS] = SKIP;
+      if (lines[k].expire_bound == 0)
+        fail($sformatf("line %0d: the window never filled", k));
+    end
+    finish_traffic();
+    figure("short_dtus_expired_bound_line0", lines[0].expire_bound);
+  endtask
+
+  // resets of one domain alone, in mid-traffic
+
+  task automatic reset_traffic_setup();
+    line_words = '{300, 500, 700, 708};
+    line_rmc = '{300, 500, 700, 708};
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].nack_enable = 1;
+      lines[k].nack_permille = 50;
+    end
+    set_rates(1.1);
+    bring_up(8'h0f, 2);
+    wait_period(8);
+    sym_cycles(1000 + $urandom_range(50));
+  endtask
+
+  task automatic run_reset_pkt();
+    reset_traffic_setup();
+    #($urandom_range(7000) / 1000.0);
+    rst_pkt_n = 0;
+    $display("NOTE rst_pkt_n asserted at %0.3f ns", $realtime);
+    for (int k = 0; k < LINES; k++)
+      lines[k].aborts_allowed++;
+    #(40.0 + $urandom_range(7000) / 1000.0);
+    rst_pkt_n = 1;
+    for (int k = 0; k < LINES; k++)
+      counter_mode[k][DROP_PKTS] = AT_MOST;
+    wait_period(16);
+    finish_traffic();
+  endtask
+
+  task automatic run_reset_sym();
+    reset_traffic_setup();
+    #($urandom_range(9000) / 1000.0);
+    rst_sym_n = 0;
+    $display("NOTE rst_sym_n asserted at %0.3f ns", $realtime);
+    for (int k = 0; k < LINES; k++)
+      lines[k].restart();
+    snapshot_baseline();
+    #80.0;
+
+    // an allocation and an ack word in the first cycle after the reset
+    @(negedge clk_sym);
+    #($urandom_range(3500) / 1000.0);
+    rst_sym_n = 1;
+    u_south.first_cycle_access();
+    for (int k = 0; k < LINES; k++)
+      counter_mode[k][DROP_PKTS] = AT_MOST;
+    u_apb.expect_read(LINE_CTRL, 32'h0f);
+    u_apb.expect_read(DRAM_BASE, 32'h6ae0_0000);
+    wait_config_in_force();
+    sym_cycles(40);
+    send_allocs();
+    u_south.start();
+    wait_period(period_index + 12);
+    finish_traffic();
+  endtask
+
+  task automatic run_reset_mem();
+    realtime asserted;
+    realtime released;
+    line_words = '{300, 500, 700, 708};
+    line_rmc = '{300, 500, 700, 708};
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].nack_enable = 1;
+      lines[k].nack_permille = 50;
+    end
+    set_rates(1.1);
+    bring_up(8'h0f, 2);
+    // a replay read cut by the reset is not judged, so wait for the replays to end
+    wait_period(8);
+    while ((lines[0].replays_outstanding() || lines[1].replays_outstanding()
+            || lines[2].replays_outstanding() || lines[3].replays_outstanding())
+           && period_index < 10)
+      @(posedge clk_sym);
+    if (period_index >= 10)
+      fail("replays still pending when the clk_mem reset was due");
+    sym_cycles(200 + $urandom_range(50));
+    #($urandom_range(7000) / 1000.0);
+    asserted = $realtime;
+    rst_mem_n = 0;
+    $display("NOTE rst_mem_n asserted at %0.3f ns", $realtime);
+    #(45.0 + $urandom_range(7000) / 1000.0);
+    rst_mem_n = 1;
+    released = $realtime;
+    u_axi.disturbed_until = released + 3000.0;
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].nack_block_from = asserted - 500.0;
+      lines[k].nack_block_to = released + 500.0;
+    end
+    counter_mode[0][AXI_ERRORS] = EQUAL;
+    wait_period(16);
+    finish_traffic();
+  endtask
+
+  task automatic run_reset_apb();
+    int dtus_before[LINES];
+    bit released;
+    logic [31:0] new_base;
+    line_words = '{300, 500, 700, 708};
+    line_rmc = '{300, 500, 700, 708};
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].nack_enable = 1;
+      lines[k].nack_permille = 50;
+    end
+    set_rates(1.1);
+    bring_up(8'h0f, 3);
+    wait_period(7);
+    sym_cycles(600);
+    u_south.line_on = 0;
+    wait_period(8);
+    sym_cycles(600);
+    for (int k = 0; k < LINES; k++)
+      read_counter(k, DTUS, dtus_before[k]);
+
+    // the register file alone in reset, with a write waiting at its port
+    new_base = 32'h3520_0000;
+    base_allowed.push_back(0);
+    base_allowed.push_back(longint'(new_base[31:21]));
+    @(posedge clk_apb);
+    #($urandom_range(9000) / 1000.0);
+    rst_apb_n = 0;
+    $display("NOTE rst_apb_n asserted at %0.3f ns", $realtime);
+    u_axi.disturbed_until = 1.0e12;
+    released = 0;
+    u_apb.allow_wait = 1;
+    fork
+      begin
+        #(120.0 + $urandom_range(9000) / 1000.0);
+        rst_apb_n = 1;
+        released = 1;
+      end
+    join_none
+    repeat (2) @(posedge clk_apb);
+    u_apb.write(DRAM_BASE, new_base);
+    if (!released)
+      fail("APB write completed while the register file was in reset");
+    wait (released);
+    u_apb.allow_wait = 0;
+    u_apb.expect_read(ID_ADDRESS, ID_VALUE);
+    u_apb.expect_read(DRAM_BASE, new_base);
+    u_apb.expect_read(LINE_CTRL, 0);
+    u_apb.expect_read(RETRY_LIMIT, 2);
+    for (int k = 0; k < LINES; k++) begin
+      int after;
+      read_counter(k, DTUS, after);
+      if (after < dtus_before[k])
+        fail($sformatf("line %0d: DTUS fell from %0d to %0d across the APB reset", k, dtus_before[k], after));
+    end
+
+    // lines are disabled from period 9, configuration written again
+    // A dtu written across the change of DRAM_BASE is split between two
+    // slots. It is flushed with its line, so its slots are not judged.
+    wait_period(9);
+    sym_cycles(100);
+    u_axi.disturbed_until = $realtime + 5000.0;
+    u_apb.write(RETRY_LIMIT, 3);
+    u_apb.write(LINE_CTRL, 32'h0f);
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].restart();
+      u_lanes.restart_lane(k);
+      counter_mode[k][ADMIT_PKTS] = AT_LEAST;
+      counter_mode[k][DROP_PKTS] = SKIP;
+      counter_mode[k][DTUS] = AT_LEAST;
+      counter_mode[k][REPLAYS] = AT_LEAST;
+      counter_mode[k][FAILED] = AT_LEAST;
+    end
+    u_south.line_on = 4'hf;
+    wait_period(20);
+    finish_traffic();
+  endtask
+
+  initial begin
+    model_init();
+    clk_sym = 0;
+    clk_pkt = 0;
+    clk_mem = 0;
+    clk_apb = 0;
+    rst_sym_n = 0;
+    rst_pkt_n = 0;
+    rst_mem_n = 0;
+    rst_apb_n = 0;
+    checking = 0;
+    figures.delete();
+    for (int k = 0; k < LINES; k++) begin
+      expected_ack_drops[k] = 0;
+      line_words[k] = 552;
+      line_rmc[k] = 552;
+      line_length[k] = 256;
+      for (int c = 0; c < COUNTERS; c++) begin
+        counter_mode[k][c] = EQUAL;
+        baseline[k][c] = 0;
+      end
+    end
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_sym))
+      period_sym = 9.435;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    u_source.cycle_ratio = 8.0 / period_sym;
+    start_clocks();
+
+    time_limit = 1_000_000.0;
+    fork
+      begin
+        #(time_limit);
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test, time_limit));
+        finish_run();
+      end
+    join_none
+
+    // all four resets act before any output is judged
+    #150.0;
+    checking = 1;
+    #53.3;
+    rst_apb_n = 1;
+    #8.4;
+    rst_pkt_n = 1;
+    #5.4;
+    rst_mem_n = 1;
+    #7.8;
+    rst_sym_n = 1;
+    sym_cycles(20);
+
+    register_checks();
+    $display("NOTE run %s, clk_sym period %0.3f ns", test, period_sym);
+    case (test)
+      "workload":       run_workload();
+      "oversubscribed": run_oversubscribed();
+      "gates":          run_gates();
+      "packets65":      run_short_packets();
+      "replay_request": run_replay_request();
+      "common_loss":    run_common_loss();
+      "single_packet":  run_single_packet();
+      "short_dtus":     run_short_dtus();
+      "reset_pkt":      run_reset_pkt();
+      "reset_sym":      run_reset_sym();
+      "reset_mem":      run_reset_mem();
+      "reset_apb":      run_reset_apb();
+      default:          fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+endmodule

@@ -1,0 +1,208 @@
+`timescale 1ns/1ps
+
+module pkt_source
+  import dtu_ref_pkg::*;
+(
+  input  logic        clk_pkt,
+  input  logic        rst_pkt_n,
+  input  logic        rst_sym_n,
+  input  logic        active,
+  output logic        pkt_valid,
+  input  logic        pkt_ready,
+  output logic [63:0] pkt_data,
+  output logic [7:0]  pkt_keep,
+  output logic        pkt_last,
+  output logic [1:0]  pkt_line
+);
+
+  // knobs, set by the test
+  bit          enable;
+  real         rate[LINES];
+  real         cycle_ratio;
+  int          fixed_bytes[LINES];
+  int          packets_left[LINES];
+  int          gap_permille;
+
+  // packet in progress on each line
+  bit          busy[LINES];
+  int          seq[LINES];
+  int          length[LINES];
+  int          position[LINES];
+  real         credit[LINES];
+
+  int          current;
+  int          run;
+  int          run_limit;
+  bit          holding;
+  bit          in_reset;
+  int          words_accepted;
+  int          stall_cycles;
+  realtime     last_accept_time[LINES];
+
+  initial begin
+    enable = 0;
+    cycle_ratio = 8.0 / 9.435;
+    gap_permille = 0;
+    current = 0;
+    run = 0;
+    run_limit = 1;
+    holding = 0;
+    in_reset = 1;
+    words_accepted = 0;
+    stall_cycles = 0;
+    for (int k = 0; k < LINES; k++) begin
+      rate[k] = 0.25;
+      fixed_bytes[k] = 0;
+      packets_left[k] = -1;
+      busy[k] = 0;
+      seq[k] = 0;
+      length[k] = 0;
+      position[k] = 0;
+      credit[k] = 0.0;
+      last_accept_time[k] = 0;
+    end
+    pkt_valid = 0;
+    pkt_data = 0;
+    pkt_keep = 0;
+    pkt_last = 0;
+    pkt_line = 0;
+  end
+
+  function automatic int mixed_length();
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 35)
+      return $urandom_range(127, 64);
+    if (choice < 60)
+      return $urandom_range(511, 128);
+    if (choice < 75)
+      return $urandom_range(1023, 512);
+    return $urandom_range(1522, 1024);
+  endfunction
+
+  function automatic bit can_send(int k);
+    if (credit[k] < 1.0)
+      return 0;
+    if (busy[k])
+      return 1;
+    return enable && packets_left[k] != 0 && rate[k] > 0.0;
+  endfunction
+
+  function automatic void open_packet(int k);
+    length[k] = fixed_bytes[k] > 0 ? fixed_bytes[k] : mixed_length();
+    seq[k] = lines[k].add_packet(length[k]);
+    position[k] = 0;
+    busy[k] = 1;
+    if (packets_left[k] > 0)
+      packets_left[k]--;
+  endfunction
+
+  function automatic void drive_word(int k);
+    logic [63:0] data;
+    int bytes;
+    bytes = length[k] - position[k];
+    if (bytes > 8)
+      bytes = 8;
+    data = {$urandom, $urandom};
+    for (int b = 0; b < bytes; b++)
+      data[8 * b +: 8] = packet_byte(k, seq[k], position[k] + b);
+    pkt_valid <= 1;
+    pkt_data <= data;
+    pkt_keep <= 8'((1 << bytes) - 1);
+    pkt_last <= position[k] + bytes == length[k];
+    pkt_line <= 2'(k);
+  endfunction
+
+  function automatic bit idle();
+    for (int k = 0; k < LINES; k++)
+      if (busy[k])
+        return 0;
+    return !holding;
+  endfunction
+
+  always @(posedge clk_pkt) begin
+    int pick;
+    bit found;
+
+    for (int k = 0; k < LINES; k++) begin
+      credit[k] += rate[k] * cycle_ratio;
+      if (credit[k] > 16.0)
+        credit[k] = 16.0;
+    end
+
+    // ready must stay low through either reset and its first cycle after
+    if (!rst_pkt_n || !rst_sym_n) begin
+      if (active && pkt_ready)
+        fail("pkt_ready high while a reset behind the West port is asserted");
+      in_reset = 1;
+    end else begin
+      if (in_reset && active && pkt_ready)
+        fail("pkt_ready high in the first clk_pkt cycle after a reset");
+      in_reset = 0;
+    end
+
+    if (pkt_valid && !pkt_ready)
+      stall_cycles++;
+
+    // accepted word
+    if (pkt_valid && pkt_ready) begin
+      int k;
+      k = int'(pkt_line);
+      if (position[k] == 0)
+        lines[k].packet_accepted(seq[k], symcount);
+      position[k] += 8;
+      words_accepted++;
+      last_accept_time[k] = $realtime;
+      if (position[k] >= length[k])
+        busy[k] = 0;
+      holding = 0;
+    end
+
+    // a reset abandons every packet that has words in the block
+    if (!rst_pkt_n || !rst_sym_n)
+      for (int k = 0; k < LINES; k++)
+        if (busy[k] && position[k] > 0) begin
+          busy[k] = 0;
+          if (holding && int'(pkt_line) == k)
+            holding = 0;
+        end
+
+    if (pkt_valid && !pkt_ready && holding) begin
+      // hold the offered word
+    end else begin
+      pkt_valid <= 0;
+      holding = 0;
+      found = 0;
+      if ($urandom_range(999) >= gap_permille) begin
+        if (run < run_limit && can_send(current)) begin
+          pick = current;
+          found = 1;
+        end else begin
+          for (int step = 1; step <= LINES && !found; step++) begin
+            pick = (current + step) % LINES;
+            if (can_send(pick))
+              found = 1;
+          end
+          if (!found && can_send(current)) begin
+            pick = current;
+            found = 1;
+          end
+          if (found && pick != current) begin
+            run = 0;
+            run_limit = $urandom_range(8, 1);
+          end
+        end
+      end
+      if (found) begin
+        if (!busy[pick])
+          open_packet(pick);
+        credit[pick] -= 1.0;
+        current = pick;
+        run++;
+        drive_word(pick);
+        holding = 1;
+      end
+    end
+  end
+
+endmodule
