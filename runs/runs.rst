@@ -1,0 +1,19 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are at
+the slow corner (setup) and the fast corner (hold) with 5% derates, in the
+flow's own timing unless the record says otherwise.
+
+=== ========= ================= ========= ========= ========= ======== ===== ========= =========
+Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
+=== ========= ================= ========= ========= ========= ======== ===== ========= =========
+1   (a)       placement         -3.282    -392.0    not run   not run  -     128,107   56.0%
+2   36b7c87   placement         +1.163    0         not run   not run  -     115,669   57.6%
+3   (a)       routing, GDS      +0.659    0         +0.070    0        0     128,107   not read
+4   36b7c87   routing, GDS      +0.546    0         +0.100    0        0     115,669   59.2%
+=== ========= ================= ========= ========= ========= ======== ===== ========= =========
+
+(a) The RTL as first integrated, before commit b53450e, which is close to it.
+Cells are the synthesized netlist's. Run 3 used the development placement of
+run 1. Overflow 0 means no global-route cell over its full capacity.
