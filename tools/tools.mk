@@ -30,3 +30,11 @@ cp -r $(3) $(1)/in/hints
 sed -e 's|@LIBS@|$(foreach lib,$(KIT_LIBS),"$(lib)",)|; s|,]|]|' tools/eqcheck.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 endef
+
+# $(call simulate,TOP,LOG,FILES,PARAMETERS,PLUSARGS): a four-state run from X
+# with the cells' specify blocks off; PARAMETERS are NAME=VALUE pairs for the
+# top, and SIM_ERRORS matches the simulator's own error lines
+SIM_LIMIT ?= 1800
+SIM_ERRORS := ^(ERROR|FATAL):
+simulate = timeout $(SIM_LIMIT) poppy sim --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+	$(foreach parameter,$(4),-G$(parameter)) $(3) $(5) > $(2) 2>&1
