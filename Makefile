@@ -178,3 +178,67 @@ ci:
 	$(MAKE) --no-print-directory ci-flow equivalence early
 
 FORCE:
+
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails
+SIMCHECKS ?= build/simchecks
+SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call simulation_verdict,LOG,NAME,STATUS): passes on a zero status with the
+# bench's pass line and no failure or simulator error in the log
+define simulation_verdict
+if [ $(3) -eq 0 ] && grep -q '^$(2) PASS' $(1) && ! grep -Eq '$(2) FAIL|$(SIM_ERRORS)' $(1); then \
+  grep '^$(2) PASS' $(1); \
+else \
+  tail -n 20 $(1); \
+  echo "$(2) failed, status $(3), log $(1)"; exit 1; \
+fi
+endef
+
+# chain lengths of the stitched netlist, checked against the chain table
+scan_lengths = mkdir -p $(SIMCHECKS) && $(PYTHON_EXE) tests/scan_shift/chains.py constraints/scan_chains.tcl \
+	$(LAYOUT)/scan_chains.tsv $(LAYOUT)/final.v $(SIMCHECKS)/scan_lengths.hex
+
+scan-shift: $(LAYOUT)/final.odb
+	@$(scan_lengths)
+	@chains=$$(wc -l < $(SIMCHECKS)/scan_lengths.hex); status=0; \
+	$(call simulate,scan_shift_tb,$(SIMCHECKS)/scan_shift.log,$(SIM_MODELS) $(LAYOUT)/final.v \
+	  tests/scan_shift/scan_shift_tb.sv,CHAINS=$$chains,+lengths=$(SIMCHECKS)/scan_lengths.hex) || status=$$?; \
+	$(call simulation_verdict,$(SIMCHECKS)/scan_shift.log,SCAN SHIFT,$$status)
+
+# the first flop of chain 5 bypassed in a copy of the netlist must fail
+scan-shift-fails: $(LAYOUT)/final.odb
+	@$(scan_lengths)
+	@$(PYTHON_EXE) tests/cases/skip_scan_flop.py $(LAYOUT)/final.v $(LAYOUT)/scan_chains.tsv 5 \
+	  $(SIMCHECKS)/skip_scan_flop.v
+	@chains=$$(wc -l < $(SIMCHECKS)/scan_lengths.hex); \
+	if $(call simulate,scan_shift_tb,$(SIMCHECKS)/scan_shift_bad.log,$(SIM_MODELS) $(SIMCHECKS)/skip_scan_flop.v \
+	  tests/scan_shift/scan_shift_tb.sv,CHAINS=$$chains,+lengths=$(SIMCHECKS)/scan_lengths.hex); then \
+	  echo "the scan shift passed tests/cases/skip_scan_flop.py"; exit 1; fi
+	@grep -q '^scan shift: chain 5 ' $(SIMCHECKS)/scan_shift_bad.log || { echo "chain 5 not reported"; exit 1; }
+	@grep -E '^scan shift: chain|SCAN SHIFT FAIL' $(SIMCHECKS)/scan_shift_bad.log
+	@echo "broken chain refused as expected"
+
+# no unknown control output after reset, from the RTL
+four-state: $(FILE_LIST) $(RTL)
+	@mkdir -p $(SIMCHECKS)
+	@status=0; \
+	$(call simulate,four_state_tb,$(SIMCHECKS)/four_state.log,$(SIM_MODELS) $(RTL) tests/four_state/four_state_tb.sv) \
+	  || status=$$?; \
+	$(call simulation_verdict,$(SIMCHECKS)/four_state.log,FOUR STATE,$$status)
+
+# a register without its reset, patched into a copy of the RTL, must fail
+FOUR_STATE_BAD := $(SIMCHECKS)/four_state_bad
+four-state-fails: $(FILE_LIST) $(RTL) tests/cases/skid_count_no_reset.patch
+	@rm -rf $(FOUR_STATE_BAD) && mkdir -p $(FOUR_STATE_BAD)
+	@cp --parents $(RTL) $(FOUR_STATE_BAD)
+	@patch -s -d $(FOUR_STATE_BAD) -p1 < tests/cases/skid_count_no_reset.patch
+	@if $(call simulate,four_state_tb,$(SIMCHECKS)/four_state_bad.log,$(SIM_MODELS) \
+	  $(addprefix $(FOUR_STATE_BAD)/,$(RTL)) tests/four_state/four_state_tb.sv); then \
+	  echo "the four-state run passed tests/cases/skid_count_no_reset.patch"; exit 1; fi
+	@grep 'FOUR STATE FAIL' $(SIMCHECKS)/four_state_bad.log || { echo "no unknown output reported"; exit 1; }
+	@echo "missing reset refused as expected"
