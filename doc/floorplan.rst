@@ -1,0 +1,136 @@
+Floorplan and clocking
+======================
+
+The floorplan follows the data flow. Ingress enters on the West edge, the
+South edge carries acknowledgement, allocation and timing words and the scan
+ports, the four symbol lanes leave on the East edge, and the AXI4 and APB
+interfaces sit on the North edge. The staging SRAMs, which feed the lanes,
+form one column on the East edge. The descriptor SRAMs and the scheduler sit
+in the middle of the shared region to the West. The scripts that build it find
+every object by query (flow/floorplan.tcl, flow/pdn.tcl, flow/cts.tcl), and
+the sizes below are recomputed from the netlist at every run. Figures in this
+page are from run 4 (runs/runs.rst).
+
+Outline
+-------
+
+The core is sized for 56% starting utilization, counted as standard cells
+after the scan swap plus macros over the core area, at 1.4:1 width to height.
+
+=========================================== ===================
+Item                                        Run 4
+=========================================== ===================
+Standard cells after the scan swap          2,286,456 um2
+Macros (4 x 1024x64, 4 x 256x32)            1,440,851 um2
+Core at 56%                                 6,655,905 um2
+Core, rows of 3.78 um and sites of 0.48 um  3053.3 x 2181.1 um
+Die, with a 10 um margin                    3073.4 x 2203.7 um
+=========================================== ===================
+
+The standard cells are about twice the area that the first plan estimated,
+because the flop-based buffers hold 22,804 flops instead of 13,000, so the
+core is 6.66 mm2 rather than 4.45 mm2.
+
+Macros
+------
+
+The four staging SRAMs (784.48 x 336.46 um) stand in one column against the
+East edge of the core, line 0 at the top. Lines 0 and 1 face each other with
+their pin edges across one channel, and lines 2 and 3 across the other. Each
+channel is (2181.1 - 4 x 336.46) / 2 = 417.6 um high. It holds both lines'
+read-capture flops, the hold delay cells on the SRAM inputs and the mapper
+lanes that run to the East pins. The 64 read-capture flops of each SRAM are
+fixed in the first rows under its pins, because the read access of about 7.4
+ns at the slow corner leaves little of the 9.435 ns period for wire.
+
+The four descriptor SRAMs (702.83 x 136.97 um) are stacked in the middle of
+the shared region in two pairs, the upper pair with pins down and the lower
+pair with pins up. A band of 150 um between the pairs holds the scheduler and
+its 32 read-capture flops per SRAM, and 40 um separate the SRAMs of a pair.
+Every macro has a 10 um halo with a hard placement blockage. No macro is
+rotated by 90 degrees, because the Metal5 straps must cross their vertical
+Metal4 supply pins.
+
+Line regions
+------------
+
+Each line region is the band of its staging SRAM, its half of the channel, and
+the logic block West of the SRAM, sized so that the line's cells fill it to
+55%. The regions span x from 1247.1 to 3063.4 um and hold about 19,900 cells
+each. Cells created by repair inside a region join it before legalization, so
+no cell is pushed out of its region. The regions are removed before the clock
+tree, so that clock buffers can sit at their sinks.
+
+Power grid
+----------
+
+============ ============================================ =========================
+Layer        Use                                          Size
+============ ============================================ =========================
+Metal1       standard-cell rails                          0.44 um, every row
+Metal5       straps over the SRAMs, crossing their Metal4 2 um at a 30 um pitch
+             supply pins (VDD!, VDDARRAY!, VSS!)
+TopMetal1    straps over the whole core, the block's      6 um at a 60 um pitch
+             supply pins
+============ ============================================ =========================
+
+Metal1 and Metal5 both run horizontally, so the rails drop straight to the
+TopMetal1 straps through stacked vias. The Metal5 straps are kept to a 30 um
+pitch so that most Metal5 tracks over the SRAMs stay free for signals, which
+have no other layer across a macro. TopMetal2 is not used. The chip feeds the
+TopMetal1 straps from its own TopMetal2 straps.
+
+Pins
+----
+
+============ ===================================================================
+Edge         Pins
+============ ===================================================================
+West         ``pkt_*``, ``clk_pkt``, ``rst_pkt_n``
+South        ``rx_*``, ``scan_*``, ``test_mode``, ``rst_sym_n``
+East         ``sym_*``, each lane beside its staging SRAM's band
+North        ``axi_*``, ``clk_mem``, ``rst_mem_n``, ``apb_*``, ``clk_apb``,
+             ``rst_apb_n``, ``clk_sym`` at the centre
+============ ===================================================================
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access only.
+
+Clock trunk
+-----------
+
+``clk_sym`` enters at the centre of the North edge. One trunk of sg13g2_buf_16
+cells on double-width, double-spaced wires runs to a split point at mid-height,
+on the centre line of the line-region logic. From there an H of equal branches
+reaches the four line taps, each with its regional gate (``u_line_gateN``, an
+sg13g2_slgcp_1) at the tap, and a fifth branch reaches the shared tap. The
+shared branch has one stage fewer than the line branches, because the shared
+region's tree behind its local clock gates is deeper. The SRAM clock pins and
+the read-capture flops of a line hang on that line's region tree.
+
+================================ ========= ===================== =============
+Figure                           Limit     Run 4 (measured)      Plan
+================================ ========= ===================== =============
+Insertion delay, latest sink     2.7 ns    2.470 ns              2.31 ns
+Skew at flops and SRAM pins      0.6 ns    0.680 ns              0.46 ns
+Spread of regional gate outputs  0.15 ns   0.146 ns              0.13 ns
+Tap latency, lines 0 to 3        none      0.834 to 0.956 ns     1.0 ns
+Tap latency, shared              none      0.664 / 0.744 ns
+clk_sym flops behind a gate      60%       79.1%                 70%
+================================ ========= ===================== =============
+
+Figures are at the slow corner with 5% derates, from extracted parasitics of
+the routed database (flow/measure_clock.tcl). Skew and spread count late
+against early arrivals, less the credit of the last common trunk pin. The
+enable of each regional gate is a flop in ``rtx_sched`` that is clocked at a
+leaf, later than the gate's own clock pin, so the enable path loses the
+tap-to-leaf latency. It is timed as an ordinary clock-gating check, with
+5.9 ns of setup slack after the tree on the development placement.
+
+Scan
+----
+
+The flops are stitched by location into 48 chains after a first global
+placement: 40 on ``clk_sym``, 3 on ``clk_pkt``, 3 on ``clk_mem`` and 2 on
+``clk_apb``. No chain mixes clocks or ends on the first stage of a
+synchronizer, and the longest holds 521 flops. The chain table is
+constraints/scan_chains.tcl.
