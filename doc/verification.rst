@@ -27,11 +27,13 @@ File               Contents
 
 The four clocks run at their own periods from unrelated start phases. The
 ``clk_sym`` period comes from ``+period_ns`` (9.435 ns by default). Every reset
-is asserted from time 0, so outputs are judged only after reset has acted.
-Inputs driven from a task change 1 ns after their clock edge, never at it.
-Every run starts with the register checks, then writes ``DRAM_BASE``,
-``RETRY_LIMIT`` and ``LINE_CTRL``, waits for ``STATUS`` bit 0 and starts the
-frames. A TDD frame has four downstream symbol periods and one upstream period
+falls 0.1 ns after time 0, ahead of the first clock edge, so that it acts on a
+random start as well, and outputs are judged only after reset has acted.
+``rst_sym_n`` is released last, after the register file has been read with the
+clk_sym domain still in reset. Inputs driven from a task change 1 ns after
+their clock edge, never at it. Every run starts with the register checks, then
+writes ``DRAM_BASE``, ``RETRY_LIMIT`` and ``LINE_CTRL``, waits for ``STATUS``
+bit 0 and starts the frames. A TDD frame has four downstream symbol periods and one upstream period
 of 2208 cycles each. The first downstream symbol of a frame is the RMC symbol.
 Allocation words for every line are sent once before the first frame and again
 ahead of every frame.
@@ -51,7 +53,9 @@ East lanes:
   starts with ``sym_start`` within 24 cycles of ``rx_sym_start``, never in two
   consecutive cycles, and carries exactly the symbol's words
   (``rx_alloc_rmc_words`` or ``rx_alloc_data_words``, capped at 1104)
-- ``sym_valid`` is low while ``rst_sym_n`` is asserted
+- ``sym_valid`` and ``sym_start`` are low while ``rst_sym_n`` is asserted, and
+  on each lane until the first period after the reset whose plan gives the line
+  a symbol
 - idle words have zero data and fall only between dtus
 - a dtu whose SID is the next one in order is new: its line field, length, byte
   count, padding (zero), end offset and time stamp are checked, and its payload
@@ -75,14 +79,44 @@ AXI slave:
   exactly L - 1 payload words
 - a read names a slot whose header write has had its B response, and stays
   inside the dtu
-- W is never offered ahead of its AW, and no channel changes its payload or drops
-  valid before the handshake
+- W is never offered ahead of its AW, no channel changes its payload or drops
+  valid before the handshake, and ``wvalid`` stays high from the first beat of
+  a burst to its last, because AW is issued only once the whole burst has
+  crossed to the clk_mem side
+- at most two bursts have been accepted on AW without any of their W beats
+- a write burst whose W was not complete when ``rst_sym_n`` was asserted, or
+  whose AW came within 16 ``clk_mem`` cycles after the reset, may carry zero
+  data, so its beats and its slot are not judged
 - no valid is offered while ``rst_mem_n`` is asserted or in the first
   ``clk_mem`` cycle after it
 
 APB: register reset values, ``pslverr`` for addresses outside the map and for
-writes to read-only registers (which then have no effect), unnamed fields read
-as zero, and completion in the first access cycle outside resets.
+writes to read-only registers (which then have no effect), and unnamed fields
+read as zero. Wait states are judged on every access:
+
+=================================== ===========================================
+Access                              Wait states
+=================================== ===========================================
+read of ``STATUS`` or a counter     3 to 5
+the same with ``rst_sym_n`` held    0, and the data is zero
+through the access
+any other read, and every write     0
+an access during ``rst_apb_n``      any, and ``apb_pready`` must stay low while
+                                    the reset is asserted
+=================================== ===========================================
+
+A read during which ``rst_sym_n`` changes is not held to a count. Accesses
+start at least five ``clk_apb`` cycles after ``rst_apb_n`` is released, and
+fetched reads at least 20 ``clk_sym`` cycles after ``rst_sym_n``, so that the
+reset synchronizers have let go.
+
+Reset values: ``STATUS`` and all 32 counters read zero while ``rst_sym_n`` is
+held at the start of every run and in ``reset_sym``, and the counters read zero
+again once it is released. ``STATUS`` bit 0 is not judged after the release,
+because the time at which the configuration is in force again is not
+specified, and neither are the gate bits in ``reset_sym``, where the lines are
+enabled again. After every other reset the counters are kept, and ``STATUS``
+bit 0 must rise again.
 
 West: ``pkt_ready`` is low while ``rst_pkt_n`` or ``rst_sym_n`` is asserted and
 in the first ``clk_pkt`` cycle after either ends.
@@ -103,26 +137,44 @@ new ones in runs of up to 32 SIDs and each replay in a word of its own. A run
 marks dtus lost at random, by SID or by the symbol period they were sent in.
 A lost dtu below the retry limit must be replayed before the next interval.
 One at the limit is counted as an expected failure and must not be read again.
+The replay of a dtu that was acknowledged while it was being read is checked
+like any other and then discarded as a duplicate, without an answer.
 
 Runs
 ----
 
-Each run is selected with ``+test=NAME``.
+Each run is selected with ``+test=NAME``. A failing run prints ``BENCH FAIL``
+and ends through ``$fatal``, so that the simulator's exit status is non-zero. A
+passing run ends with ``BENCH PASS`` as its last line.
 
 ================= ========================= ===============================================
 Run               Design review finding     What it does and checks
 ================= ========================= ===============================================
-workload          R1, R5 (load)             lines at 300, 500, 700 and 708 words per data
+workload          R1, R5 (load), D1         lines at 300, 552, 648 and 708 words per data
                                             symbol (352, 552, 652 and 652 per RMC symbol),
-                                            dtus of 256, 256, 200 and 256 words, mixed
+                                            dtus of 256, 242, 200 and 256 words, mixed
                                             packets of 64 to 1522 bytes at 1.15 times each
-                                            line's rate, 4% of dtus lost, retry limit 3,
-                                            four frames
+                                            line's rate, 4% of dtus lost, retry limit 3;
+                                            lane 1 carries no idle word in frames 2 to 4
+                                            and some dtus span symbols; in frame 5 line 1
+                                            is cut to 200 words per symbol with its
+                                            242-word dtus staged, and must go on with no
+                                            idle word in the three symbols after, which
+                                            complete three dtus or more, one of them new,
+                                            and at least two that span symbols
 oversubscribed    R1                        line 0 offered twice its rate, the others 1.1
                                             times theirs: lines 1 to 3 carry no idle word
                                             in frames 2 and 3, line 0 drops packets, and
                                             ``DROP_PKTS`` matches the gaps in its stream
-gates             R2                        line 2 into low power and back, line 3
+gates             R2, D2                    line 2 (128-word dtus) into low power and back:
+                                            at the boundary a packet of 1522 bytes is held
+                                            after 40 words, one replay of the line is
+                                            being read and a second NACK was sampled about
+                                            three edges earlier; the packet must end
+                                            aborted with its other 151 words taken at the
+                                            port, lines 0 and 3 must each take 200 words
+                                            or more meanwhile, and both replays are read
+                                            once and sent after the line returns; line 3
                                             disabled in the middle of its symbol and
                                             enabled again, line 1 with sparse packets and a
                                             symbol in one of three periods so its gate
@@ -132,13 +184,22 @@ gates             R2                        line 2 into low power and back, line
                                             ``ACK_DROPS``), ``STATUS`` gate bits polled
 packets65         R3                        65-byte packets on every line at full ingress
                                             rate, lanes full in frames 2 and 3
-replay_request    R4, ack to request        one NACK sent three times and once more 20
-                                            cycles later gives exactly one replay read of
-                                            the dtu, inside the bound below; the same dtu
-                                            lost again is read once more, then fails at the
-                                            default retry limit of 2; one ack word outside
-                                            the window (``ACK_DROPS``); one B and one R
-                                            error response (``AXI_ERRORS``)
+replay_request    R4, D4, ack to request    frames of two downstream periods; one NACK sent
+                                            three times and once more 20 cycles later gives
+                                            exactly one replay read of the dtu, inside the
+                                            bound below; the same dtu lost again is read
+                                            once more, then fails at the default retry
+                                            limit of 2; a dtu of line 1 acknowledged once
+                                            the first AR of its replay has been seen and
+                                            before its last R beat, whose replay must still
+                                            be sent once, intact, and never read again; two
+                                            NACKs to line 3 (128-word dtus) in an upstream
+                                            period with no symbol of the line in it or the
+                                            next, no ingress and its gate seen closed in
+                                            ``STATUS``, whose first AR must meet the same
+                                            bound; one ack word outside the window
+                                            (``ACK_DROPS``); one B and one R error
+                                            response (``AXI_ERRORS``)
 common_loss       R5                        dtus of 128 words, everything sent in one
                                             downstream period lost on all four lines,
                                             replays complete before the next upstream
@@ -149,16 +210,24 @@ short_dtus        R7                        16-word dtus fill the window: lanes 
                                             and ``EXPIRED`` is at least the model's bound
 reset_pkt         R8                        ``rst_pkt_n`` alone in mid-traffic, a first
                                             word waiting at the port through the reset
-reset_sym         R8, R9                    ``rst_sym_n`` alone: all lines restart at SID 0
-                                            without new register writes, an allocation and
-                                            an ack word in the first cycle after
+reset_sym         R8, R9                    ``rst_sym_n`` alone, with packets open in the
+                                            block but none waiting at the port: ``STATUS``
+                                            and counters read zero during and after the
+                                            reset, all lines restart at SID 0 without new
+                                            register writes, an allocation and an ack word
+                                            in the first cycle after, write bursts cut by
+                                            the flush exempt from the burst checks
 reset_mem         R8                        ``rst_mem_n`` with the AXI slave's reset, while
                                             no replay read is outstanding
 reset_apb         R8, R9                    ``rst_apb_n`` alone with a write waiting at the
-                                            port, registers back to reset values, counters
-                                            kept, configuration written again with a new
+                                            port, which must not complete in the reset,
+                                            registers back to reset values, counters kept,
+                                            configuration written again with a new
                                             ``DRAM_BASE``
 ================= ========================= ===============================================
+
+In ``reset_pkt``, ``reset_mem`` and ``reset_apb``, ``STATUS`` bit 0 must read
+1 again after the reset.
 
 The replay request bound follows the specification's pipeline. The ack word is
 sampled at edge 1 and its request enters the queue at edge 9, 8 periods later.
@@ -166,7 +235,8 @@ Three more ``clk_sym`` edges are allowed for the queue read and the write into
 the clock-crossing FIFO, and four ``clk_mem`` edges for the phase, the two
 synchronizer stages and the AR register. The first AR must follow the ack word's
 sampling edge within 11 × 9.435 ns + 4 × 7.5 ns = 133.8 ns, with ``arready``
-held high.
+held high. It is applied to the first NACK of ``replay_request`` and to the
+NACKs to its quiet line.
 
 Figures
 -------
@@ -177,12 +247,15 @@ Figure                              Meaning
 ``sym_words_per_kcycle``            workload: dtu words (new and replayed, headers
                                     included, idle words excluded) on the four lanes
                                     per 1000 ``clk_sym`` cycles over the downstream
-                                    periods of frames 2 to 4; the goal is 1000
+                                    periods of frames 2 to 4, before the cut; the goal
+                                    is 1000
 ``oversubscribed_other_words_per_kcycle`` the same over lines 1 to 3 in frames 2 and 3
 ``oversubscribed_drops``            packets of line 0 dropped
 ``gate_reopenings_line1``           times ``STATUS`` showed line 1's gate reopen
 ``packets65_words_per_kcycle``      as ``sym_words_per_kcycle``, frames 2 and 3
 ``ack_to_read_ps``                  ack word sampled to the first AR of its replay
+``quiet_ack_to_read_ps``            the same for the NACKs to a line without a
+                                    symbol in the current or next period
 ``replay_words_per_kcycle``         replayed words on the four lanes per 1000 cycles,
                                     from the start of the next downstream interval to
                                     the last replay
@@ -196,8 +269,15 @@ Figure                              Meaning
 What is not checked
 -------------------
 
-- that AW waits until the whole burst is on the ``clk_mem`` side, which the
-  ports cannot show
+- that AW waits until the whole burst is on the ``clk_mem`` side, beyond the
+  gap-free W that follows from it
+- the data of write bursts finished after ``rst_sym_n``, which may be zero for
+  any word, and the B responses that the master discards after it
+- ``STATUS`` bit 0 between the release of a reset and the resend of the
+  configuration, and the gate bits just after ``rst_sym_n``
+- that the aborted packet of a low-power entry holds exactly the words taken
+  before the boundary, which depends on the ingress FIFO's fill; its bytes
+  must only be a prefix of the packet
 - a replay read outstanding at ``rst_mem_n``, which the specification finishes
   with zero words; the bench waits for replays to end before that reset
 - packets longer than 1522 bytes, which the interface does not allow

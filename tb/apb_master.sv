@@ -4,6 +4,9 @@ module apb_master
   import dtu_ref_pkg::*;
 (
   input  logic        clk_apb,
+  input  logic        rst_apb_n,
+  input  logic        rst_sym_n,
+  input  logic        active,
   output logic        apb_psel,
   output logic        apb_penable,
   output logic        apb_pwrite,
@@ -14,13 +17,18 @@ module apb_master
   input  logic        apb_pslverr
 );
 
-  // wait states are allowed only across a reset of the register file
-  bit allow_wait;
+  // wait states of a STATUS or counter read
+  localparam int FETCH_WAITS_MIN = 3;
+  localparam int FETCH_WAITS_MAX = 5;
+
   int accesses;
+  int fetch_waits_low;
+  int fetch_waits_high;
 
   initial begin
-    allow_wait = 0;
     accesses = 0;
+    fetch_waits_low = 1000;
+    fetch_waits_high = 0;
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -28,42 +36,122 @@ module apb_master
     apb_pwdata = 0;
   end
 
+  // the register file takes no transfer while it is in reset
+  always @(posedge clk_apb)
+    if (active && !rst_apb_n && apb_psel && apb_pready)
+      fail($sformatf("apb_pready high for %03x while rst_apb_n is asserted", apb_paddr));
+
+  function automatic bit fetched(logic [11:0] address);
+    return address == 12'h010 || (address >= 12'h100 && address <= 12'h17c);
+  endfunction
+
   // Inputs change a fixed skew after the clock edge, because a task runs in
   // the calling initial process, whose nonblocking writes Verilator may turn
   // into blocking ones.
   localparam realtime SKEW = 1.0;
 
+  // one process performs every access, so that callers stay small
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+  } request_t;
+
+  request_t    requests[$];
+  int          issued;
+  int          served;
+  logic [31:0] reply_data;
+  bit          reply_slverr;
+  event        posted;
+  event        answered;
+
+  initial begin
+    issued = 0;
+    served = 0;
+    forever begin
+      request_t request;
+      int waits;
+      bit apb_reset;
+      bit sym_reset_all;
+      bit sym_reset_any;
+      while (requests.size() == 0)
+        @(posted);
+      request = requests.pop_front();
+      @(posedge clk_apb);
+      #(SKEW);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = request.write;
+      apb_paddr = request.address;
+      apb_pwdata = request.wdata;
+      apb_reset = !rst_apb_n;
+      sym_reset_all = !rst_sym_n;
+      sym_reset_any = !rst_sym_n;
+      @(posedge clk_apb);
+      #(SKEW);
+      apb_penable = 1;
+      @(posedge clk_apb);
+      waits = 0;
+      forever begin
+        apb_reset |= !rst_apb_n;
+        sym_reset_all &= !rst_sym_n;
+        sym_reset_any |= !rst_sym_n;
+        if (apb_pready && rst_apb_n)
+          break;
+        waits++;
+        if (waits > 1000) begin
+          fail($sformatf("APB access to %03x never completes", request.address));
+          break;
+        end
+        @(posedge clk_apb);
+      end
+      reply_data = apb_prdata;
+      reply_slverr = apb_pslverr;
+      #(SKEW);
+      apb_psel = 0;
+      apb_penable = 0;
+      accesses++;
+
+      // wait states by kind of access
+      if (apb_reset) begin
+        // a reset of the register file in the access allows any count
+      end else if (request.write || !fetched(request.address)) begin
+        if (waits != 0)
+          fail($sformatf("APB %s of %03x took %0d wait states, none allowed",
+                         request.write ? "write" : "read", request.address, waits));
+      end else if (sym_reset_all) begin
+        if (waits != 0)
+          fail($sformatf("APB read of %03x in clk_sym reset took %0d wait states", request.address, waits));
+        if (reply_data !== 0)
+          fail($sformatf("APB read of %03x in clk_sym reset gives %08x", request.address, reply_data));
+      end else if (!sym_reset_any) begin
+        if (waits < FETCH_WAITS_MIN || waits > FETCH_WAITS_MAX)
+          fail($sformatf("APB read of %03x took %0d wait states, allowed %0d to %0d",
+                         request.address, waits, FETCH_WAITS_MIN, FETCH_WAITS_MAX));
+        if (waits < fetch_waits_low)
+          fetch_waits_low = waits;
+        if (waits > fetch_waits_high)
+          fetch_waits_high = waits;
+      end
+      served++;
+      -> answered;
+    end
+  end
+
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit slverr);
-    int waits;
-    @(posedge clk_apb);
-    #(SKEW);
-    apb_psel = 1;
-    apb_penable = 0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
-    @(posedge clk_apb);
-    #(SKEW);
-    apb_penable = 1;
-    @(posedge clk_apb);
-    waits = 0;
-    while (!apb_pready) begin
-      waits++;
-      if (!allow_wait && waits == 1)
-        fail($sformatf("APB access to %03x not complete in its first access cycle", address));
-      if (waits > 1000) begin
-        fail($sformatf("APB access to %03x never completes", address));
-        break;
-      end
-      @(posedge clk_apb);
-    end
-    rdata = apb_prdata;
-    slverr = apb_pslverr;
-    #(SKEW);
-    apb_psel = 0;
-    apb_penable = 0;
-    accesses++;
+    request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    ticket = issued++;
+    requests.push_back(request);
+    -> posted;
+    while (served <= ticket)
+      @(answered);
+    rdata = reply_data;
+    slverr = reply_slverr;
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);

@@ -5,6 +5,7 @@ module axi_slave
 (
   input  logic        clk_mem,
   input  logic        rst_mem_n,
+  input  logic        rst_sym_n,
   input  logic        active,
   input  logic [3:0]  axi_awid,
   input  logic [31:0] axi_awaddr,
@@ -44,7 +45,15 @@ module axi_slave
     int         beat;
     longint     due;
     bit         error;
+    bit         flushed;
   } burst_t;
+
+  // bursts issued before a clk_sym flush reached this side finish with
+  // zero data for the flushed words, so this many cycles after rst_sym_n
+  localparam int FLUSH_CYCLES = 16;
+
+  // at most this many bursts accepted on AW without a W beat
+  localparam int AW_AHEAD = 2;
 
   // knobs
   int          ready_permille;
@@ -62,6 +71,7 @@ module axi_slave
   // replay reads by line and sid
   int          header_reads[LINES][256];
   int          read_words[LINES][256];
+  int          read_beats[LINES][256];
   realtime     first_read_time[LINES][256];
   int          writes_total;
   int          reads_total;
@@ -71,6 +81,9 @@ module axi_slave
   burst_t      b_queue[$];
   burst_t      read_queue[$];
   longint      mem_cycle;
+  longint      flush_until;
+  int          flushed_bursts;
+  bit          w_open;
   bit          in_reset;
   bit          aw_stall;
   bit          w_stall;
@@ -86,6 +99,9 @@ module axi_slave
     writes_total = 0;
     reads_total = 0;
     mem_cycle = 0;
+    flush_until = -1;
+    flushed_bursts = 0;
+    w_open = 0;
     in_reset = 1;
     aw_stall = 0;
     w_stall = 0;
@@ -97,6 +113,7 @@ module axi_slave
       for (int s = 0; s < 256; s++) begin
         header_reads[k][s] = 0;
         read_words[k][s] = 0;
+        read_beats[k][s] = 0;
         first_read_time[k][s] = -1;
       end
     end
@@ -118,6 +135,7 @@ module axi_slave
       for (int s = 0; s < 256; s++) begin
         header_reads[k][s] = 0;
         read_words[k][s] = 0;
+        read_beats[k][s] = 0;
         first_read_time[k][s] = -1;
       end
   endfunction
@@ -157,6 +175,7 @@ module axi_slave
       write_queue.delete();
       b_queue.delete();
       read_queue.delete();
+      w_open = 0;
       in_reset = 1;
       aw_stall = 0;
       w_stall = 0;
@@ -171,6 +190,18 @@ module axi_slave
       if (in_reset && active && (axi_awvalid || axi_wvalid || axi_arvalid))
         fail("AXI valid in the first clk_mem cycle after rst_mem_n");
       in_reset = 0;
+
+      // a clk_sym reset cuts the bursts whose W is not complete
+      if (!rst_sym_n) begin
+        flush_until = mem_cycle + FLUSH_CYCLES;
+        foreach (write_queue[b])
+          write_queue[b].flushed = 1;
+      end
+
+      // W streams from a burst that has wholly crossed
+      if (w_open && !axi_wvalid && write_queue.size() > 0 && !write_queue[0].flushed)
+        fail($sformatf("W gap after beat %0d of %0d at %08x", write_queue[0].beat,
+                       write_queue[0].length, write_queue[0].address));
 
       // handshake stability
       if (aw_stall && (!axi_awvalid || axi_awaddr != aw_held_address))
@@ -198,7 +229,17 @@ module axi_slave
         burst.beat = 0;
         burst.due = 0;
         burst.error = 0;
+        burst.flushed = mem_cycle <= flush_until;
         write_queue.push_back(burst);
+        begin
+          int ahead;
+          ahead = 0;
+          foreach (write_queue[b])
+            if (write_queue[b].beat == 0)
+              ahead++;
+          if (ahead > AW_AHEAD)
+            fail($sformatf("%0d bursts accepted on AW ahead of their W", ahead));
+        end
       end
 
       // write data
@@ -216,18 +257,25 @@ module axi_slave
         if (axi_wlast != (write_queue[0].beat == write_queue[0].length - 1))
           fail($sformatf("W last %0d on beat %0d of %0d", axi_wlast, write_queue[0].beat + 1,
                          write_queue[0].length));
-        memory[word_address] = axi_wdata;
-        if (offset == 1) begin
-          slot_payload[slot] = 0;
-          slot_complete[slot] = 0;
-          slot_begun[slot] = $realtime;
-        end
-        if (offset != 0) begin
+        if (write_queue[0].flushed) begin
+          // a cut burst carries zero words, so its slot is not judged
+          if (write_queue[0].beat == 0)
+            flushed_bursts++;
+          slot_begun[slot] = -1.0;
+          slot_payload[slot] = -1000;
+        end else if (offset != 0) begin
+          memory[word_address] = axi_wdata;
+          if (offset == 1) begin
+            slot_payload[slot] = 0;
+            slot_complete[slot] = 0;
+            slot_begun[slot] = $realtime;
+          end
           if (!slot_payload.exists(slot))
             slot_payload[slot] = 0;
           slot_payload[slot] = slot_payload[slot] + 1;
         end else begin
           int length;
+          memory[word_address] = axi_wdata;
           length = int'(axi_wdata[55:48]) + 1;
           if (axi_wdata[63:56] != write_queue[0].address[18:11] || axi_wdata[25:24] != write_queue[0].address[20:19])
             fail($sformatf("header %016x written to slot %08x", axi_wdata, write_queue[0].address));
@@ -239,6 +287,7 @@ module axi_slave
                              length - 1));
         end
         write_queue[0].beat++;
+        w_open = write_queue[0].beat < write_queue[0].length;
         if (write_queue[0].beat == write_queue[0].length) begin
           burst_t done;
           done = write_queue.pop_front();
@@ -305,6 +354,7 @@ module axi_slave
       if (axi_rvalid && axi_rready) begin
         if (axi_rresp != 0)
           errors_sent[read_queue[0].id & 3]++;
+        read_beats[int'(read_queue[0].address[20:19])][int'(read_queue[0].address[18:11])]++;
         read_queue[0].beat++;
         if (read_queue[0].beat == read_queue[0].length)
           void'(read_queue.pop_front());

@@ -116,6 +116,7 @@ package dtu_ref_pkg;
     int       replays_seen;
     int       replay_words;
     int       last_timestamp;
+    int       split_dtus;
     bit [63:0] original[256][256];
     int       original_length[256];
 
@@ -124,6 +125,7 @@ package dtu_ref_pkg;
     bit       nack_pending[256];
     int       replay_count[256];
     bit       force_nack[256];
+    bit       duplicate[256];
     int       nack_permille;
     int       lost_period;
     bit       ack_hold;
@@ -151,6 +153,7 @@ package dtu_ref_pkg;
       new_dtus = 0;
       replays_seen = 0;
       replay_words = 0;
+      split_dtus = 0;
       ack_hold = 0;
       nack_enable = 0;
       expected_failed = 0;
@@ -188,6 +191,7 @@ package dtu_ref_pkg;
         original_length[s] = 0;
         nack_pending[s] = 0;
         replay_count[s] = 0;
+        duplicate[s] = 0;
       end
     endfunction
 
@@ -384,9 +388,16 @@ package dtu_ref_pkg;
             end
         replays_seen++;
         replay_words += words.size();
+        if (first_period != last_period)
+          split_dtus++;
         entry.replay = 1;
-        received.push_back(entry);
         checks++;
+        // the far end already holds an acknowledged copy and discards this one
+        if (duplicate[sid]) begin
+          duplicate[sid] = 0;
+          return;
+        end
+        received.push_back(entry);
         return;
       end
 
@@ -418,6 +429,8 @@ package dtu_ref_pkg;
       replay_count[sid] = 0;
       next_sid = (next_sid + 1) % 256;
       new_dtus++;
+      if (first_period != last_period)
+        split_dtus++;
       entry.replay = 0;
       received.push_back(entry);
       dtu_payload(sid, timestamp, bytes, end_offset, words);
@@ -486,6 +499,35 @@ package dtu_ref_pkg;
         acks.push_back(word);
       received.delete();
       ack_batches++;
+    endfunction
+
+    // keep a dtu out of the next batch, to answer it on its own later
+    function bit withhold(int sid);
+      foreach (received[r])
+        if (received[r].sid == sid && !received[r].replay) begin
+          received.delete(r);
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    // an ack word for one dtu
+    function ack_word_t single_ack(int sid, bit acknowledged);
+      ack_word_t word;
+      word.line = line;
+      word.sid = sid;
+      word.count = 1;
+      word.bitmap = 32'(acknowledged);
+      if (!acknowledged) begin
+        nacks_sent++;
+        if (replay_count[sid] < retry_limit) begin
+          nack_pending[sid] = 1;
+          expected_replays++;
+        end else begin
+          expected_failed++;
+        end
+      end
+      return word;
     endfunction
 
     // every dtu closed between two batches holds a window entry until the second

@@ -229,6 +229,7 @@ module dtu_tx_tb;
   axi_slave u_axi (
     .clk_mem     (clk_mem),
     .rst_mem_n   (rst_mem_n),
+    .rst_sym_n   (rst_sym_n),
     .active      (checking),
     .axi_awid    (axi_awid),
     .axi_awaddr  (axi_awaddr),
@@ -263,6 +264,9 @@ module dtu_tx_tb;
 
   apb_master u_apb (
     .clk_apb     (clk_apb),
+    .rst_apb_n   (rst_apb_n),
+    .rst_sym_n   (rst_sym_n),
+    .active      (checking),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -340,11 +344,13 @@ module dtu_tx_tb;
     foreach (figures[f])
       $display("%s", figures[f]);
     $display("NOTE checks %0d, errors %0d", checks, errors);
-    if (errors == 0 && checks > 0)
+    if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");
-    else
+      $finish;
+    end else begin
       $display("BENCH FAIL");
-    $finish;
+      $fatal(1, "run %s failed with %0d errors in %0d checks", test, errors, checks);
+    end
   endtask
 
   function automatic void figure(string name, int value);
@@ -358,6 +364,11 @@ module dtu_tx_tb;
 
   task automatic wait_period(int target);
     while (period_index < target)
+      @(posedge clk_sym);
+  endtask
+
+  task automatic wait_phase(int target, int phase);
+    while (period_index < target || (period_index == target && u_south.phase < phase))
       @(posedge clk_sym);
   endtask
 
@@ -382,22 +393,30 @@ module dtu_tx_tb;
     value = int'(data[15:0]);
   endtask
 
-  task automatic register_checks();
+  // STATUS and the counters of the clk_sym domain just after its reset
+  // Bit 0 of STATUS rises once the configuration has been sent again, at a
+  // time that is not specified, so it is judged only while rst_sym_n is held.
+  task automatic reset_values(string when, logic [31:0] status_mask = 32'hffff_fffe);
     logic [31:0] data;
     int value;
-    u_apb.expect_read(ID_ADDRESS, ID_VALUE);
-    u_apb.expect_read(LINE_CTRL, 0);
-    u_apb.expect_read(RETRY_LIMIT, 2);
-    u_apb.expect_read(DRAM_BASE, 0);
     u_apb.read(STATUS, data);
-    if ((data & 32'hffff_fffe) != 0)
-      fail($sformatf("STATUS after reset reads %08x", data));
+    if ((data & (rst_sym_n ? status_mask : 32'hffff_ffff)) != 0)
+      fail($sformatf("STATUS reads %08x %s", data, when));
     for (int k = 0; k < LINES; k++)
       for (int c = 0; c < COUNTERS; c++) begin
         read_counter(k, c, value);
         if (value != 0)
-          fail($sformatf("counter %0d of line %0d is %0d after reset", c, k, value));
+          fail($sformatf("counter %0d of line %0d is %0d %s", c, k, value, when));
       end
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] data;
+    u_apb.expect_read(ID_ADDRESS, ID_VALUE);
+    u_apb.expect_read(LINE_CTRL, 0);
+    u_apb.expect_read(RETRY_LIMIT, 2);
+    u_apb.expect_read(DRAM_BASE, 0);
+    reset_values("after reset");
 
     // addresses outside the map, and writes to read-only registers
     u_apb.read(12'h014, data, 1);
@@ -563,7 +582,10 @@ module dtu_tx_tb;
   task automatic final_counters();
     int value;
     int expected;
-    $display("NOTE axi: %0d write bursts, %0d read bursts", u_axi.writes_total, u_axi.reads_total);
+    $display("NOTE axi: %0d write bursts, %0d read bursts, %0d write bursts cut by a clk_sym reset",
+             u_axi.writes_total, u_axi.reads_total, u_axi.flushed_bursts);
+    $display("NOTE apb: %0d accesses, fetched reads took %0d to %0d wait states", u_apb.accesses,
+             u_apb.fetch_waits_low, u_apb.fetch_waits_high);
     for (int k = 0; k < LINES; k++) begin
       if (lines[k].replay_check && lines[k].replays_outstanding())
         fail($sformatf("line %0d: lost dtus were never replayed", k));
@@ -621,9 +643,12 @@ module dtu_tx_tb;
 
   task automatic run_workload();
     int figure_value;
-    line_words = '{300, 500, 700, 708};
+    int split_before;
+    int new_before;
+    int sent_before;
+    line_words = '{300, 552, 648, 708};
     line_rmc = '{352, 552, 652, 652};
-    line_length = '{256, 256, 200, 256};
+    line_length = '{256, 242, 200, 256};
     for (int k = 0; k < LINES; k++) begin
       lines[k].nack_enable = 1;
       lines[k].nack_permille = 40;
@@ -635,6 +660,34 @@ module dtu_tx_tb;
     figure("sym_words_per_kcycle", figure_value);
     for (int k = 0; k < LINES; k++)
       $display("NOTE lane %0d: %0d idle words in periods 6 to 19", k, idle_words(6, 19, k));
+
+    // 242-word dtus fill 552-word symbols exactly by spanning them
+    if (idle_words(6, 19, 1) != 0)
+      fail($sformatf("lane 1: %0d idle words at full load with 242-word dtus", idle_words(6, 19, 1)));
+    if (lines[1].split_dtus == 0)
+      fail("line 1: no dtu spanned two symbols");
+
+    // cut line 1 to 200 words per symbol with 242-word dtus staged
+    wait_phase(21, 1000);
+    line_words[1] = 200;
+    line_rmc[1] = 200;
+    u_source.rate[1] = 1.15 * 200 / SYMBOL_CYCLES;
+    u_south.send_alloc(1, 200, 200, 242);
+    split_before = lines[1].split_dtus;
+    new_before = lines[1].new_dtus;
+    sent_before = lines[1].new_dtus + lines[1].replays_seen;
+    wait_period(25);
+    if (idle_words(22, 24, 1) != 0)
+      fail($sformatf("lane 1: %0d idle words after the cut to 200 words", idle_words(22, 24, 1)));
+    if (lines[1].new_dtus == new_before || lines[1].new_dtus + lines[1].replays_seen - sent_before < 3)
+      fail($sformatf("line 1: %0d new and %0d replayed dtus in three 200-word symbols after the cut",
+                     lines[1].new_dtus - new_before,
+                     lines[1].new_dtus + lines[1].replays_seen - sent_before - (lines[1].new_dtus - new_before)));
+    if (lines[1].split_dtus - split_before < 2)
+      fail("line 1: dtus do not continue across 200-word symbols");
+    $display("NOTE line 1: %0d of %0d dtus spanned two symbols, %0d after the cut",
+             lines[1].split_dtus, lines[1].new_dtus, lines[1].split_dtus - split_before);
+    wait_period(27);
     finish_traffic();
   endtask
 
@@ -678,8 +731,11 @@ module dtu_tx_tb;
 
   task automatic run_gates();
     ack_word_t word;
+    ack_word_t words[$];
     int closed_low_power;
     int closed_disabled;
+    int lost[$];
+    int accepted[LINES];
     for (int k = 0; k < LINES; k++) begin
       gate_closed_seen[k] = 0;
       gate_reopened[k] = 0;
@@ -692,15 +748,59 @@ module dtu_tx_tb;
     lines[1].nack_permille = 150;
     lines[0].nack_enable = 1;
     lines[0].nack_permille = 50;
+    line_length[2] = 128;
+    lines[2].ack_hold = 1;
     bring_up(8'h0f, 2);
 
-    // line 2 into low power in the middle of period 7
+    // line 2 into low power at the start of period 8, with a packet half received
     poll_until(6, 600);
     u_south.line_on[2] = 0;
     poll_until(7, 600);
     u_apb.write(LINE_CTRL, 32'h4f);
     lines[2].aborts_allowed++;
+    u_source.split_words = 40;
+    u_source.split_hold = 1;
+    u_source.split_line = 2;
+
+    // two dtus of line 2 lost, one read back across the boundary and one
+    // NACKed a few edges before it, so that its pick straddles the boundary
+    wait_phase(7, 2040);
+    foreach (lines[2].received[r])
+      if (!lines[2].received[r].replay && lines[2].received[r].last_period < 5 && lost.size() < 2)
+        lost.push_back(lines[2].received[r].sid);
+    if (lost.size() < 2) begin
+      fail("line 2 sent fewer than two dtus before period 5");
+      return;
+    end
+    foreach (lost[l])
+      void'(lines[2].withhold(lost[l]));
+    lines[2].ack_hold = 0;
+    lines[2].build_acks(words);
     lines[2].ack_hold = 1;
+    words.push_back(lines[2].single_ack(lost[0], 0));
+    foreach (words[w])
+      u_south.send_ack(words[w]);
+    wait_phase(7, SYMBOL_CYCLES - 5);
+    u_south.send_ack(lines[2].single_ack(lost[1], 0));
+    wait_period(8);
+    if (u_axi.first_read_time[2][lost[0]] < 0 || u_axi.read_beats[2][lost[0]] >= line_length[2])
+      fail($sformatf("line 2 sid %0d: no replay read in flight at the low-power boundary (%0d beats)",
+                     lost[0], u_axi.read_beats[2][lost[0]]));
+    if (!u_source.split_waiting())
+      fail("line 2 has no packet half received at the low-power boundary");
+
+    // the rest of the packet is discarded while the other lines go on
+    sym_cycles(200);
+    for (int k = 0; k < LINES; k++)
+      accepted[k] = u_source.line_accepted[k];
+    u_source.split_hold = 0;
+    poll_until(8, 2000);
+    if (u_source.busy[2] && u_source.seq[2] == u_source.split_seq)
+      fail("the rest of line 2's packet was not taken after low-power entry");
+    for (int k = 0; k < LINES; k += 3)
+      if (u_source.line_accepted[k] - accepted[k] < 200)
+        fail($sformatf("line %0d: %0d words taken while line 2 entered low power", k,
+                       u_source.line_accepted[k] - accepted[k]));
 
     // line 3 disabled in the middle of its symbol of period 9
     poll_until(8, 600);
@@ -741,6 +841,12 @@ module dtu_tx_tb;
 
     if (gate_reopened[1] < 2)
       fail($sformatf("gate of line 1 reopened %0d times in traffic", gate_reopened[1]));
+    if (lines[2].packet_state[u_source.split_seq] != 2)
+      fail($sformatf("line 2 packet %0d, cut by low power, was not closed as aborted", u_source.split_seq));
+    foreach (lost[l])
+      if (u_axi.header_reads[2][lost[l]] != 1 || lines[2].replay_count[lost[l]] != 1)
+        fail($sformatf("line 2 sid %0d, lost at low-power entry: %0d reads, %0d replays", lost[l],
+                       u_axi.header_reads[2][lost[l]], lines[2].replay_count[lost[l]]));
     figure("gate_reopenings_line1", gate_reopened[1]);
     for (int c = 0; c < COUNTERS; c++)
       counter_mode[3][c] = SKIP;
@@ -770,12 +876,19 @@ module dtu_tx_tb;
     ack_word_t words[$];
     ack_word_t nack_word;
     ack_word_t word;
+    ack_word_t quiet_words[$];
     int target;
+    int in_flight;
+    int quiet[$];
     int found;
+    int waited;
     realtime ack_time;
     realtime latency;
     realtime bound;
+    realtime first_read;
+    logic [31:0] status;
     u_south.down_periods = 2;
+    line_length[3] = 128;
     set_rates(1.1);
     u_axi.ready_permille = 1000;
     u_axi.b_errors[2] = 1;
@@ -787,12 +900,13 @@ module dtu_tx_tb;
     allocs_auto = 1;
     wait_period(1);
     u_source.enable = 1;
+    bound = 11 * period_sym + 4 * 7.5;
 
     // one NACK for line 0 at the first upstream interval
     wait_period(3);
     sym_cycles(64);
-    if (lines[0].received.size() < 2) begin
-      fail("line 0 sent fewer than two dtus in the first frame");
+    if (lines[0].received.size() < 2 || lines[1].received.size() < 2) begin
+      fail("lines 0 and 1 sent fewer than two dtus in the first frame");
       return;
     end
     target = lines[0].received[1].sid;
@@ -813,18 +927,22 @@ module dtu_tx_tb;
     u_south.wait_acks_sent();
     ack_time = u_south.ack_sample_time;
 
-    // the same NACK again while the replay is pending
+    // the same NACK again while the replay is pending, and line 1 loses one dtu
     u_south.send_ack(nack_word);
     u_south.send_ack(nack_word);
     foreach (words[w])
       if (w != found)
         u_south.send_ack(words[w]);
+    in_flight = lines[1].received[1].sid;
+    lines[1].force_nack[in_flight] = 1;
+    lines[1].nack_enable = 1;
     for (int k = 1; k < LINES; k++) begin
       words.delete();
       lines[k].build_acks(words);
       foreach (words[w])
         u_south.send_ack(words[w]);
     end
+    lines[1].force_nack[in_flight] = 0;
     word.line = 1;
     word.sid = (lines[1].next_sid + 64) % 256;
     word.count = 4;
@@ -834,12 +952,27 @@ module dtu_tx_tb;
     sym_cycles(20);
     u_south.send_ack(nack_word);
 
+    // line 1's dtu acknowledged while its replay is being read
+    waited = 0;
+    while (u_axi.first_read_time[1][in_flight] < 0 && waited < 2000) begin
+      @(posedge clk_sym);
+      waited++;
+    end
+    if (u_axi.first_read_time[1][in_flight] < 0) begin
+      fail($sformatf("no replay read of line 1 sid %0d after its NACK", in_flight));
+    end else begin
+      lines[1].duplicate[in_flight] = 1;
+      u_south.send_ack(lines[1].single_ack(in_flight, 1));
+      u_south.wait_acks_sent();
+      if (u_axi.read_beats[1][in_flight] >= line_length[1])
+        fail($sformatf("replay of line 1 sid %0d was read before its ack bit arrived", in_flight));
+    end
+
     sym_cycles(400);
     if (u_axi.first_read_time[0][target] < 0) begin
       fail($sformatf("no replay read of line 0 sid %0d after its NACK", target));
     end else begin
       latency = u_axi.first_read_time[0][target] - ack_time;
-      bound = 11 * period_sym + 4 * 7.5;
       figure("ack_to_read_ps", int'(latency * 1000));
       if (latency > bound)
         fail($sformatf("first replay read %0.3f ns after the ack word, bound %0.3f ns", latency, bound));
@@ -852,14 +985,68 @@ module dtu_tx_tb;
       fail($sformatf("one NACK gave %0d replay reads of sid %0d", u_axi.header_reads[0][target], target));
     if (u_axi.read_words[0][target] != line_length[0])
       fail($sformatf("replay of sid %0d read %0d words", target, u_axi.read_words[0][target]));
+    if (lines[1].replay_count[in_flight] != 1)
+      fail($sformatf("acknowledged replay of line 1 sid %0d sent %0d times", in_flight,
+                     lines[1].replay_count[in_flight]));
 
-    // two more NACKs of the same dtu: one replay, then the retry limit
+    // line 3 with no symbol in period 9 or 10, and no ingress
+    wait_phase(8, 100);
+    u_south.line_on[3] = 0;
+    u_source.packets_left[3] = 0;
+    wait_period(9);
+    for (int r = lines[3].received.size() - 1; r >= 0 && quiet.size() < 2; r--)
+      if (!lines[3].received[r].replay)
+        quiet.push_back(lines[3].received[r].sid);
+    if (quiet.size() < 2) begin
+      fail("line 3 sent fewer than two dtus in periods 7 and 8");
+      return;
+    end
+    foreach (quiet[q])
+      void'(lines[3].withhold(quiet[q]));
+
+    // NACKs to the quiet line still meet the bound
+    sym_cycles(1000);
+    u_apb.read(STATUS, status);
+    if (status[7])
+      fail("gate of line 3 open in a period without symbol, ingress or ack; no closed gate to test");
+    foreach (quiet[q])
+      quiet_words.push_back(lines[3].single_ack(quiet[q], 0));
+    u_south.send_ack(quiet_words[0]);
+    u_south.wait_acks_sent();
+    ack_time = u_south.ack_sample_time;
+    u_south.send_ack(quiet_words[1]);
+    sym_cycles(400);
+    first_read = -1;
+    foreach (quiet[q])
+      if (u_axi.first_read_time[3][quiet[q]] >= 0
+          && (first_read < 0 || u_axi.first_read_time[3][quiet[q]] < first_read))
+        first_read = u_axi.first_read_time[3][quiet[q]];
+    if (first_read < 0) begin
+      fail("no replay read after NACKs to line 3 without a symbol");
+    end else begin
+      latency = first_read - ack_time;
+      figure("quiet_ack_to_read_ps", int'(latency * 1000));
+      if (latency > bound)
+        fail($sformatf("line 3 without a symbol: first replay read %0.3f ns after the ack word, bound %0.3f ns",
+                       latency, bound));
+    end
+    u_south.line_on[3] = 1;
+    u_source.packets_left[3] = -1;
+
+    // two more NACKs of line 0's dtu: one replay, then the retry limit
     wait_period(13);
     if (u_axi.header_reads[0][target] != 2)
       fail($sformatf("sid %0d was read %0d times, the retry limit allows 2",
                      target, u_axi.header_reads[0][target]));
     if (lines[0].expected_failed != 1)
       fail("the retry limit was not reached");
+    if (u_axi.header_reads[1][in_flight] != 1)
+      fail($sformatf("acknowledged dtu of line 1 sid %0d was read %0d times", in_flight,
+                     u_axi.header_reads[1][in_flight]));
+    foreach (quiet[q])
+      if (u_axi.header_reads[3][quiet[q]] != 1)
+        fail($sformatf("NACKed dtu of line 3 sid %0d was read %0d times", quiet[q],
+                       u_axi.header_reads[3][quiet[q]]));
     finish_traffic();
   endtask
 
@@ -979,25 +1166,41 @@ module dtu_tx_tb;
     rst_pkt_n = 1;
     for (int k = 0; k < LINES; k++)
       counter_mode[k][DROP_PKTS] = AT_MOST;
+    sym_cycles(20);
+    wait_config_in_force();
     wait_period(16);
     finish_traffic();
   endtask
 
   task automatic run_reset_sym();
+    int waited;
     reset_traffic_setup();
+
+    // no word waits at the West port, so that the counters stay at zero
+    // until they have been read; packets stay open in the block
+    u_source.paused = 1;
+    waited = 0;
+    while (u_source.holding && waited < 1000) begin
+      @(posedge clk_pkt);
+      waited++;
+    end
+    @(posedge clk_sym);
     #($urandom_range(9000) / 1000.0);
     rst_sym_n = 0;
     $display("NOTE rst_sym_n asserted at %0.3f ns", $realtime);
     for (int k = 0; k < LINES; k++)
       lines[k].restart();
     snapshot_baseline();
-    #80.0;
+    reset_values("while rst_sym_n is asserted");
 
     // an allocation and an ack word in the first cycle after the reset
     @(negedge clk_sym);
     #($urandom_range(3500) / 1000.0);
     rst_sym_n = 1;
     u_south.first_cycle_access();
+    sym_cycles(20);
+    reset_values("after rst_sym_n", 32'hffff_ff0e);
+    u_source.paused = 0;
     for (int k = 0; k < LINES; k++)
       counter_mode[k][DROP_PKTS] = AT_MOST;
     u_apb.expect_read(LINE_CTRL, 32'h0f);
@@ -1043,6 +1246,8 @@ module dtu_tx_tb;
       lines[k].nack_block_to = released + 500.0;
     end
     counter_mode[0][AXI_ERRORS] = EQUAL;
+    sym_cycles(20);
+    wait_config_in_force();
     wait_period(16);
     finish_traffic();
   endtask
@@ -1077,7 +1282,6 @@ module dtu_tx_tb;
     $display("NOTE rst_apb_n asserted at %0.3f ns", $realtime);
     u_axi.disturbed_until = 1.0e12;
     released = 0;
-    u_apb.allow_wait = 1;
     fork
       begin
         #(120.0 + $urandom_range(9000) / 1000.0);
@@ -1090,7 +1294,7 @@ module dtu_tx_tb;
     if (!released)
       fail("APB write completed while the register file was in reset");
     wait (released);
-    u_apb.allow_wait = 0;
+    repeat (5) @(posedge clk_apb);
     u_apb.expect_read(ID_ADDRESS, ID_VALUE);
     u_apb.expect_read(DRAM_BASE, new_base);
     u_apb.expect_read(LINE_CTRL, 0);
@@ -1110,6 +1314,7 @@ module dtu_tx_tb;
     u_axi.disturbed_until = $realtime + 5000.0;
     u_apb.write(RETRY_LIMIT, 3);
     u_apb.write(LINE_CTRL, 32'h0f);
+    wait_config_in_force();
     for (int k = 0; k < LINES; k++) begin
       lines[k].restart();
       u_lanes.restart_lane(k);
@@ -1130,11 +1335,19 @@ module dtu_tx_tb;
     clk_pkt = 0;
     clk_mem = 0;
     clk_apb = 0;
+    checking = 0;
+
+    // A random start may hold a reset at 0 already, which gives no edge, so
+    // the resets fall just after time 0 and act ahead of the first clock edge.
+    rst_sym_n = 1;
+    rst_pkt_n = 1;
+    rst_mem_n = 1;
+    rst_apb_n = 1;
+    #0.1;
     rst_sym_n = 0;
     rst_pkt_n = 0;
     rst_mem_n = 0;
     rst_apb_n = 0;
-    checking = 0;
     figures.delete();
     for (int k = 0; k < LINES; k++) begin
       expected_ack_drops[k] = 0;
@@ -1174,6 +1387,10 @@ module dtu_tx_tb;
     rst_pkt_n = 1;
     #5.4;
     rst_mem_n = 1;
+
+    // fetched registers read zero at once while clk_sym is still in reset
+    repeat (5) @(posedge clk_apb);
+    reset_values("while rst_sym_n is asserted");
     #7.8;
     rst_sym_n = 1;
     sym_cycles(20);

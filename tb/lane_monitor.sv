@@ -22,6 +22,7 @@ module lane_monitor
   int          symbol_expected[LINES];
   int          started_period[LINES];
   bit          valid_before[LINES];
+  bit          symbol_due[LINES];
   bit          in_dtu[LINES];
   int          dtu_length[LINES];
   int          dtu_first_period[LINES];
@@ -54,6 +55,7 @@ module lane_monitor
     last_replay_cycle = 0;
     for (int k = 0; k < LINES; k++) begin
       clear_lane(k);
+      symbol_due[k] = 0;
       words_total[k] = 0;
       idle_total[k] = 0;
       dtu_end_time[k] = 0;
@@ -66,13 +68,22 @@ module lane_monitor
     cycle++;
     p = period_index;
     if (!rst_sym_n) begin
-      for (int k = 0; k < LINES; k++)
+      for (int k = 0; k < LINES; k++) begin
         clear_lane(k);
-      if (active && sym_valid != 0)
-        fail($sformatf("sym_valid %b while rst_sym_n is asserted", sym_valid));
+        symbol_due[k] = 0;
+      end
+      if (active && (sym_valid != 0 || sym_start != 0))
+        fail($sformatf("sym_valid %b, sym_start %b while rst_sym_n is asserted", sym_valid, sym_start));
     end else if (active) begin
       for (int k = 0; k < LINES; k++) begin
         word = sym_data[64 * k +: 64];
+
+        // nothing before the line's first symbol after reset
+        if (p >= 0 && cycle == period_start_cycle[p] && period_words[p][k] > 0)
+          symbol_due[k] = 1;
+        if (!symbol_due[k] && (sym_valid[k] || sym_start[k]))
+          fail($sformatf("lane %0d: sym_valid %0d, sym_start %0d before the first symbol after reset",
+                         k, sym_valid[k], sym_start[k]));
 
         // symbol framing
         if (p >= 0 && cycle == period_start_cycle[p] + LATENCY) begin

@@ -22,6 +22,13 @@ module pkt_source
   int          fixed_bytes[LINES];
   int          packets_left[LINES];
   int          gap_permille;
+  bit          paused;
+
+  // one long packet of split_line stops after split_words words until released
+  int          split_line;
+  int          split_words;
+  bit          split_hold;
+  int          split_seq;
 
   // packet in progress on each line
   bit          busy[LINES];
@@ -38,11 +45,17 @@ module pkt_source
   int          words_accepted;
   int          stall_cycles;
   realtime     last_accept_time[LINES];
+  int          line_accepted[LINES];
 
   initial begin
     enable = 0;
     cycle_ratio = 8.0 / 9.435;
     gap_permille = 0;
+    paused = 0;
+    split_line = -1;
+    split_words = 0;
+    split_hold = 0;
+    split_seq = -1;
     current = 0;
     run = 0;
     run_limit = 1;
@@ -60,6 +73,7 @@ module pkt_source
       position[k] = 0;
       credit[k] = 0.0;
       last_accept_time[k] = 0;
+      line_accepted[k] = 0;
     end
     pkt_valid = 0;
     pkt_data = 0;
@@ -80,8 +94,13 @@ module pkt_source
     return $urandom_range(1522, 1024);
   endfunction
 
+  function automatic bit split_stopped(int k);
+    return k == split_line && split_hold && busy[k] && seq[k] == split_seq
+           && position[k] >= 8 * split_words;
+  endfunction
+
   function automatic bit can_send(int k);
-    if (credit[k] < 1.0)
+    if (credit[k] < 1.0 || paused || split_stopped(k))
       return 0;
     if (busy[k])
       return 1;
@@ -90,7 +109,11 @@ module pkt_source
 
   function automatic void open_packet(int k);
     length[k] = fixed_bytes[k] > 0 ? fixed_bytes[k] : mixed_length();
+    if (k == split_line && split_seq < 0)
+      length[k] = 1522;
     seq[k] = lines[k].add_packet(length[k]);
+    if (k == split_line && split_seq < 0)
+      split_seq = seq[k];
     position[k] = 0;
     busy[k] = 1;
     if (packets_left[k] > 0)
@@ -111,6 +134,12 @@ module pkt_source
     pkt_keep <= 8'((1 << bytes) - 1);
     pkt_last <= position[k] + bytes == length[k];
     pkt_line <= 2'(k);
+  endfunction
+
+  // the split packet has words in the block and waits for the rest
+  function automatic bit split_waiting();
+    return split_line >= 0 && split_stopped(split_line)
+           && !(holding && int'(pkt_line) == split_line);
   endfunction
 
   function automatic bit idle();
@@ -152,6 +181,7 @@ module pkt_source
         lines[k].packet_accepted(seq[k], symcount);
       position[k] += 8;
       words_accepted++;
+      line_accepted[k]++;
       last_accept_time[k] = $realtime;
       if (position[k] >= length[k])
         busy[k] = 0;
