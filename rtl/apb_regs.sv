@@ -67,7 +67,9 @@ module apb_regs
   logic        is_counter;
   logic        mapped;
   logic        writable;
-  logic        setup;
+  logic        answered;
+  logic        start;
+  logic        fetch_read;
   logic        write_access;
   logic        fetch_start;
 
@@ -75,9 +77,7 @@ module apb_regs
   assign is_counter = (word[9:5] == COUNTER_BLOCK);
   assign mapped = (apb_paddr[1:0] == 2'b00) && (is_counter || (word <= STATUS_WORD));
   assign writable = (word == LINE_CTRL_WORD) || (word == RETRY_LIMIT_WORD) || (word == DRAM_BASE_WORD);
-  assign setup = apb_psel && !apb_penable;
-  assign write_access = apb_psel && apb_penable && apb_pwrite && writable;
-  assign fetch_start = setup && !apb_pwrite && (is_counter || word == STATUS_WORD) && apb_paddr[1:0] == 2'b00;
+  assign fetch_read = !apb_pwrite && (is_counter || word == STATUS_WORD) && apb_paddr[1:0] == 2'b00;
 
   // fetch of a counter or STATUS from the clk_sym side
   // the read waits in its access phase until the addressed value is back
@@ -89,7 +89,14 @@ module apb_regs
 
   sync_bit u_fetch_ack (.clk(clk_apb), .rst_n(apb_rst_n), .d(fetch_ack), .q(fetch_ack_apb));
 
-  assign apb_pready = !fetching;
+  // an access is answered once, normally in its setup phase. One whose setup
+  // phase fell in reset is answered in its first access cycle after it
+  assign start = apb_psel && !answered && !fetching;
+  assign write_access = apb_psel && apb_penable && apb_pwrite && writable && answered;
+  assign fetch_start = start && fetch_read && sym_alive;
+
+  // the port is not ready while the register file is in reset
+  assign apb_pready = answered;
 
   // read data and error of the other registers are registered in the setup
   // phase, so the access phase drives them from flops
@@ -111,26 +118,34 @@ module apb_regs
     if (!apb_rst_n) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
+      answered <= 1'b0;
       fetch_req <= 1'b0;
       fetching <= 1'b0;
       fetch_select <= '0;
     end else begin
-      if (setup) begin
+      if (answered && apb_psel && apb_penable) begin
+        answered <= 1'b0;
+        apb_pslverr <= 1'b0;
+      end else if (start) begin
         apb_prdata <= apb_pwrite ? 32'd0 : read_value;
         apb_pslverr <= !mapped || (apb_pwrite && !writable);
-      end else begin
-        apb_pslverr <= 1'b0;
+        answered <= !fetch_start;
       end
 
       if (!sym_alive) begin
         fetch_req <= 1'b0;
-        fetching <= 1'b0;
+        if (fetching) begin
+          apb_prdata <= '0;
+          answered <= 1'b1;
+          fetching <= 1'b0;
+        end
       end else if (fetch_start) begin
         fetch_req <= !fetch_req;
         fetching <= 1'b1;
         fetch_select <= {word == STATUS_WORD, word[4:0]};
       end else if (fetching && fetch_ack_apb == fetch_req) begin
         apb_prdata <= {16'd0, fetch_hold};
+        answered <= 1'b1;
         fetching <= 1'b0;
       end
     end
@@ -179,10 +194,13 @@ module apb_regs
     end
   end
 
-  // the holding register has no reset. It changes only while no transfer is
-  // in flight, and a reset of it could change it under the other side's capture
-  always_ff @(posedge clk_apb) begin
-    if (!write_access && cfg_dirty && cfg_idle && sym_alive) begin
+  // the holding register resets to the reset configuration, which is also
+  // what the clk_sym side takes when it sees this reset, so a reset during
+  // its capture gives nothing that is not in force already or about to be
+  always_ff @(posedge clk_apb or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      cfg_hold <= {{2*LINES{1'b0}}, RETRY_RESET, 11'd0};
+    end else if (!write_access && cfg_dirty && cfg_idle && sym_alive) begin
       cfg_hold <= {line_ctrl, retry_limit, dram_base};
     end
   end
@@ -217,8 +235,6 @@ module apb_regs
   end
 
   // fetch, clk_sym side
-  // the holding register has no reset, for the same reason as cfg_hold: the
-  // clk_apb side may be copying it when rst_sym_n is asserted
   logic [LINES-1:0][7:0][15:0] counters;
   logic [15:0]                 fetch_value;
 
@@ -250,8 +266,12 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge clk_sym) begin
-    if (apb_alive && fetch_req_sym != fetch_ack) begin
+  // a clk_sym reset also ends the fetch on the clk_apb side at once, through
+  // sym_alive, so the copy never takes a value cleared under it
+  always_ff @(posedge clk_sym or negedge sym_rst_n) begin
+    if (!sym_rst_n) begin
+      fetch_hold <= '0;
+    end else if (apb_alive && fetch_req_sym != fetch_ack) begin
       fetch_hold <= fetch_value;
     end
   end

@@ -8,7 +8,7 @@ module axi_master
   // burst data and commands from clk_sym
   input  logic        data_valid,
   output logic        data_ready,
-  input  logic [63:0] data_word,
+  input  logic [128:0] data_word,
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic [32:0] cmd_data,
@@ -167,7 +167,9 @@ module axi_master
   assign w_load = (!axi_wvalid || axi_wready) && w_allowed;
   assign w_final = w_beat == wq_len1[0];
   assign wq_pop = w_load && w_final;
-  assign data_ready = w_load && !w_lost;
+
+  // a burst starts on an entry, so odd beats take the entry's upper word
+  assign data_ready = w_load && !w_lost && (w_beat[0] || w_final || !data_word[128]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,7 +179,7 @@ module axi_master
       w_beat <= '0;
     end else if (w_load) begin
       axi_wvalid <= 1'b1;
-      axi_wdata <= w_lost ? '0 : data_word;
+      axi_wdata <= w_lost ? '0 : (w_beat[0] ? data_word[127:64] : data_word[63:0]);
       axi_wlast <= w_final;
       w_beat <= w_final ? 3'd0 : w_beat + 3'd1;
     end else if (axi_wready) begin
@@ -239,7 +241,9 @@ module axi_master
 
   assign b_line = b_beat.id[1:0];
   assign b_known = track_count[b_line] != '0;
-  assign resp_forward = !resp_track.stale && (resp_track.report || resp_error);
+  // every B goes back, so the writer knows which of its bursts a clk_mem
+  // reset can have lost
+  assign resp_forward = !resp_track.stale;
   assign resp_free = !resp_hold || !resp_forward || resp_ready;
 
   // the next B is taken only into an empty register, so that the FIFO's

@@ -13,6 +13,7 @@ module dtu_framer
   input  logic [1:0][3:0]  ing_bytes,
   input  logic [1:0]       ing_last,
   input  logic             ing_abort,
+  input  logic             ing_stop,
   output logic [4:0]       line_space,
   output logic             line_room,
   output logic             framer_busy,
@@ -21,6 +22,7 @@ module dtu_framer
   input  logic [8:0]       dtu_words,
   input  logic [23:0]      sym_count,
   input  logic             close_req,
+  input  logic [10:0]      close_room,
   output logic             open_dtu,
 
   // staging writes
@@ -42,7 +44,8 @@ module dtu_framer
 
   // dram queue
   output logic             dq_valid,
-  output logic [63:0]      dq_data,
+  output logic [127:0]     dq_data,
+  output logic             dq_two,
   output logic             dq_header,
   output logic [4:0]       dq_words,
   output logic             dq_has_header,
@@ -52,8 +55,9 @@ module dtu_framer
 );
 
   localparam int BUFFER_BITS = $clog2(FRAMER_BUFFER_WORDS);
-  localparam int MEM_WORDS = DRAM_QUEUE_WORDS - 1;
-  localparam int QUEUE_BITS = $clog2(MEM_WORDS);
+  localparam int QUEUE_ENTRIES = DRAM_QUEUE_WORDS / 2;
+  localparam int MEM_ENTRIES = QUEUE_ENTRIES - 1;
+  localparam int QUEUE_BITS = $clog2(MEM_ENTRIES);
   localparam int ROOM_LIMIT = NEW_RING_WORDS - 1 - ADMIT_WORDS;
 
   typedef struct packed {
@@ -239,13 +243,19 @@ module dtu_framer
   logic [7:0]   next_sid;
   logic         padding;
   logic         close_pending;
+  logic         stop_pending;
+  logic         stop_close;
+  logic         packet_open;
+  logic         input_quiet;
 
   // new ring
   logic [9:0]   ring_base;
   logic [9:0]   ring_used;
   logic [9:0]   rd_ptr_seen;
-  logic         ring_fits;
-  logic [10:0]  ring_need;
+  logic         emit_seen;
+  logic         ring_space;
+  logic         pad_room;
+  logic         pad_fits;
 
   // header held until its write slot
   logic         header_pending;
@@ -257,11 +267,13 @@ module dtu_framer
   logic [9:0]   write_addr;
   logic [63:0]  write_data;
   logic         write_header;
+  logic         write_last;
   logic         write_done;
   logic         header_done;
 
-  // dram queue fill
+  // dram queue fill, in words and in entries
   logic [4:0]   queue_count;
+  logic [3:0]   entry_count;
 
   // byte shift
   logic [3:0]   total_bytes;
@@ -291,19 +303,32 @@ module dtu_framer
   logic [10:0] full_bytes;
   logic [9:0]  word_addr_next;
 
-  assign ring_need = {1'b0, ring_used} + {2'd0, dtu_words};
-  assign ring_fits = (ring_need <= 11'(NEW_RING_WORDS));
+  // a DTU takes ring words one at a time, its header slot at the open and
+  // each payload or pad word as it is written, so a full ring stops only the
+  // word that finds it full
+  assign ring_space = (ring_used != 10'(NEW_RING_WORDS)) && !(emit_seen && ring_used == 10'(NEW_RING_WORDS - 1));
 
   assign closing_word = (words_left == 8'd1);
   assign header_emit = header_pending && !write_valid && !desc_req;
-  assign absorb = chunk_valid && dtu_open && !padding && !header_pending && (!emit || !write_valid);
-  assign pad_emit = padding && !header_pending && !write_valid;
+  assign absorb = chunk_valid && dtu_open && !padding && !header_pending && (!emit || (!write_valid && ring_space));
+  assign pad_emit = padding && !header_pending && !write_valid && ring_space;
   assign word_emit = (absorb && emit) || pad_emit;
   assign close_now = word_emit && closing_word;
-  assign open_now = !dtu_open && (chunk_valid || residue_bytes != 3'd0) && ring_fits;
-  assign pad_start = close_pending && dtu_open && (dtu_bytes != 11'd0) && !padding && !close_now;
+  assign open_now = !dtu_open && (chunk_valid || residue_bytes != 3'd0) && ring_space;
+
+  // a close asked by the mapper pads the DTU open at that edge, and only when
+  // no packet is arriving, and the ring keeps room for a packet after the
+  // padding or the symbol that starts frees at least as many ring words as
+  // the padding takes. Padding stops the packer for up to two cycles a word,
+  // which on a busy line would hold the ingress FIFO head for every line,
+  // while the arriving data fills the DTU anyway
+  assign pad_fits = pad_room || ({3'd0, words_left} <= close_room);
+  assign input_quiet = !packet_open && buffer_empty && !fetch_valid && !chunk_valid;
+  assign pad_start = (close_pending || (close_req && pad_fits && input_quiet)) && dtu_open && (dtu_bytes != 11'd0)
+                     && !padding && !close_now;
   assign nothing_to_close = !dtu_open && (residue_bytes == 3'd0) && !chunk_valid && !fetch_valid && buffer_empty;
   assign chunk_take = absorb;
+  assign stop_close = stop_pending && buffer_empty && !fetch_valid && !chunk_valid;
 
   assign full_bytes = {dtu_len_m1, 3'b000};
   assign word_addr_next = (word_addr == 10'(NEW_RING_WORDS - 1)) ? 10'd0 : word_addr + 10'd1;
@@ -421,31 +446,63 @@ module dtu_framer
 
       if (pad_start || nothing_to_close) begin
         close_pending <= 1'b0;
-      end else if ((close_req && !padding) || (absorb && chunk_abort)) begin
+      end else if ((stop_close && !padding) || (absorb && chunk_abort)) begin
         close_pending <= 1'b1;
       end
+    end
+  end
+
+  // a packet whose last word has not come yet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+    end else if (flush || ing_abort) begin
+      packet_open <= 1'b0;
+    end else if (ing_wr[1]) begin
+      packet_open <= !ing_last[1];
+    end else if (ing_wr[0]) begin
+      packet_open <= !ing_last[0];
+    end
+  end
+
+  // a line that stopped pads its open DTU once the words ahead of the stop
+  // have reached the packer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_pending <= 1'b0;
+    end else if (flush) begin
+      stop_pending <= 1'b0;
+    end else if (ing_stop) begin
+      stop_pending <= 1'b1;
+    end else if (stop_close) begin
+      stop_pending <= 1'b0;
     end
   end
 
   // ring occupancy
   // the mapper reads at most one word a cycle, so a change of its pointer is
   // one word freed. Occupancy is counted because a full ring and an empty
-  // ring show the same pointers
+  // ring show the same pointers. A written word is counted one edge late,
+  // through emit_seen, to keep the byte packer's decision off the counter.
+  // Two words are never emitted in consecutive cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_used <= '0;
       rd_ptr_seen <= '0;
+      emit_seen <= 1'b0;
     end else if (flush) begin
       ring_used <= '0;
       rd_ptr_seen <= '0;
+      emit_seen <= 1'b0;
     end else begin
       rd_ptr_seen <= new_rd_ptr;
-      ring_used <= ring_used + (open_now ? {1'b0, dtu_words} : 10'd0) - {9'd0, new_rd_ptr != rd_ptr_seen};
+      emit_seen <= word_emit;
+      ring_used <= ring_used + {9'd0, open_now} + {9'd0, emit_seen} - {9'd0, new_rd_ptr != rd_ptr_seen};
     end
   end
 
   // staging write register
-  assign fw_req = write_valid && (queue_count != 5'(DRAM_QUEUE_WORDS));
+  assign fw_req = write_valid && (entry_count != 4'(QUEUE_ENTRIES));
   assign fw_addr = write_addr;
   assign fw_data = write_data;
   assign write_done = fw_grant && fw_req;
@@ -457,21 +514,25 @@ module dtu_framer
       write_addr <= '0;
       write_data <= '0;
       write_header <= 1'b0;
+      write_last <= 1'b0;
     end else if (flush) begin
       write_valid <= 1'b0;
       write_addr <= '0;
       write_data <= '0;
       write_header <= 1'b0;
+      write_last <= 1'b0;
     end else if (header_emit) begin
       write_valid <= 1'b1;
       write_addr <= header_addr;
       write_data <= header_word;
       write_header <= 1'b1;
+      write_last <= 1'b0;
     end else if (word_emit) begin
       write_valid <= 1'b1;
       write_addr <= word_addr;
       write_data <= pad_emit ? {8'd0, residue} : merged[63:0];
       write_header <= 1'b0;
+      write_last <= closing_word;
     end else if (write_done) begin
       write_valid <= 1'b0;
     end
@@ -513,33 +574,61 @@ module dtu_framer
   end
 
   // dram queue
-  // the head is a register of its own so that the shared side reads it
-  // without a multiplexer in front
-  logic [64:0]           queue_mem [MEM_WORDS];
+  // an entry holds two payload words, or one: the last payload word of a DTU,
+  // or its header. Two words an entry let the shared side move up to two
+  // words a cycle. The head is a register of its own so that the shared side
+  // reads it without a multiplexer in front
+  typedef struct packed {
+    logic         header;
+    logic         two;
+    logic [127:0] data;
+  } entry_t;
+
+  entry_t                queue_mem [MEM_ENTRIES];
   logic [QUEUE_BITS-1:0] queue_wr_ptr;
   logic [QUEUE_BITS-1:0] queue_rd_ptr;
   logic [1:0]            queue_headers;
   logic                  head_valid;
+  logic                  pair_valid;
+  logic [63:0]           pair_word;
+  entry_t                push_entry;
   logic                  queue_push;
   logic                  queue_pop;
   logic                  mem_empty;
   logic                  push_to_head;
-  logic [64:0]           queue_head_next;
+  entry_t                queue_head_next;
 
-  // the pointers stop at MEM_WORDS - 1, so the last index never reads
-  assign queue_head_next = (queue_rd_ptr < QUEUE_BITS'(MEM_WORDS)) ? queue_mem[queue_rd_ptr] : '0;
-  assign queue_push = write_done;
+  // a payload word waits for its partner, except the last one of its DTU
+  assign queue_push = write_done && (write_header || write_last || pair_valid);
+  assign push_entry = '{header: write_header, two: pair_valid,
+                        data: pair_valid ? {write_data, pair_word} : {64'd0, write_data}};
+
+  // the pointers stop at MEM_ENTRIES - 1, so the last index never reads
+  assign queue_head_next = (queue_rd_ptr < QUEUE_BITS'(MEM_ENTRIES)) ? queue_mem[queue_rd_ptr] : '0;
   assign queue_pop = dq_pop && head_valid;
-  assign mem_empty = (queue_count == {4'd0, head_valid});
+  assign mem_empty = (entry_count == {3'd0, head_valid});
   assign push_to_head = queue_push && mem_empty && (!head_valid || queue_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < MEM_WORDS; index++) begin
+      pair_valid <= 1'b0;
+      pair_word <= '0;
+    end else if (flush) begin
+      pair_valid <= 1'b0;
+      pair_word <= '0;
+    end else if (write_done && !write_header) begin
+      pair_valid <= !pair_valid && !write_last;
+      pair_word <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < MEM_ENTRIES; index++) begin
         queue_mem[index] <= '0;
       end
     end else if (queue_push && !push_to_head) begin
-      queue_mem[queue_wr_ptr] <= {write_header, write_data};
+      queue_mem[queue_wr_ptr] <= push_entry;
     end
   end
 
@@ -547,37 +636,42 @@ module dtu_framer
     if (!rst_n) begin
       head_valid <= 1'b0;
       dq_data <= '0;
+      dq_two <= 1'b0;
       dq_header <= 1'b0;
       queue_wr_ptr <= '0;
       queue_rd_ptr <= '0;
       queue_count <= '0;
+      entry_count <= '0;
       queue_headers <= '0;
     end else if (flush) begin
       head_valid <= 1'b0;
       dq_data <= '0;
+      dq_two <= 1'b0;
       dq_header <= 1'b0;
       queue_wr_ptr <= '0;
       queue_rd_ptr <= '0;
       queue_count <= '0;
+      entry_count <= '0;
       queue_headers <= '0;
     end else begin
-      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
+      queue_count <= queue_count + (queue_push ? {3'd0, pair_valid, !pair_valid} : 5'd0)
+                   - (queue_pop ? {3'd0, dq_two, !dq_two} : 5'd0);
+      entry_count <= entry_count + {3'd0, queue_push} - {3'd0, queue_pop};
       queue_headers <= queue_headers + {1'b0, queue_push && write_header} - {1'b0, queue_pop && dq_header};
 
       if (push_to_head) begin
         head_valid <= 1'b1;
-        dq_data <= write_data;
-        dq_header <= write_header;
+        {dq_header, dq_two, dq_data} <= push_entry;
       end else if (queue_pop) begin
         head_valid <= !mem_empty;
-        {dq_header, dq_data} <= queue_head_next;
+        {dq_header, dq_two, dq_data} <= queue_head_next;
       end
 
       if (queue_pop && !mem_empty) begin
-        queue_rd_ptr <= (queue_rd_ptr == QUEUE_BITS'(MEM_WORDS - 1)) ? '0 : queue_rd_ptr + 1'b1;
+        queue_rd_ptr <= (queue_rd_ptr == QUEUE_BITS'(MEM_ENTRIES - 1)) ? '0 : queue_rd_ptr + 1'b1;
       end
       if (queue_push && !push_to_head) begin
-        queue_wr_ptr <= (queue_wr_ptr == QUEUE_BITS'(MEM_WORDS - 1)) ? '0 : queue_wr_ptr + 1'b1;
+        queue_wr_ptr <= (queue_wr_ptr == QUEUE_BITS'(MEM_ENTRIES - 1)) ? '0 : queue_wr_ptr + 1'b1;
       end
     end
   end
@@ -587,21 +681,40 @@ module dtu_framer
   assign dq_has_header = (queue_headers != 2'd0);
 
   // status toward the mapper and the gate
+  // work that waits for ring words is not busy: the mapper frees them only
+  // in a symbol, which keeps the gate open by itself. Words in the DRAM queue
+  // keep the gate open through store_busy once they make a burst
+  logic        input_work;
   logic [10:0] held_words;
+  logic [10:0] pad_words;
+  logic [10:0] pad_reserved;
+  logic [10:0] room_limit;
+  logic [7:0]  short_half;
 
   assign open_dtu = (dtu_open && dtu_bytes != 11'd0) || (residue_bytes != 3'd0) || chunk_valid || fetch_valid || !buffer_empty;
-  assign framer_busy = !buffer_empty || fetch_valid || chunk_valid || write_valid || header_pending || desc_req
-                     || (queue_count != 5'd0) || padding || close_pending;
-  assign held_words = {1'b0, ring_used} + 11'(FRAMER_BUFFER_WORDS) - {6'd0, buffer_free}
+  assign input_work = !buffer_empty || fetch_valid || chunk_valid || padding || close_pending || stop_pending;
+  assign framer_busy = (input_work && ring_space) || write_valid || header_pending || desc_req;
+
+  // room for a packet of the maximum size: its words, a header for each DTU
+  // it opens, and the padding of a close in progress. DTUs shorter than 25
+  // words need more headers than ADMIT_WORDS allows for
+  assign held_words = {1'b0, ring_used} + {10'd0, emit_seen} + 11'(FRAMER_BUFFER_WORDS) - {6'd0, buffer_free}
                     + {10'd0, fetch_valid} + {10'd0, chunk_valid} + {10'd0, residue_bytes != 3'd0};
+  assign pad_words = dtu_open ? {3'd0, words_left} : 11'd0;
+  assign pad_reserved = (padding || close_pending || stop_pending) ? pad_words : 11'd0;
+  assign short_half = 8'((9'd26 - dtu_words) >> 1);
+  assign room_limit = (dtu_words < 9'd26) ? 11'(ROOM_LIMIT) - {3'd0, short_half} : 11'(ROOM_LIMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_room <= 1'b0;
+      pad_room <= 1'b0;
     end else if (flush) begin
       line_room <= 1'b0;
+      pad_room <= 1'b0;
     end else begin
-      line_room <= (held_words <= 11'(ROOM_LIMIT));
+      line_room <= (held_words + pad_reserved <= room_limit);
+      pad_room <= (held_words + pad_words <= room_limit);
     end
   end
 

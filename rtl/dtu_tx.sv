@@ -139,6 +139,7 @@ module dtu_tx
   logic [1:0][3:0]              ing_bytes;
   logic [1:0]                   ing_last;
   logic [LINES-1:0]             ing_abort;
+  logic [LINES-1:0]             ing_stop;
   logic [LINES-1:0][4:0]        line_space;
   logic [LINES-1:0]             line_room;
   logic [LINES-1:0]             line_busy;
@@ -181,7 +182,8 @@ module dtu_tx
 
   // dram queues
   logic [LINES-1:0]             dq_valid;
-  logic [LINES-1:0][63:0]       dq_data;
+  logic [LINES-1:0][127:0]      dq_data;
+  logic [LINES-1:0]             dq_two;
   logic [LINES-1:0]             dq_header;
   logic [LINES-1:0][4:0]        dq_words;
   logic [LINES-1:0]             dq_has_header;
@@ -240,7 +242,7 @@ module dtu_tx
     .clk_sym, .sym_rst_n,
     .line_active, .line_stop, .gate_en,
     .line_space, .line_room,
-    .ing_busy, .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort,
+    .ing_busy, .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort, .ing_stop,
     .cnt_admit, .cnt_drop
   );
 
@@ -270,7 +272,7 @@ module dtu_tx
   payload_store u_payload_store (
     .clk_sym, .sym_rst_n, .clk_mem, .mem_rst_n,
     .cfg_dram_base, .gate_en, .line_flush,
-    .dq_valid, .dq_data, .dq_header, .dq_words, .dq_has_header, .dq_pop,
+    .dq_valid, .dq_data, .dq_two, .dq_header, .dq_words, .dq_has_header, .dq_pop,
     .req_valid, .req_line, .req_sid, .req_addr, .req_len, .req_free,
     .rb_valid, .rb_data, .rb_last, .rb_free, .replay_free,
     .wr_done_valid, .wr_done_sid,
@@ -289,7 +291,7 @@ module dtu_tx
 
   line_region #(.ACK_WINDOW(ACK_WINDOW), .LINE(0)) u_line0 (
     .clk(line_clk[0]), .rst_n(sym_rst_n), .flush(line_flush[0]),
-    .ing_wr(ing_wr[0]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[0]),
+    .ing_wr(ing_wr[0]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[0]), .ing_stop(ing_stop[0]),
     .line_space(line_space[0]), .line_room(line_room[0]), .line_busy(line_busy[0]),
     .sym_begin(sym_begin & gate_en[0]), .sym_words(sym_words[0]), .next_words(next_words[0]),
     .dtu_words(dtu_words[0]), .sym_count, .up_event(up_event[0]),
@@ -298,7 +300,7 @@ module dtu_tx
     .cand_valid(cand_valid[0]), .cand_index(cand_index[0]), .cand_sid(cand_sid[0]),
     .pick_valid(pick_valid[0]), .pick_slot, .retire_valid(retire_valid[0]), .retire_slot,
     .desc_req(desc_req[0]), .desc_sid(desc_sid[0]), .desc_len(desc_len[0]), .desc_ack(desc_ack[0]),
-    .dq_valid(dq_valid[0]), .dq_data(dq_data[0]), .dq_header(dq_header[0]), .dq_words(dq_words[0]),
+    .dq_valid(dq_valid[0]), .dq_data(dq_data[0]), .dq_two(dq_two[0]), .dq_header(dq_header[0]), .dq_words(dq_words[0]),
     .dq_has_header(dq_has_header[0]), .dq_pop(dq_pop[0]),
     .rb_valid(rb_valid[0]), .rb_data, .rb_last, .rb_free(rb_free[0]), .replay_free(replay_free[0]),
     .wr_done_valid(wr_done_valid[0]), .wr_done_sid,
@@ -312,7 +314,7 @@ module dtu_tx
 
   line_region #(.ACK_WINDOW(ACK_WINDOW), .LINE(1)) u_line1 (
     .clk(line_clk[1]), .rst_n(sym_rst_n), .flush(line_flush[1]),
-    .ing_wr(ing_wr[1]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[1]),
+    .ing_wr(ing_wr[1]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[1]), .ing_stop(ing_stop[1]),
     .line_space(line_space[1]), .line_room(line_room[1]), .line_busy(line_busy[1]),
     .sym_begin(sym_begin & gate_en[1]), .sym_words(sym_words[1]), .next_words(next_words[1]),
     .dtu_words(dtu_words[1]), .sym_count, .up_event(up_event[1]),
@@ -321,7 +323,7 @@ module dtu_tx
     .cand_valid(cand_valid[1]), .cand_index(cand_index[1]), .cand_sid(cand_sid[1]),
     .pick_valid(pick_valid[1]), .pick_slot, .retire_valid(retire_valid[1]), .retire_slot,
     .desc_req(desc_req[1]), .desc_sid(desc_sid[1]), .desc_len(desc_len[1]), .desc_ack(desc_ack[1]),
-    .dq_valid(dq_valid[1]), .dq_data(dq_data[1]), .dq_header(dq_header[1]), .dq_words(dq_words[1]),
+    .dq_valid(dq_valid[1]), .dq_data(dq_data[1]), .dq_two(dq_two[1]), .dq_header(dq_header[1]), .dq_words(dq_words[1]),
     .dq_has_header(dq_has_header[1]), .dq_pop(dq_pop[1]),
     .rb_valid(rb_valid[1]), .rb_data, .rb_last, .rb_free(rb_free[1]), .replay_free(replay_free[1]),
     .wr_done_valid(wr_done_valid[1]), .wr_done_sid,
@@ -335,7 +337,7 @@ module dtu_tx
 
   line_region #(.ACK_WINDOW(ACK_WINDOW), .LINE(2)) u_line2 (
     .clk(line_clk[2]), .rst_n(sym_rst_n), .flush(line_flush[2]),
-    .ing_wr(ing_wr[2]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[2]),
+    .ing_wr(ing_wr[2]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[2]), .ing_stop(ing_stop[2]),
     .line_space(line_space[2]), .line_room(line_room[2]), .line_busy(line_busy[2]),
     .sym_begin(sym_begin & gate_en[2]), .sym_words(sym_words[2]), .next_words(next_words[2]),
     .dtu_words(dtu_words[2]), .sym_count, .up_event(up_event[2]),
@@ -344,7 +346,7 @@ module dtu_tx
     .cand_valid(cand_valid[2]), .cand_index(cand_index[2]), .cand_sid(cand_sid[2]),
     .pick_valid(pick_valid[2]), .pick_slot, .retire_valid(retire_valid[2]), .retire_slot,
     .desc_req(desc_req[2]), .desc_sid(desc_sid[2]), .desc_len(desc_len[2]), .desc_ack(desc_ack[2]),
-    .dq_valid(dq_valid[2]), .dq_data(dq_data[2]), .dq_header(dq_header[2]), .dq_words(dq_words[2]),
+    .dq_valid(dq_valid[2]), .dq_data(dq_data[2]), .dq_two(dq_two[2]), .dq_header(dq_header[2]), .dq_words(dq_words[2]),
     .dq_has_header(dq_has_header[2]), .dq_pop(dq_pop[2]),
     .rb_valid(rb_valid[2]), .rb_data, .rb_last, .rb_free(rb_free[2]), .replay_free(replay_free[2]),
     .wr_done_valid(wr_done_valid[2]), .wr_done_sid,
@@ -358,7 +360,7 @@ module dtu_tx
 
   line_region #(.ACK_WINDOW(ACK_WINDOW), .LINE(3)) u_line3 (
     .clk(line_clk[3]), .rst_n(sym_rst_n), .flush(line_flush[3]),
-    .ing_wr(ing_wr[3]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[3]),
+    .ing_wr(ing_wr[3]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[3]), .ing_stop(ing_stop[3]),
     .line_space(line_space[3]), .line_room(line_room[3]), .line_busy(line_busy[3]),
     .sym_begin(sym_begin & gate_en[3]), .sym_words(sym_words[3]), .next_words(next_words[3]),
     .dtu_words(dtu_words[3]), .sym_count, .up_event(up_event[3]),
@@ -367,7 +369,7 @@ module dtu_tx
     .cand_valid(cand_valid[3]), .cand_index(cand_index[3]), .cand_sid(cand_sid[3]),
     .pick_valid(pick_valid[3]), .pick_slot, .retire_valid(retire_valid[3]), .retire_slot,
     .desc_req(desc_req[3]), .desc_sid(desc_sid[3]), .desc_len(desc_len[3]), .desc_ack(desc_ack[3]),
-    .dq_valid(dq_valid[3]), .dq_data(dq_data[3]), .dq_header(dq_header[3]), .dq_words(dq_words[3]),
+    .dq_valid(dq_valid[3]), .dq_data(dq_data[3]), .dq_two(dq_two[3]), .dq_header(dq_header[3]), .dq_words(dq_words[3]),
     .dq_has_header(dq_has_header[3]), .dq_pop(dq_pop[3]),
     .rb_valid(rb_valid[3]), .rb_data, .rb_last, .rb_free(rb_free[3]), .replay_free(replay_free[3]),
     .wr_done_valid(wr_done_valid[3]), .wr_done_sid,

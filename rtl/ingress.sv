@@ -23,6 +23,7 @@ module ingress
   output logic [1:0][3:0]        ing_bytes,
   output logic [1:0]             ing_last,
   output logic [LINES-1:0]       ing_abort,
+  output logic [LINES-1:0]       ing_stop,
   output logic [LINES-1:0][15:0] cnt_admit,
   output logic [LINES-1:0][15:0] cnt_drop
 );
@@ -72,7 +73,9 @@ module ingress
   // starts, the same way the FIFO sees the other side
   sync_bit u_sym_alive (.clk(clk_pkt), .rst_n(sym_rst_n), .d(1'b1), .q(sym_alive));
 
-  assign pkt_ready = ready_q;
+  // the clk_sym reset clears sym_alive at once, so ready falls with it and
+  // not one clk_pkt edge later
+  assign pkt_ready = ready_q && sym_alive;
   assign accept = pkt_valid && ready_q;
 
   assign hold_drop = pkt_discard[hold_line];
@@ -209,6 +212,7 @@ module ingress
   logic [LINES-1:0]      pass_q;
   logic [LINES-1:0][7:0] words_q;
   logic [LINES-1:0]      abort_q;
+  logic [LINES-1:0]      stop_q;
   logic [LINES-1:0]      open_next;
   logic [LINES-1:0]      pass_next;
   logic [LINES-1:0][7:0] words_next;
@@ -303,7 +307,8 @@ module ingress
         ing_wr[index] = {deliver1, deliver0};
       end
       ing_abort[index] = abort_q[index] && gate_en[index] && (line_space[index] != 5'd0);
-      ing_busy[index] = abort_q[index] || (head_valid && want_deliver && line == 2'(index));
+      ing_stop[index] = stop_q[index] && !abort_q[index] && gate_en[index];
+      ing_busy[index] = abort_q[index] || stop_q[index] || (head_valid && want_deliver && line == 2'(index));
     end
   end
 
@@ -364,6 +369,7 @@ module ingress
       pass_q <= '0;
       words_q <= '0;
       abort_q <= '0;
+      stop_q <= '0;
       cnt_admit <= '0;
       cnt_drop <= '0;
     end else begin
@@ -371,6 +377,9 @@ module ingress
       pass_q <= pass_next;
       words_q <= words_next;
       abort_q <= abort_next;
+      // the stop follows the abort of a cut packet, so the framer closes the
+      // DTU after the packet's last bytes
+      stop_q <= (stop_q & ~ing_stop) | line_stop;
       for (int index = 0; index < LINES; index++) begin
         if (admit_count[index]) begin
           cnt_admit[index] <= cnt_admit[index] + 16'd1;

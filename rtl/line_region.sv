@@ -16,6 +16,7 @@ module line_region
   input  logic [1:0][3:0]             ing_bytes,
   input  logic [1:0]                  ing_last,
   input  logic                        ing_abort,
+  input  logic                        ing_stop,
   output logic [4:0]                  line_space,
   output logic                        line_room,
   output logic                        line_busy,
@@ -53,7 +54,8 @@ module line_region
 
   // dram queue
   output logic                        dq_valid,
-  output logic [63:0]                 dq_data,
+  output logic [127:0]                dq_data,
+  output logic                        dq_two,
   output logic                        dq_header,
   output logic [4:0]                  dq_words,
   output logic                        dq_has_header,
@@ -92,6 +94,7 @@ module line_region
   logic [7:0]  alloc_sid;
   logic        open_dtu;
   logic        close_req;
+  logic [10:0] close_room;
   logic        framer_busy;
 
   // mapper reads
@@ -118,13 +121,13 @@ module line_region
 
   dtu_framer #(.LINE(LINE)) u_framer (
     .clk, .rst_n, .flush,
-    .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort,
+    .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort, .ing_stop,
     .line_space, .line_room, .framer_busy,
-    .dtu_words, .sym_count, .close_req, .open_dtu,
+    .dtu_words, .sym_count, .close_req, .close_room, .open_dtu,
     .fw_req, .fw_addr, .fw_data, .fw_grant, .new_rd_ptr,
     .new_done, .new_done_words, .alloc_valid, .alloc_sid,
     .desc_req, .desc_sid, .desc_len, .desc_ack,
-    .dq_valid, .dq_data, .dq_header, .dq_words, .dq_has_header, .dq_pop,
+    .dq_valid, .dq_data, .dq_two, .dq_header, .dq_words, .dq_has_header, .dq_pop,
     .cnt_dtus
   );
 
@@ -142,7 +145,7 @@ module line_region
     .rd_slot, .rd_req, .rd_addr, .rd_data_valid, .rd_data,
     .new_done, .new_done_words, .replay_done, .replay_done_words,
     .new_rd_ptr, .replay_rd_ptr,
-    .open_dtu, .close_req,
+    .open_dtu, .close_req, .close_room,
     .sent_valid, .sent_sid, .sent_replay,
     .sym_valid, .sym_start, .sym_idle, .sym_data, .mapper_busy
   );

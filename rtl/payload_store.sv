@@ -15,7 +15,8 @@ module payload_store
 
   // dram queues
   input  logic [LINES-1:0]             dq_valid,
-  input  logic [LINES-1:0][63:0]       dq_data,
+  input  logic [LINES-1:0][127:0]      dq_data,
+  input  logic [LINES-1:0]             dq_two,
   input  logic [LINES-1:0]             dq_header,
   input  logic [LINES-1:0][4:0]        dq_words,
   input  logic [LINES-1:0]             dq_has_header,
@@ -89,12 +90,12 @@ module payload_store
   assign sym_down = !sym_up;
 
   // crossings
-  logic        data_in_valid;
-  logic        data_in_ready;
-  logic [63:0] data_in_word;
-  logic        data_out_valid;
-  logic        data_out_ready;
-  logic [63:0] data_out_word;
+  logic         data_in_valid;
+  logic         data_in_ready;
+  logic [128:0] data_in_word;
+  logic         data_out_valid;
+  logic         data_out_ready;
+  logic [128:0] data_out_word;
 
   logic        cmd_in_valid;
   logic        cmd_in_ready;
@@ -126,8 +127,8 @@ module payload_store
 
   // second read ports of the FIFOs are not used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        data_second_valid;
-  logic [63:0] data_second_word;
+  logic         data_second_valid;
+  logic [128:0] data_second_word;
   logic        cmd_second_valid;
   logic [32:0] cmd_second_data;
   logic        ar_second_valid;
@@ -139,8 +140,9 @@ module payload_store
   /* verilator lint_on UNUSEDSIGNAL */
 
   // write data is streamed to W from this FIFO, so it holds two bursts: one
-  // being written while the one before it is sent
-  cdc_fifo #(.WIDTH(64), .DEPTH(2 * BURST_WORDS)) u_data_fifo (
+  // being written while the one before it is sent. An entry carries two
+  // words, so the clk_sym side moves more than the W channel takes
+  cdc_fifo #(.WIDTH(129), .DEPTH(BURST_WORDS)) u_data_fifo (
     .wr_clk(clk_sym), .wr_rst_n(sym_rst_n),
     .wr_valid(data_in_valid), .wr_ready(data_in_ready), .wr_data(data_in_word),
     .rd_clk(clk_mem), .rd_rst_n(mem_rst_n),
@@ -192,7 +194,7 @@ module payload_store
   store_writer u_writer (
     .clk(clk_sym), .rst_n(sym_rst_n),
     .cfg_dram_base, .gate_en, .line_flush, .mem_down,
-    .dq_valid, .dq_data, .dq_header, .dq_words, .dq_has_header, .dq_pop,
+    .dq_valid, .dq_data, .dq_two, .dq_header, .dq_words, .dq_has_header, .dq_pop,
     .data_valid(data_in_valid), .data_ready(data_in_ready), .data_word(data_in_word),
     .cmd_valid(cmd_in_valid), .cmd_ready(cmd_in_ready), .cmd_data(cmd_in_data),
     .resp_valid(resp_out_valid), .resp_ready(resp_out_ready), .resp_data(resp_out_data),

@@ -83,27 +83,31 @@ module rtx_sched
   // line state at symbol boundaries
   logic [LINES-1:0] line_enabled;
   logic [LINES-1:0] line_usable;
-
-  assign line_enabled = {LINES{cfg_valid}} & cfg_enable;
-  assign line_usable  = line_enabled & ~cfg_lowpower;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_active <= '0;
-      line_stop   <= '0;
-    end else if (sym_begin) begin
-      line_active <= line_usable;
-      line_stop   <= line_active & ~line_usable;
-    end else begin
-      line_stop   <= '0;
-    end
-  end
+  logic [LINES-1:0] active_next;
 
   // flush after a disable, once the line has nothing in flight
   logic [LINES-1:0] flush_wait;
   logic [LINES-1:0] flush_second;
   logic [LINES-1:0] flushed;
   logic [LINES-1:0] flush_start;
+
+  // a line enabled again before its flush stays inactive until a boundary
+  // after the flush, so its SIDs restart at 0
+  assign line_enabled = {LINES{cfg_valid}} & cfg_enable;
+  assign line_usable  = line_enabled & ~cfg_lowpower;
+  assign active_next  = line_usable & ~flush_wait & ~line_flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_active <= '0;
+      line_stop   <= '0;
+    end else if (sym_begin) begin
+      line_active <= active_next;
+      line_stop   <= line_active & ~active_next;
+    end else begin
+      line_stop   <= '0;
+    end
+  end
 
   assign flush_start = flush_wait & ~line_active & ~line_flush & ~line_busy & ~store_busy &
                        ~ing_busy & ~stage_holds;
@@ -116,9 +120,8 @@ module rtx_sched
       line_flush   <= '0;
     end else begin
       for (int line = 0; line < LINES; line++) begin
-        if (sym_begin && line_usable[line]) begin
+        if (sym_begin && active_next[line]) begin
           flushed[line]    <= 1'b0;
-          flush_wait[line] <= 1'b0;
         end else if (sym_begin && !line_enabled[line] && !flushed[line]) begin
           flush_wait[line] <= 1'b1;
         end
@@ -196,9 +199,12 @@ module rtx_sched
     end
   end
 
+  // the gates are open in reset so that the line flops see clock edges while
+  // rst_n is low. A simulator that starts rst_n low sees no falling edge, and
+  // the reset then acts only at an edge of the flop's own clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_en <= '0;
+      gate_en <= '1;
     end else begin
       gate_en <= gate_next;
     end

@@ -10,7 +10,8 @@ module store_writer
 
   // dram queues
   input  logic [LINES-1:0]       dq_valid,
-  input  logic [LINES-1:0][63:0] dq_data,
+  input  logic [LINES-1:0][127:0] dq_data,
+  input  logic [LINES-1:0]       dq_two,
   input  logic [LINES-1:0]       dq_header,
   input  logic [LINES-1:0][4:0]  dq_words,
   input  logic [LINES-1:0]       dq_has_header,
@@ -19,7 +20,7 @@ module store_writer
   // burst data and, with each burst's last word, its command to clk_mem
   output logic                   data_valid,
   input  logic                   data_ready,
-  output logic [63:0]            data_word,
+  output logic [128:0]           data_word,
   output logic                   cmd_valid,
   input  logic                   cmd_ready,
   output logic [32:0]            cmd_data,
@@ -65,22 +66,28 @@ module store_writer
   logic [LINES-1:0]      damaged;
   logic [LINES-1:0][5:0] hdr_pending;
   logic [LINES-1:0][5:0] hdr_drop;
+  logic [LINES-1:0][4:0] bursts_out;
+  logic [1:0]            push_line;
 
   // selection: the line being popped
   logic       sel_valid;
   logic [1:0] sel_line;
-  logic [2:0] sel_count;
+  logic [3:0] sel_count;
   logic [1:0] rr_last;
 
-  // one popped word waits until its burst position is known
-  logic        pend_valid;
-  logic [1:0]  pend_line;
-  logic [63:0] pend_data;
-  logic        pend_header;
-  logic        pend_eighth;
-  logic        pend_close;
-  logic        cut;
-  logic [2:0]  push_count;
+  // one popped entry of one or two words waits until its burst position is
+  // known. Bursts start at offset 1 and take whole entries, so eight words
+  // are always four entries
+  logic         pend_valid;
+  logic [1:0]   pend_line;
+  logic [127:0] pend_data;
+  logic         pend_two;
+  logic         pend_header;
+  logic         pend_full;
+  logic         pend_close;
+  logic         cut;
+  logic [2:0]   push_count;
+  logic [3:0]   pop_count;
 
   // wr_done held for the line's gate
   logic       done_valid;
@@ -132,8 +139,8 @@ module store_writer
   // a flush of the pending word's line ends the burst at that word, so that
   // every burst already started in the FIFO is closed by a command
   assign pend_flushed = line_flush[pend_line] || pend_close;
-  assign pend_known = pend_header || pend_eighth || pend_flushed || dq_valid[pend_line];
-  assign pend_last = pend_header || pend_eighth || pend_flushed || (dq_valid[pend_line] && dq_header[pend_line]);
+  assign pend_known = pend_header || pend_full || pend_flushed || dq_valid[pend_line];
+  assign pend_last = pend_header || pend_full || pend_flushed || (dq_valid[pend_line] && dq_header[pend_line]);
   assign fifo_ready = data_ready && (cmd_ready || !pend_last);
   assign consume = pend_valid && pend_known && (cut || (fifo_ready && !mem_down));
   assign push = consume && !cut;
@@ -141,7 +148,8 @@ module store_writer
 
   assign pop = sel_valid && gate_en[sel_line] && dq_valid[sel_line] && !line_flush[sel_line] && pend_free;
   assign pop_header = dq_header[sel_line];
-  assign sel_done = pop && (pop_header || sel_count == 3'd7);
+  assign pop_count = sel_count + (dq_two[sel_line] ? 4'd2 : 4'd1);
+  assign sel_done = pop && (pop_header || pop_count >= 4'(BURST_WORDS));
   assign reselect = !sel_valid || sel_done || line_flush[sel_line];
 
   always_comb begin
@@ -163,7 +171,7 @@ module store_writer
         rr_last <= pick;
       end
     end else if (pop) begin
-      sel_count <= sel_count + 3'd1;
+      sel_count <= pop_count;
     end
   end
 
@@ -172,15 +180,17 @@ module store_writer
       pend_valid <= 1'b0;
       pend_line <= '0;
       pend_data <= '0;
+      pend_two <= 1'b0;
       pend_header <= 1'b0;
-      pend_eighth <= 1'b0;
+      pend_full <= 1'b0;
       pend_close <= 1'b0;
     end else if (pop) begin
       pend_valid <= 1'b1;
       pend_line <= sel_line;
       pend_data <= dq_data[sel_line];
+      pend_two <= dq_two[sel_line];
       pend_header <= pop_header;
-      pend_eighth <= !pop_header && sel_count == 3'd7;
+      pend_full <= !pop_header && pop_count >= 4'(BURST_WORDS);
       pend_close <= 1'b0;
     end else if (consume) begin
       pend_valid <= 1'b0;
@@ -196,11 +206,11 @@ module store_writer
   assign push_report = pend_header && !damaged[pend_line] && !pend_flushed;
 
   assign command.addr = {cfg_dram_base, pend_line, wr_sid[pend_line], pend_header ? 8'd0 : wr_offset[pend_line] - 8'(push_count)};
-  assign command.len1 = push_count;
+  assign command.len1 = push_count + {2'd0, pend_two};
   assign command.report = push_report;
 
   assign data_valid = push;
-  assign data_word = pend_data;
+  assign data_word = {pend_two, pend_data};
   assign cmd_valid = push && pend_last;
   assign cmd_data = command;
 
@@ -209,10 +219,12 @@ module store_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_count <= '0;
+      push_line <= '0;
       cut <= 1'b0;
     end else begin
       if (consume) begin
-        push_count <= pend_last ? 3'd0 : push_count + 3'd1;
+        push_count <= pend_last ? 3'd0 : push_count + {1'b0, pend_two, !pend_two};
+        push_line <= pend_line;
       end
       if (consume && pend_last) begin
         cut <= 1'b0;
@@ -257,6 +269,9 @@ module store_writer
   assign wr_done_sid = done_sid;
 
   // per-line sid, offset and header accounting
+  // bursts_out counts the line's bursts sent toward clk_mem whose B is not
+  // back. A DTU in progress is damaged by a clk_mem reset only if one of them
+  // or a burst cut in the FIFO holds its words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_sid <= '0;
@@ -264,15 +279,25 @@ module store_writer
       damaged <= '0;
       hdr_pending <= '0;
       hdr_drop <= '0;
+      bursts_out <= '0;
     end else begin
       for (int line = 0; line < LINES; line++) begin
         logic       pushed;
         logic       taken;
+        logic       lost;
         logic [5:0] pending_next;
         logic [5:0] drop_next;
 
         pushed = consume && pend_line == 2'(line);
         taken = resp_take && resp_expected && resp.line == 2'(line);
+        lost = bursts_out[line] != '0 || (push_count != '0 && push_line == 2'(line));
+
+        if (mem_down) begin
+          bursts_out[line] <= '0;
+        end else begin
+          bursts_out[line] <= bursts_out[line] + 5'(cmd_valid && cmd_ready && pend_line == 2'(line))
+                            - 5'(resp_take && resp.line == 2'(line));
+        end
 
         pending_next = hdr_pending[line];
         drop_next = hdr_drop[line];
@@ -297,13 +322,13 @@ module store_writer
             wr_sid[line] <= wr_sid[line] + 8'd1;
             wr_offset[line] <= 8'd1;
           end else if (pushed) begin
-            wr_offset[line] <= wr_offset[line] + 8'd1;
+            wr_offset[line] <= wr_offset[line] + {6'd0, pend_two, !pend_two};
           end
 
           // words pushed before a clk_mem reset may be lost, so the DTU in
           // progress is written without reporting its header
           if (mem_down) begin
-            damaged[line] <= damaged[line] || wr_offset[line] != 8'd1;
+            damaged[line] <= damaged[line] || (wr_offset[line] != 8'd1 && lost);
             hdr_pending[line] <= '0;
             hdr_drop[line] <= '0;
           end else begin

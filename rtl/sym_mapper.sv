@@ -28,6 +28,7 @@ module sym_mapper
   // close request
   input  logic        open_dtu,
   output logic        close_req,
+  output logic [10:0] close_room,
 
   // dtu start events
   output logic        sent_valid,
@@ -234,19 +235,29 @@ module sym_mapper
   end
 
   // close request
+  // close_room is the number of new-ring words that this symbol reads from
+  // whole DTUs from its first slot on. The framer may pad that many words
+  // even into a full ring, because the ring frees a word for every one it
+  // writes. Replay words go first and free none, so they leave it at zero
   logic [11:0] queued_words;
+  logic [10:0] new_read_words;
+
+  assign new_read_words = (replay_avail != 9'd0) ? 11'd0 : ({1'b0, new_avail} < sym_words) ? {1'b0, new_avail} : sym_words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued_words <= '0;
       close_req <= 1'b0;
+      close_room <= '0;
     end else if (flush) begin
       queued_words <= '0;
       close_req <= 1'b0;
+      close_room <= '0;
     end else begin
       queued_words <= 12'(new_avail) + 12'(replay_avail);
       close_req <= sym_begin && (next_words != 11'd0) && open_dtu
                    && (queued_words < 12'(sym_words) + 12'(next_words));
+      close_room <= new_read_words;
     end
   end
 
