@@ -119,7 +119,9 @@ address, word aligned), ``apb_pwdata`` (32), ``apb_prdata`` (32),
 ``apb_pready``, ``apb_pslverr``. A read of ``STATUS`` or of a counter fetches
 the value from the clk_sym domain and holds ``apb_pready`` low until the value
 is back, for three to five wait states (see Registers). Every other access
-completes in its first access cycle. ``apb_pslverr`` is high for an address
+completes in its first access cycle. ``apb_pready`` is low while ``rst_apb_n``
+is asserted, and an access whose setup phase fell in reset completes in its
+first access cycle after the release. ``apb_pslverr`` is high for an address
 that is not in the register map, and for a write to a read-only register, which
 then has no effect.
 

@@ -73,8 +73,12 @@ A packet is admitted or dropped at its first word. It is dropped, and counted in
 ``DROP_PKTS``, when its line is disabled or in low power, or when the line
 cannot take a packet of the maximum size. The line can take one when the free
 space of its new-DTU ring, less the words held in its framer input buffer and
-packer, is at least 200 words (1522 bytes and the two-byte trailer in 191
-words, plus DTU headers). Every word of a dropped packet is discarded, through
+packer and the padding still to be written, is at least 200 words (1522 bytes
+and the two-byte trailer in 191 words, plus DTU headers), or up to 205 words
+for DTUs shorter than 26 words, which need more headers. Ring words are taken
+one at a time as they are written (the header's word when the DTU opens), not
+reserved for a whole DTU, so an admitted packet never waits for room that
+only a later symbol frees. Every word of a dropped packet is discarded, through
 its last word. A packet longer than 1522 bytes is cut there: the rest of its
 words are discarded and the framer closes it as aborted.
 
@@ -102,7 +106,12 @@ DTU's first word in staging and as the last entry of its DRAM queue, because it
 holds the number of payload bytes and the end offset of the last packet, which
 are known only at the close. When the line asks for a close (see Symbol plan)
 and the DTU holds at least one payload byte, the rest of the DTU is filled with
-zero bytes, which the header's byte count excludes. SIDs are given in order,
+zero bytes, which the header's byte count excludes. A close request applies to
+the DTU open at that moment only. Padding takes the packer for up to two cycles
+a word, so the framer declines a close while a packet of the line is arriving,
+or when the padding would leave less than 200 words of room in the ring and
+the new symbol frees fewer words than it takes. Each DRAM queue entry holds up
+to two payload words, and the queue has 8 entries. SIDs are given in order,
 modulo 256, starting at 0 after a reset or a flush of the line. The time stamp
 is the count of ``rx_sym_start`` pulses since ``rst_sym_n`` when the DTU opened.
 
@@ -281,7 +290,9 @@ Regional clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 Each line region is clocked through ``clk_gate`` (a latch-based integrated gate
-with a test enable) whose enable is a flop in ``rtx_sched``. The enable is high
+with a test enable) whose enable is a flop in ``rtx_sched``. The enable flop
+resets to 1, so that every region is clocked while ``rst_sym_n`` is asserted
+and its flops take their reset whatever their state at power-up. The enable is high
 when the line is enabled and not in low power, and any of these holds:
 
 - the line has a downstream symbol in the current or the next period,
@@ -317,8 +328,11 @@ packet as aborted (trailer bit 15) and pads the open DTU. The gate stays open
 until that is done and until every replay burst in flight for the line has been
 written into staging. On disable, the line is then flushed: framer, window,
 staging pointers, mapper and the line's queues in ``payload_store`` are cleared,
-the SID restarts at 0, and the gate closes. Ack words, readback words and
-ingress packets of a disabled or low-power line are dropped and counted.
+the SID restarts at 0, and the gate closes. A line enabled again before its
+flush has finished stays disabled until the first boundary after the flush.
+Ack words and ingress packets of a disabled or low-power line are dropped and
+counted. Readback words of bursts already in flight are still written into
+staging, and the replay is sent when the line returns.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -333,6 +347,7 @@ Reset alone    Effect
 ============== =============================================================
 ``rst_pkt_n``  ``pkt_ready`` low. The ingress FIFO is flushed. A packet that
                was open on any line is closed by the framer as aborted.
+               ``pkt_ready`` also falls at once when ``rst_sym_n`` is asserted.
 ``rst_sym_n``  All line state, windows, queues, SIDs and symbol timing are
                cleared. The clk_sym sides of every FIFO are flushed and the
                other sides flush through their synchronizers. The clk_mem side
