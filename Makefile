@@ -86,7 +86,7 @@ $(LAYOUT)/6_place.odb: $(LAYOUT)/6_place.sum
 
 place: $(LAYOUT)/6_place.odb
 
-.PHONY: cts route finish clock-trunk clock-trunk-fails
+.PHONY: cts route eco finish clock-trunk clock-trunk-fails
 ROUTE_COMMON := $(FLOW_COMMON) constraints/dtu_tx.sdc constraints/dtu_tx_scan.sdc
 
 # trunk, regional gates, clock trees and repair
@@ -107,18 +107,27 @@ $(LAYOUT)/8_route.odb: $(LAYOUT)/8_route.sum
 
 route: $(LAYOUT)/8_route.odb
 
+# hold repair on the extracted routes, routed again where cells changed
+$(LAYOUT)/9_eco.sum: $(LAYOUT)/8_route.odb flow/eco.tcl $(ROUTE_COMMON) FORCE
+	$(inputs)
+
+$(LAYOUT)/9_eco.odb: $(LAYOUT)/9_eco.sum
+	$(call layout,flow/eco.tcl,$(LAYOUT)/9_eco.log,IN_DB=$(LAYOUT)/8_route.odb OUT_DB=$@)
+
+eco: $(LAYOUT)/9_eco.odb
+
 # fillers, final DEF, netlist and GDS
-$(LAYOUT)/final.sum: $(LAYOUT)/8_route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT)/final.sum: $(LAYOUT)/9_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
 	$(inputs)
 
 $(LAYOUT)/final.odb: $(LAYOUT)/final.sum
-	$(call layout,flow/finish.tcl,$(LAYOUT)/final.log,IN_DB=$(LAYOUT)/8_route.odb OUT_DB=$@)
+	$(call layout,flow/finish.tcl,$(LAYOUT)/final.log,IN_DB=$(LAYOUT)/9_eco.odb OUT_DB=$@)
 
 finish: $(LAYOUT)/final.odb
 
 # trunk figures against the specification's targets, from the routed layout
 # unless CLOCK_DB names another
-CLOCK_DB ?= $(LAYOUT)/8_route.odb
+CLOCK_DB ?= $(LAYOUT)/9_eco.odb
 clock-trunk: $(CLOCK_DB)
 	$(call layout,flow/measure_clock.tcl,$(LAYOUT)/clock_trunk.log,IN_DB=$(CLOCK_DB) REPORT=$(LAYOUT)/clock_trunk.txt)
 	@cat $(LAYOUT)/clock_trunk.txt

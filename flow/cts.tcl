@@ -150,6 +150,21 @@ proc lay_buffers {name input from to count} {
 set loads [loads_of $root]
 foreach iterm $loads { $iterm disconnect }
 
+# the tree builder hangs SRAM clock pins one level above the flops, about
+# 0.12 ns early, so they stay off the trees and join a leaf net afterwards
+set macro_pins {}
+foreach iterm $loads {
+  if {[[[$iterm getInst] getMaster] isBlock]} { dict lappend macro_pins shared $iterm }
+}
+dict for {region gate} $gates {
+  foreach iterm [loads_of [[$gate findITerm GCLK] getNet]] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $iterm disconnect
+      dict lappend macro_pins $region $iterm
+    }
+  }
+}
+
 # common segment: down from the North pin, then across to the split point
 set trunk_spacing 750.0
 set entry [list $pin_x [expr {$core_top - 5.0}]]
@@ -181,8 +196,38 @@ set shared_tap_cell sg13g2_buf_4
 set trunk_master [[ord::get_db] findMaster $shared_tap_cell]
 set shared_net [lay_buffers clk_sym_tap_shared $shared_branch $shared_tap $shared_tap 1]
 foreach iterm $loads {
-  if {[$iterm getInst] ni [dict values $gates]} { $iterm connect $shared_net }
+  set inst [$iterm getInst]
+  if {$inst ni [dict values $gates] && ![[$inst getMaster] isBlock]} { $iterm connect $shared_net }
 }
+
+# a strong root buffer beside each gate output takes the region's tree, so
+# that the weak gate sees one equal load at every tap and the tree builder
+# does not start each region with its own chain of growing buffers
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc insert_after {name net location} {
+  global block dbu trunk_master
+  set loads [loads_of $net]
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  lassign $location x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return $inst
+}
+set roots {}
+dict for {region gate} $gates {
+  lassign [dict get $taps $region] x y
+  dict set roots $region [insert_after clk_sym_root_$region [[$gate findITerm GCLK] getNet] [list [expr {$x + 12.0}] $y]]
+}
+dict set roots shared [insert_after clk_sym_root_shared $shared_net $shared_tap]
+lappend trunk_cells {*}[dict values $roots]
 puts "cts: trunk of [llength $trunk_cells] buffers"
 
 # the trunk keeps its cells and gets wide, spaced wires
@@ -207,14 +252,134 @@ if {[llength $local_nets]} {
   clock_tree_synthesis -clk_nets $local_nets -sink_clustering_size 8 {*}$tree_options
 }
 
-set tree_nets [list [$shared_net getName]]
-dict for {region gate} $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
+set tree_nets {}
+dict for {tap inst} $roots { lappend tree_nets [[[$inst findITerm X] getNet] getName] }
 foreach clock {clk_pkt clk_mem clk_apb} { lappend tree_nets [[[$block findBTerm $clock] getNet] getName] }
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$tree_options
 
-# the five trees are built one by one; even out their latencies below the trunk
+# leaf nets and sink pins of a tree, through its buffers and local gates
+proc tree_of {net} {
+  set leaves {}
+  set sinks {}
+  set next {}
+  set only_flops 1
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      foreach term [$inst getITerms] { if {[$term isOutputSignal]} { lappend next [$term getNet] } }
+      set only_flops 0
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      lappend next [[$inst findITerm GCLK] getNet]
+      set only_flops 0
+    } else {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock]} { set only_flops 0 }
+    }
+  }
+  if {$only_flops && [llength $sinks]} { lappend leaves $net }
+  foreach child $next {
+    lassign [tree_of $child] child_leaves child_sinks
+    lappend leaves {*}$child_leaves
+    lappend sinks {*}$child_sinks
+  }
+  list $leaves $sinks
+}
+
+# each SRAM clock pin joins the nearest leaf of its own tree that has room
+# under the fanout limit of 8; where every leaf near it is full, it gets a
+# copy of the nearest leaf buffer on that buffer's own input net
+proc nearest {nets x y} {
+  set best ""
+  foreach net $nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  return $best
+}
+dict for {tap pins} $macro_pins {
+  lassign [tree_of [[[dict get $roots $tap] findITerm X] getNet]] leaves
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set open_leaves [lmap leaf $leaves { if {[llength [loads_of $leaf]] < 8} { set leaf } else continue }]
+    lassign [nearest $open_leaves $pin_x $pin_y] leaf distance
+    if {$leaf eq "" || [microns $distance] > 40.0} {
+      set open_parents [lmap leaf $leaves {
+        set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+        if {[llength [loads_of $parent]] < 8} { set leaf } else continue
+      }]
+      lassign [nearest $open_parents $pin_x $pin_y] model
+      if {$model eq ""} { error "no leaf of the $tap tree can take [[$iterm getInst] getName]" }
+      set driver [[$model getFirstOutput] getInst]
+      set name clk_sym_leaf_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      $copy setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+      $copy setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      foreach term [$driver getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        [$copy findITerm [[$term getMTerm] getName]] connect [expr {[$term isOutputSignal] ? $leaf : $net}]
+      }
+      set distance 0
+    }
+    $iterm connect $leaf
+    puts [format "cts: %s/%s on leaf %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$leaf getName] [microns $distance]]
+  }
+}
+
 estimate_parasitics -placement
 balance_trees
+estimate_parasitics -placement
+
+# the five trees are built one by one and reach different latencies; each
+# earlier one gets buffers behind its root as long as a stage brings its
+# latest sink nearer to the latest sink of the latest tree
+proc latest_sink {tap} {
+  lassign [tree_of [[[dict get $::roots $tap] findITerm X] getNet]] -> sinks
+  set latest 0.0
+  foreach pin $sinks { set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}] }
+  return $latest
+}
+proc remove_after {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [loads_of $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set latest {}
+dict for {tap inst} $roots { dict set latest $tap [latest_sink $tap] }
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+dict for {tap inst} $roots {
+  set stage 0
+  while {$stage < 8} {
+    incr stage
+    lassign [$inst getLocation] x y
+    set pad [insert_after clk_sym_pad_${tap}_$stage [[$inst findITerm X] getNet] \
+      [list [microns [expr {$x + 2 * $stage * $dbu}]] [microns $y]]]
+    estimate_parasitics -placement
+    set arrival [latest_sink $tap]
+    if {abs($target - $arrival) >= abs($target - [dict get $latest $tap])} {
+      remove_after $pad
+      incr stage -1
+      break
+    }
+    dict set latest $tap $arrival
+    lappend trunk_cells $pad
+  }
+  puts [format "cts: tap %s latest sink %.3f ns after %d delay stage(s), target %.3f ns" \
+    $tap [dict get $latest $tap] $stage $target]
+}
+estimate_parasitics -placement
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -clocks clk_sym -digits 3
 
