@@ -18,7 +18,7 @@ KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: all ci synth floorplan place picture ci-flow equivalence early crossings check-floorplan check-floorplan-fails FORCE
+.PHONY: all ci signoff synth floorplan place picture ci-flow equivalence early crossings check-floorplan check-floorplan-fails FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each product
@@ -185,6 +185,16 @@ crossings: $(LAYOUT)/6_place.odb
 ci:
 	signoff run signoff/dtu_tx.toml -j $(THREADS) --out $(BUILD)/signoff/ci --only lock,design,bench
 	$(MAKE) --no-print-directory ci-flow equivalence early
+
+# the whole sign-off from the RTL to GDS, the project's own checks and the
+# sign-off command; a failing check is reported and the rest still run
+signoff: $(LAYOUT)/final.odb
+	@status=0; \
+	for check in check-floorplan clock-trunk scan-shift four-state; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	signoff run signoff/dtu_tx.toml -j $(THREADS) || status=1; \
+	exit $$status
 
 FORCE:
 
