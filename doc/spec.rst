@@ -182,8 +182,9 @@ or replay.
 Ack window
 ~~~~~~~~~~
 
-Each line has ACK_WINDOW entries in flops (64, from the first synthesis; 48 to
-96 in steps of 16 are supported). Entries are taken in order, one for each
+Each line has ACK_WINDOW entries in flops (48 to 96 in steps of 16 are
+supported). The first synthesis gave 128,107 cells at 64 against a planned
+32,000, so the build uses 48, the size nearest the plan. Entries are taken in order, one for each
 closed DTU, from a tail pointer, and the oldest live entry is at the head. An
 entry holds these flags:
 
@@ -210,7 +211,9 @@ When a DTU closes while the window is full, the oldest entry is retired first
 and counted in ``EXPIRED`` if it was not acknowledged. A full window therefore
 never stalls the line. It protects every DTU of one downstream interval only if
 DTUs are long enough: with 28 downstream symbols of 552 words, the average DTU
-must be at least 242 words at ACK_WINDOW = 64.
+must be at least 242 words at ACK_WINDOW = 64 and 322 words at 48. DTUs are at
+most 256 words, so at 48 a line protects a whole interval only up to 438
+words per symbol.
 
 Ack to replay request
 ~~~~~~~~~~~~~~~~~~~~~

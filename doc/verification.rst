@@ -4,7 +4,7 @@ dtu_tx verification
 The top-level testbench ``dtu_tx_tb`` drives every port of ``dtu_tx`` from the
 interface specification (doc/interface.rst) and judges what comes out against a
 reference model written from the specification (doc/spec.rst). The design
-stands once, as ``dut``, with its default ``ACK_WINDOW`` of 64. The bench reads
+stands once, as ``dut``, with its default ``ACK_WINDOW`` of 48. The bench reads
 nothing inside it. Scan inputs, ``scan_en`` and ``test_mode`` are held at 0.
 
 Structure

@@ -137,7 +137,7 @@ proc lay_buffers {name input from to count} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block $cell_name]
+    set net [odb::dbNet_create $block ${cell_name}_out]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     lappend trunk_cells $inst
@@ -211,7 +211,7 @@ proc insert_after {name net location} {
   lassign $location x y
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -316,7 +316,7 @@ dict for {tap pins} $macro_pins {
       set copy [odb::dbInst_create $block [$driver getMaster] $name]
       $copy setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
       $copy setPlacementStatus PLACED
-      set leaf [odb::dbNet_create $block $name]
+      set leaf [odb::dbNet_create $block ${name}_out]
       $leaf setSigType CLOCK
       foreach term [$driver getITerms] {
         set net [$term getNet]
