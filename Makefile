@@ -261,3 +261,23 @@ four-state-fails: $(FILE_LIST) $(RTL) tests/cases/skid_count_no_reset.patch
 	  echo "the four-state run passed tests/cases/skid_count_no_reset.patch"; exit 1; fi
 	@grep 'FOUR STATE FAIL' $(SIMCHECKS)/four_state_bad.log || { echo "no unknown output reported"; exit 1; }
 	@echo "missing reset refused as expected"
+
+.PHONY: views
+VIEWS := $(BUILD)/views
+VIEW_WORK := $(LAYOUT)/views
+VIEW_FILES := dtu_tx.gds dtu_tx.lef dtu_tx.v dtu_tx_func.sdc dtu_tx_shift.sdc \
+              $(foreach corner,slow typical fast,dtu_tx_$(corner).lib dtu_tx_$(corner).spef)
+VIEW_VARIABLES := IN_DB=$(LAYOUT)/final.odb VIEWS=$(VIEWS) WORK_DIR=$(VIEW_WORK)
+
+# hand-off views of the routed block, with the Liberty and parasitics of each
+# corner written in a session of its own
+views: $(LAYOUT)/final.odb
+	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
+	cp $(LAYOUT)/final.gds $(VIEWS)/dtu_tx.gds
+	cp $(LAYOUT)/final.v $(VIEWS)/dtu_tx.v
+	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/slow.log,$(VIEW_VARIABLES) CORNER=slow BLOCK_VIEWS=1)
+	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/typical.log,$(VIEW_VARIABLES) CORNER=typical)
+	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/fast.log,$(VIEW_VARIABLES) CORNER=fast)
+	@for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || { echo "view $$file missing or empty"; exit 1; }; done
+	@grep -h '^views:' $(foreach corner,slow typical fast,$(VIEW_WORK)/$(corner).log)
+	@ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES))

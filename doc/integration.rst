@@ -78,3 +78,49 @@ The block's supply pins ``VDD`` and ``VSS`` are on TopMetal1 straps. The chip
 feeds them from its TopMetal2 straps through TopVia2 where the two cross.
 TopMetal2 over the block belongs to the chip. The static drop limit of 3% per
 rail is shared between the chip's grid and the block's.
+
+Views
+-----
+
+The views are written from the routed database by ``make views``. Each
+corner's Liberty and SPEF views are written in a session of their own, with
+only that corner's libraries loaded.
+
+=====================  ==========================  =====================================================
+View                   File                        How it is made
+=====================  ==========================  =====================================================
+Layout                 ``dtu_tx.gds``              copy of the final GDS
+Abstract               ``dtu_tx.lef``              ``write_abstract_lef -bloat_occupied_layers``: every
+                                                   pin, and each occupied layer (Metal1 to TopMetal1)
+                                                   blocked over the whole block
+Netlist                ``dtu_tx.v``                copy of the final netlist, fillers included
+Timing, slow           ``dtu_tx_slow.lib``         ``write_timing_model`` at 1.08 V and 125 °C, on the
+                                                   slow parasitics
+Timing, typical        ``dtu_tx_typical.lib``      the same at 1.20 V and 25 °C, on the typical
+                                                   parasitics
+Timing, fast           ``dtu_tx_fast.lib``         the same at 1.32 V and −40 °C (SRAMs at −55 °C), on
+                                                   the fast parasitics
+Parasitics             ``dtu_tx_slow.spef``,       ``extract_parasitics`` with the platform's rules, with
+                       ``dtu_tx_typical.spef``,    their capacitance and resistance tables scaled by
+                       ``dtu_tx_fast.spef``        1.11 (maximum RC), 1.0 and 0.89 (minimum RC)
+Constraints, function  ``dtu_tx_func.sdc``         both constraint files with the mode set to ``func``
+Constraints, shift     ``dtu_tx_shift.sdc``        both constraint files with the mode set to ``shift``
+=====================  ==========================  =====================================================
+
+The timing models are made from the constraints of function with
+``scan_en`` left free, so that the scan ports keep their arcs, and without
+the driving cells of the ports, which would otherwise be counted into every
+arc. ``test_mode`` is held low in them.
+
+The abstract's blockages also cover the signal pins on the block's edges
+and the supply straps on TopMetal1. The chip reaches the signal pins from
+outside the block and the supply pins from TopMetal2.
+
+The platform provides nominal extraction rules only. The maximum and minimum
+RC are taken as 11% either side of nominal, which is the spread of the kit's
+own maximum and minimum rule sets on this layout.
+
+In the mode constraints every conditional is resolved and the scan chain
+table is read in. The port delays still count from the mean clock arrival at
+the block's registers, which the helper sourced by the constraints finds once
+the clock tree is built.
