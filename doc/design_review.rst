@@ -69,7 +69,7 @@ D2   high     Low power in mid-packet blocks ingress for   Fixed. At the boundar
               every line, or joins the next packet to the  the rest of the packet and the framer closes
               first words of the old one.                  it as aborted. The gate stays open until
                                                            that and the line's replay bursts are done.
-D3   high     Sustained rate needs the switch to           Open. The interface states the rule. A       listed in signoff/pending
+D3   high     Sustained rate needs the switch to           Open. The interface states the rule. A       listed as open in the README
               interleave lines; whole 191-word packets of  shared ingress buffer per line of 128 words
               one line give about 0.55 words per cycle.    or more would need memory that the block
                                                            does not have.
