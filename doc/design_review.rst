@@ -46,10 +46,10 @@ R8   high     A reset of one domain alone offsets every    AW is issued only wit
 R9   medium   rst_sym_n alone resets the configuration     The register file resends the configuration  benches ``reset_sym``,
               shadows while the register file still reads  after any reset, and lines stay disabled     ``reset_apb``
               the programmed values.                       until it has.
-R10  medium   16 chains of 600 flops hold fewer flops than Chain count from the first synthesis: 48     flow check of chain lengths
-              the design has.                              chains of at most 600 flops.                 (``check-floorplan``)
-R11  high     With 5% OCV below the last common point,     One common trunk to a split point beside the clock measurement script on the
-              gate-output spread and skew exceed their     macro column, symmetric branches, and SRAM   routed database (not yet run)
+R10  medium   16 chains of 600 flops hold fewer flops than Chain count from the first synthesis: 48     ``check-floorplan`` (chain
+              the design has.                              chains of at most 600 flops.                 lengths), ``scan-shift``
+R11  high     With 5% OCV below the last common point,     One common trunk to a split point beside the ``make clock-trunk`` on the
+              gate-output spread and skew exceed their     macro column, symmetric branches, and SRAM   routed database (runs 4 to 6)
               limits.                                      hold met with delay cells only.
 R12  medium   The standard cells were under-estimated, so  The outline is recomputed from the first     floorplan utilization check
               the core and channels shrink.                synthesis (see doc/floorplan.rst).           (``check-floorplan``)

@@ -3,7 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Slacks are at
 the slow corner (setup) and the fast corner (hold) with 5% derates, in the
-flow's own timing unless the record says otherwise.
+flow's own timing, except run 6, whose figures are the sign-off command's.
+DRC is the router's marker count; the KLayout deck ran only in run 6 (see its
+record).
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -12,6 +14,8 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 2   36b7c87   placement         +1.163    0         not run   not run  -     115,669   57.6%
 3   (a)       routing, GDS      +0.659    0         +0.070    0        0     128,107   not read
 4   36b7c87   routing, GDS      +0.546    0         +0.100    0        0     115,669   59.2%
+5   5d9624b   routing, ECO, GDS +0.685    0         +0.119    0        0     117,469   59.3%
+6   5167e49   whole sign-off    +0.715    0         +0.131    0        0     117,469   59.3%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.

@@ -80,3 +80,29 @@ reason = "counter select held in clk_apb while fetch_req toggles, used in clk_sy
 scheme = "qualified"
 from = ["u_apb_regs.fetch_hold"]
 reason = "fetched counter held in clk_sym while fetch_ack toggles, copied into apb_prdata only once the toggle has passed its synchronizer"
+
+# fixed AXI attributes
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_arsize", "axi_arburst", "axi_wstrb"]
+reason = "every burst is INCR with 8-byte beats and every strobe set, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]"]
+reason = "no register holds write bits 20 to 8: LINE_CTRL uses 7 to 0 and DRAM_BASE 31 to 21"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid[2]", "axi_bid[3]", "axi_rid[2]", "axi_rid[3]"]
+reason = "the master issues IDs 0 to 3, one per line, so the upper ID bits of a response are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "an error response is one with bit 1 set (SLVERR or DECERR); bit 0 alone marks an exclusive success, which this master never asks for"
+
+[[allow]]
+what = "unread_input"
+names = ["pkt_keep[0]"]
+reason = "keep is contiguous from byte 0, so byte 0 is valid in every word and the byte count follows from the highest set bit"
