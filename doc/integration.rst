@@ -122,5 +122,5 @@ own maximum and minimum rule sets on this layout.
 
 In the mode constraints every conditional is resolved and the scan chain
 table is read in. The port delays still count from the mean clock arrival at
-the block's registers, which the helper sourced by the constraints finds once
+the block's registers, which ``at_mean_arrival``, sourced by the constraints, finds once
 the clock tree is built.

@@ -57,7 +57,7 @@ read_spef $views/dtu_tx_$corner.spef
 
 # constraints of one mode written out as plain commands: the mode is fixed,
 # the chain table is read in, and the port budgets keep counting from the
-# mean clock arrival through the helper that the constraints source
+# mean clock arrival through at_mean_arrival, which the constraints source
 namespace eval resolve {
   variable recorded {
     create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_transition

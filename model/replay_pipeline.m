@@ -75,7 +75,7 @@ var
   probe_sid: entry_t;
   probe_age: 0..9;
 
--- helpers
+-- procedures
 
 function bit(v: vector_t; e: entry_t): boolean;
 begin

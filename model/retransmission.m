@@ -79,7 +79,7 @@ var
   last_new: dtu_t;
   any_new: boolean;
 
--- fifo helpers
+-- fifo procedures
 
 procedure push(var f: fifo_t; sid: sid_t; lap: lap_t);
 begin
@@ -113,7 +113,7 @@ begin
   return n;
 end;
 
--- window helpers
+-- window procedures
 
 function find(sid: sid_t): find_t;
 var d: 0..NSID-1;
