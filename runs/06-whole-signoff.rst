@@ -41,3 +41,8 @@ dropped packet keeps taking line 1's share of the West stream through its
 last word, so the line runs short of whole DTUs. Every other run passes, also
 on both netlists from random and all-ones starts. Coverage and mutants were
 not judged, because both need every run to pass.
+
+The kit's DRC deck (main and extra rules) had not finished when this record
+was written: the extra rules run in six parts of one thread each, one of which
+had ended with no marker after 27 minutes, and the other five were still
+running after 45. DRC is therefore not judged in this run.
