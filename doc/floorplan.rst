@@ -9,7 +9,7 @@ form one column on the East edge. The descriptor SRAMs and the scheduler sit
 in the middle of the shared region to the West. The scripts that build it find
 every object by query (flow/floorplan.tcl, flow/pdn.tcl, flow/cts.tcl), and
 the sizes below are recomputed from the netlist at every run. Figures in this
-page are from run 4 (runs/runs.rst).
+page are from runs 5 and 6 (runs/runs.rst).
 
 Outline
 -------
@@ -18,18 +18,18 @@ The core is sized for 56% starting utilization, counted as standard cells
 after the scan swap plus macros over the core area, at 1.4:1 width to height.
 
 =========================================== ===================
-Item                                        Run 4
+Item                                        Runs 5 and 6
 =========================================== ===================
-Standard cells after the scan swap          2,286,456 um2
+Standard cells after the scan swap          2,328,000 um2
 Macros (4 x 1024x64, 4 x 256x32)            1,440,851 um2
-Core at 56%                                 6,655,905 um2
-Core, rows of 3.78 um and sites of 0.48 um  3053.3 x 2181.1 um
-Die, with a 10 um margin                    3073.4 x 2203.7 um
+Core at 56%                                 6,730,091 um2
+Core, rows of 3.78 um and sites of 0.48 um  3069.6 x 2192.4 um
+Die, with a 10 um margin                    3089.8 x 2215.1 um
 =========================================== ===================
 
 The standard cells are about twice the area that the first plan estimated,
-because the flop-based buffers hold 22,804 flops instead of 13,000, so the
-core is 6.66 mm2 rather than 4.45 mm2.
+because the flop-based buffers hold 23,229 flops instead of 13,000, so the
+core is 6.73 mm2 rather than 4.45 mm2.
 
 Macros
 ------
@@ -37,7 +37,7 @@ Macros
 The four staging SRAMs (784.48 x 336.46 um) stand in one column against the
 East edge of the core, line 0 at the top. Lines 0 and 1 face each other with
 their pin edges across one channel, and lines 2 and 3 across the other. Each
-channel is (2181.1 - 4 x 336.46) / 2 = 417.6 um high. It holds both lines'
+channel is (2192.4 - 4 x 336.46) / 2 = 423.3 um high. It holds both lines'
 read-capture flops, the hold delay cells on the SRAM inputs and the mapper
 lanes that run to the East pins. The 64 read-capture flops of each SRAM are
 fixed in the first rows under its pins, because the read access of about 7.4
@@ -56,7 +56,7 @@ Line regions
 
 Each line region is the band of its staging SRAM, its half of the channel, and
 the logic block West of the SRAM, sized so that the line's cells fill it to
-55%. The regions span x from 1247.1 to 3063.4 um and hold about 19,900 cells
+55%. The regions span x from 1248.1 to 3079.7 um and hold about 20,100 cells
 each. Cells created by repair inside a region join it before legalization, so
 no cell is pushed out of its region. The regions are removed before the clock
 tree, so that clock buffers can sit at their sinks.
@@ -102,22 +102,28 @@ Clock trunk
 cells on double-width, double-spaced wires runs to a split point at mid-height,
 on the centre line of the line-region logic. From there an H of equal branches
 reaches the four line taps, each with its regional gate (``u_line_gateN``, an
-sg13g2_slgcp_1) at the tap, and a fifth branch reaches the shared tap. The
-shared branch has one stage fewer than the line branches, because the shared
-region's tree behind its local clock gates is deeper. The SRAM clock pins and
+sg13g2_slgcp_1) at the tap, and a fifth branch reaches the shared tap. Each
+gate and the shared tap drive one fixed sg13g2_buf_16 root, so every gate sees
+the same load and every region tree starts alike, and an earlier tree gets
+delay stages behind its root until its latest sink meets the latest tap. The SRAM clock pins and
 the read-capture flops of a line hang on that line's region tree.
 
 ================================ ========= ===================== =============
-Figure                           Limit     Run 4 (measured)      Plan
+Figure                           Limit     Run 6 (measured)      Plan
 ================================ ========= ===================== =============
-Insertion delay, latest sink     2.7 ns    2.470 ns              2.31 ns
-Skew at flops and SRAM pins      0.6 ns    0.680 ns              0.46 ns
-Spread of regional gate outputs  0.15 ns   0.146 ns              0.13 ns
-Tap latency, lines 0 to 3        none      0.834 to 0.956 ns     1.0 ns
-Tap latency, shared              none      0.664 / 0.744 ns
-clk_sym flops behind a gate      60%       79.1%                 70%
+Insertion delay, latest sink     2.7 ns    2.424 ns              2.31 ns
+Skew at flops and SRAM pins      0.6 ns    0.358 ns              0.46 ns
+Spread of regional gate outputs  0.15 ns   0.096 ns              0.13 ns
+Tap latency, line 0              none      0.855 / 0.958 ns      1.0 ns
+Tap latency, line 1              none      0.856 / 0.959 ns      1.0 ns
+Tap latency, line 2              none      0.845 / 0.947 ns      1.0 ns
+Tap latency, line 3              none      0.844 / 0.946 ns      1.0 ns
+Tap latency, shared              none      0.660 / 0.739 ns
+clk_sym flops behind a gate      60%       79.1% (16,140 of      70%
+                                           20,401)
 ================================ ========= ===================== =============
 
+Tap latencies are early and late arrivals at the gate's clock pin.
 Figures are at the slow corner with 5% derates, from extracted parasitics of
 the routed database (flow/measure_clock.tcl). Skew and spread count late
 against early arrivals, less the credit of the last common trunk pin. The
@@ -132,5 +138,5 @@ Scan
 The flops are stitched by location into 48 chains after a first global
 placement: 40 on ``clk_sym``, 3 on ``clk_pkt``, 3 on ``clk_mem`` and 2 on
 ``clk_apb``. No chain mixes clocks or ends on the first stage of a
-synchronizer, and the longest holds 521 flops. The chain table is
+synchronizer, and the longest holds 533 flops. The chain table is
 constraints/scan_chains.tcl.
