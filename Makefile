@@ -87,7 +87,7 @@ $(LAYOUT)/6_place.odb: $(LAYOUT)/6_place.sum
 place: $(LAYOUT)/6_place.odb
 
 .PHONY: cts route eco finish clock-trunk clock-trunk-fails
-ROUTE_COMMON := $(FLOW_COMMON) constraints/dtu_tx.sdc constraints/dtu_tx_scan.sdc
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl constraints/dtu_tx.sdc constraints/dtu_tx_scan.sdc
 
 # trunk, regional gates, clock trees and repair
 $(LAYOUT)/7_cts.sum: $(LAYOUT)/6_place.odb flow/cts.tcl tools/hooks/clock_tree.tcl $(ROUTE_COMMON) FORCE
@@ -200,12 +200,8 @@ FORCE:
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
 SIMCHECKS ?= build/simchecks
-SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# the kit models that the bench reads
+SIM_MODELS := $(BENCH_MODELS)
 
 # $(call simulation_verdict,LOG,NAME,STATUS): passes on a zero status with the
 # bench's pass line and no failure or simulator error in the log
