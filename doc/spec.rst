@@ -176,6 +176,14 @@ symbol. When they are fewer and the framer holds an open DTU, the framer is
 asked to close it, so that a single packet on an idle line leaves within two
 symbol periods.
 
+During a symbol, while the whole DTUs in staging hold fewer words than the
+symbol still has to send and the line's current packet is being dropped at
+ingress, the framer also pads its open DTU, under the same room rule as a close
+request. No word of the line can arrive before that packet's last word, so the
+padding holds up no other line. Without it, a line offered more than its rate
+drops packets at their first word while its ring is above the admission limit,
+and its lane runs out of whole DTUs while the dropped packet's words pass.
+
 When the mapper starts a DTU it reports the SID to the ack window, marked new
 or replay.
 

@@ -266,6 +266,22 @@ Figure                              Meaning
 ``short_dtus_expired_bound_line0``  lower bound on ``EXPIRED`` for line 0
 =================================== ==================================================
 
+Start states
+------------
+
+The sign-off command runs every test from the simulator's default start, and
+on the netlists from three random starts and from all ones. Thirty further
+random starts of ``oversubscribed`` (``+verilator+rand+reset+2`` with
+``+verilator+seed+30`` to ``+verilator+seed+59``) were run on the RTL: 28 pass,
+and seeds 41 and 54 fail with 11 and 19 idle words on lane 1 in one period.
+Both draw 256-word DTUs for line 1. Under the admission limit of 567 words the
+768-word ring holds about two whole DTUs of that length and an open one, so a
+period that follows one in which the line was dropping packets can start with
+fewer whole words than the 552 that the lane sends, while the next DTU fills
+at the line's input rate of about 0.28 words per cycle. The same thirty
+starts failed 22 times before the framer padded a short lane's DTU during a
+dropped packet (specification, "Symbol plan and mapper").
+
 What is not checked
 -------------------
 

@@ -14,6 +14,7 @@ module dtu_framer
   input  logic [1:0]       ing_last,
   input  logic             ing_abort,
   input  logic             ing_stop,
+  input  logic             ing_discard,
   output logic [4:0]       line_space,
   output logic             line_room,
   output logic             framer_busy,
@@ -23,6 +24,7 @@ module dtu_framer
   input  logic [23:0]      sym_count,
   input  logic             close_req,
   input  logic [10:0]      close_room,
+  input  logic             lane_short,
   output logic             open_dtu,
 
   // staging writes
@@ -321,10 +323,12 @@ module dtu_framer
   // padding or the symbol that starts frees at least as many ring words as
   // the padding takes. Padding stops the packer for up to two cycles a word,
   // which on a busy line would hold the ingress FIFO head for every line,
-  // while the arriving data fills the DTU anyway
+  // while the arriving data fills the DTU anyway. A lane that runs short
+  // while the line's packet is being dropped at ingress also has its DTU
+  // padded, because no word of that line arrives before the packet's end
   assign pad_fits = pad_room || ({3'd0, words_left} <= close_room);
   assign input_quiet = !packet_open && buffer_empty && !fetch_valid && !chunk_valid;
-  assign pad_start = (close_pending || (close_req && pad_fits && input_quiet)) && dtu_open && (dtu_bytes != 11'd0)
+  assign pad_start = (close_pending || ((close_req || (lane_short && ing_discard)) && pad_fits && input_quiet)) && dtu_open && (dtu_bytes != 11'd0)
                      && !padding && !close_now;
   assign nothing_to_close = !dtu_open && (residue_bytes == 3'd0) && !chunk_valid && !fetch_valid && buffer_empty;
   assign chunk_take = absorb;

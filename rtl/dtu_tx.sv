@@ -140,6 +140,7 @@ module dtu_tx
   logic [1:0]                   ing_last;
   logic [LINES-1:0]             ing_abort;
   logic [LINES-1:0]             ing_stop;
+  logic [LINES-1:0]             ing_discard;
   logic [LINES-1:0][4:0]        line_space;
   logic [LINES-1:0]             line_room;
   logic [LINES-1:0]             line_busy;
@@ -242,7 +243,7 @@ module dtu_tx
     .clk_sym, .sym_rst_n,
     .line_active, .line_stop, .gate_en,
     .line_space, .line_room,
-    .ing_busy, .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort, .ing_stop,
+    .ing_busy, .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort, .ing_stop, .ing_discard,
     .cnt_admit, .cnt_drop
   );
 
@@ -291,7 +292,7 @@ module dtu_tx
 
   line_region #(.ACK_WINDOW(ACK_WINDOW), .LINE(0)) u_line0 (
     .clk(line_clk[0]), .rst_n(sym_rst_n), .flush(line_flush[0]),
-    .ing_wr(ing_wr[0]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[0]), .ing_stop(ing_stop[0]),
+    .ing_wr(ing_wr[0]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[0]), .ing_stop(ing_stop[0]), .ing_discard(ing_discard[0]),
     .line_space(line_space[0]), .line_room(line_room[0]), .line_busy(line_busy[0]),
     .sym_begin(sym_begin & gate_en[0]), .sym_words(sym_words[0]), .next_words(next_words[0]),
     .dtu_words(dtu_words[0]), .sym_count, .up_event(up_event[0]),
@@ -314,7 +315,7 @@ module dtu_tx
 
   line_region #(.ACK_WINDOW(ACK_WINDOW), .LINE(1)) u_line1 (
     .clk(line_clk[1]), .rst_n(sym_rst_n), .flush(line_flush[1]),
-    .ing_wr(ing_wr[1]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[1]), .ing_stop(ing_stop[1]),
+    .ing_wr(ing_wr[1]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[1]), .ing_stop(ing_stop[1]), .ing_discard(ing_discard[1]),
     .line_space(line_space[1]), .line_room(line_room[1]), .line_busy(line_busy[1]),
     .sym_begin(sym_begin & gate_en[1]), .sym_words(sym_words[1]), .next_words(next_words[1]),
     .dtu_words(dtu_words[1]), .sym_count, .up_event(up_event[1]),
@@ -337,7 +338,7 @@ module dtu_tx
 
   line_region #(.ACK_WINDOW(ACK_WINDOW), .LINE(2)) u_line2 (
     .clk(line_clk[2]), .rst_n(sym_rst_n), .flush(line_flush[2]),
-    .ing_wr(ing_wr[2]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[2]), .ing_stop(ing_stop[2]),
+    .ing_wr(ing_wr[2]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[2]), .ing_stop(ing_stop[2]), .ing_discard(ing_discard[2]),
     .line_space(line_space[2]), .line_room(line_room[2]), .line_busy(line_busy[2]),
     .sym_begin(sym_begin & gate_en[2]), .sym_words(sym_words[2]), .next_words(next_words[2]),
     .dtu_words(dtu_words[2]), .sym_count, .up_event(up_event[2]),
@@ -360,7 +361,7 @@ module dtu_tx
 
   line_region #(.ACK_WINDOW(ACK_WINDOW), .LINE(3)) u_line3 (
     .clk(line_clk[3]), .rst_n(sym_rst_n), .flush(line_flush[3]),
-    .ing_wr(ing_wr[3]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[3]), .ing_stop(ing_stop[3]),
+    .ing_wr(ing_wr[3]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[3]), .ing_stop(ing_stop[3]), .ing_discard(ing_discard[3]),
     .line_space(line_space[3]), .line_room(line_room[3]), .line_busy(line_busy[3]),
     .sym_begin(sym_begin & gate_en[3]), .sym_words(sym_words[3]), .next_words(next_words[3]),
     .dtu_words(dtu_words[3]), .sym_count, .up_event(up_event[3]),

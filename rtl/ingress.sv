@@ -24,6 +24,7 @@ module ingress
   output logic [1:0]             ing_last,
   output logic [LINES-1:0]       ing_abort,
   output logic [LINES-1:0]       ing_stop,
+  output logic [LINES-1:0]       ing_discard,
   output logic [LINES-1:0][15:0] cnt_admit,
   output logic [LINES-1:0][15:0] cnt_drop
 );
@@ -308,6 +309,7 @@ module ingress
       end
       ing_abort[index] = abort_q[index] && gate_en[index] && (line_space[index] != 5'd0);
       ing_stop[index] = stop_q[index] && !abort_q[index] && gate_en[index];
+      ing_discard[index] = open_q[index] && !pass_q[index] && gate_en[index];
       ing_busy[index] = abort_q[index] || stop_q[index] || (head_valid && want_deliver && line == 2'(index));
     end
   end

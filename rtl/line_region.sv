@@ -17,6 +17,7 @@ module line_region
   input  logic [1:0]                  ing_last,
   input  logic                        ing_abort,
   input  logic                        ing_stop,
+  input  logic                        ing_discard,
   output logic [4:0]                  line_space,
   output logic                        line_room,
   output logic                        line_busy,
@@ -94,6 +95,7 @@ module line_region
   logic [7:0]  alloc_sid;
   logic        open_dtu;
   logic        close_req;
+  logic        lane_short;
   logic [10:0] close_room;
   logic        framer_busy;
 
@@ -121,9 +123,9 @@ module line_region
 
   dtu_framer #(.LINE(LINE)) u_framer (
     .clk, .rst_n, .flush,
-    .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort, .ing_stop,
+    .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort, .ing_stop, .ing_discard,
     .line_space, .line_room, .framer_busy,
-    .dtu_words, .sym_count, .close_req, .close_room, .open_dtu,
+    .dtu_words, .sym_count, .close_req, .close_room, .lane_short, .open_dtu,
     .fw_req, .fw_addr, .fw_data, .fw_grant, .new_rd_ptr,
     .new_done, .new_done_words, .alloc_valid, .alloc_sid,
     .desc_req, .desc_sid, .desc_len, .desc_ack,
@@ -145,7 +147,7 @@ module line_region
     .rd_slot, .rd_req, .rd_addr, .rd_data_valid, .rd_data,
     .new_done, .new_done_words, .replay_done, .replay_done_words,
     .new_rd_ptr, .replay_rd_ptr,
-    .open_dtu, .close_req, .close_room,
+    .open_dtu, .close_req, .close_room, .lane_short,
     .sent_valid, .sent_sid, .sent_replay,
     .sym_valid, .sym_start, .sym_idle, .sym_data, .mapper_busy
   );

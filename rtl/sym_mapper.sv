@@ -29,6 +29,7 @@ module sym_mapper
   input  logic        open_dtu,
   output logic        close_req,
   output logic [10:0] close_room,
+  output logic        lane_short,
 
   // dtu start events
   output logic        sent_valid,
@@ -249,15 +250,18 @@ module sym_mapper
       queued_words <= '0;
       close_req <= 1'b0;
       close_room <= '0;
+      lane_short <= 1'b0;
     end else if (flush) begin
       queued_words <= '0;
       close_req <= 1'b0;
       close_room <= '0;
+      lane_short <= 1'b0;
     end else begin
       queued_words <= 12'(new_avail) + 12'(replay_avail);
       close_req <= sym_begin && (next_words != 11'd0) && open_dtu
                    && (queued_words < 12'(sym_words) + 12'(next_words));
       close_room <= new_read_words;
+      lane_short <= !sym_begin && (words_left != 11'd0) && (queued_words < {1'b0, words_left});
     end
   end
 
