@@ -89,6 +89,8 @@ AXI slave:
   data, so its beats and its slot are not judged
 - no valid is offered while ``rst_mem_n`` is asserted or in the first
   ``clk_mem`` cycle after it
+- an error response to a write burst accepted before ``rst_sym_n`` predates
+  the reset and is not counted in ``AXI_ERRORS``, whenever it is given
 
 APB: register reset values, ``pslverr`` for addresses outside the map and for
 writes to read-only registers (which then have no effect), and unnamed fields
@@ -104,6 +106,10 @@ any other read, and every write     0
 an access during ``rst_apb_n``      any, and ``apb_pready`` must stay low while
                                     the reset is asserted
 =================================== ===========================================
+
+A fetched value is sampled at most four ``clk_sym`` periods after the access
+starts (its setup edge), so an event sampled at the South pins later than that
+must not be in the value read.
 
 A read during which ``rst_sym_n`` changes is not held to a count. Accesses
 start at least five ``clk_apb`` cycles after ``rst_apb_n`` is released, and
@@ -161,7 +167,9 @@ workload          R1, R5 (load), D1         lines at 300, 552, 648 and 708 words
                                             242-word dtus staged, and must go on with no
                                             idle word in the three symbols after, which
                                             complete three dtus or more, one of them new,
-                                            and at least two that span symbols
+                                            and at least two that span symbols; SIDs 5
+                                            and 7 of line 3 lost at every sending up to
+                                            the retry limit
 oversubscribed    R1                        line 0 offered twice its rate, the others 1.1
                                             times theirs: lines 1 to 3 carry no idle word
                                             in frames 2 and 3, line 0 drops packets, and
@@ -199,13 +207,26 @@ replay_request    R4, D4, ack to request    frames of two downstream periods; on
                                             ``STATUS``, whose first AR must meet the same
                                             bound; one ack word outside the window
                                             (``ACK_DROPS``); one B and one R error
-                                            response (``AXI_ERRORS``)
+                                            response (``AXI_ERRORS``); a second ack word
+                                            outside the window, sampled more than four
+                                            periods after a read of ``ACK_DROPS`` starts,
+                                            is not in the value read
 common_loss       R5                        dtus of 128 words, everything sent in one
                                             downstream period lost on all four lines,
                                             replays complete before the next upstream
                                             interval
 single_packet     R6                        one 64-byte packet on an idle line leaves
-                                            within two symbol periods
+                                            within two symbol periods; then lines 1 and 3
+                                            with 16-word dtus of one 118-byte packet each:
+                                            an ack word from line 1's newest SID running
+                                            31 SIDs past its window leaves the unanswered
+                                            SID 22 live, so that its NACK is replayed;
+                                            line 1's SID 48, lost while the B of its
+                                            header is held, is not read until the B is
+                                            given; line 3 sends 44 dtus after an interval
+                                            that empties its window, and its newest four,
+                                            which lie past the wrap of the window, are
+                                            lost and must be replayed
 short_dtus        R7                        16-word dtus fill the window: lanes stay full
                                             and ``EXPIRED`` is at least the model's bound
 reset_pkt         R8                        ``rst_pkt_n`` alone in mid-traffic, a first
@@ -216,7 +237,10 @@ reset_sym         R8, R9                    ``rst_sym_n`` alone, with packets op
                                             reset, all lines restart at SID 0 without new
                                             register writes, an allocation and an ack word
                                             in the first cycle after, write bursts cut by
-                                            the flush exempt from the burst checks
+                                            the flush exempt from the burst checks; B
+                                            responses held from 100 cycles before the
+                                            reset until 20 cycles after it, all errors
+                                            and none counted
 reset_mem         R8                        ``rst_mem_n`` with the AXI slave's reset, while
                                             no replay read is outstanding
 reset_apb         R8, R9                    ``rst_apb_n`` alone with a write waiting at the
@@ -288,7 +312,7 @@ What is not checked
 - that AW waits until the whole burst is on the ``clk_mem`` side, beyond the
   gap-free W that follows from it
 - the data of write bursts finished after ``rst_sym_n``, which may be zero for
-  any word, and the B responses that the master discards after it
+  any word
 - ``STATUS`` bit 0 between the release of a reset and the resend of the
   configuration, and the gate bits just after ``rst_sym_n``
 - that the aborted packet of a low-power entry holds exactly the words taken
@@ -296,6 +320,8 @@ What is not checked
   must only be a prefix of the packet
 - a replay read outstanding at ``rst_mem_n``, which the specification finishes
   with zero words; the bench waits for replays to end before that reset
+- the replay of a dtu whose write ran across ``rst_mem_n``, which the
+  specification leaves unwritten; the far end never loses such a dtu
 - packets longer than 1522 bytes, which the interface does not allow
 - the order of replays ahead of new dtus within a symbol, and the exact cycle
   of a close request

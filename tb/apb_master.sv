@@ -64,6 +64,8 @@ module apb_master
   bit          reply_slverr;
   event        posted;
   event        answered;
+  event        setup_edge;
+  realtime     setup_time;
 
   initial begin
     issued = 0;
@@ -88,6 +90,8 @@ module apb_master
       sym_reset_all = !rst_sym_n;
       sym_reset_any = !rst_sym_n;
       @(posedge clk_apb);
+      setup_time = $realtime;
+      -> setup_edge;
       #(SKEW);
       apb_penable = 1;
       @(posedge clk_apb);

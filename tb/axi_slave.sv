@@ -46,6 +46,7 @@ module axi_slave
     longint     due;
     bit         error;
     bit         flushed;
+    bit         stale;
   } burst_t;
 
   // bursts issued before a clk_sym flush reached this side finish with
@@ -61,6 +62,9 @@ module axi_slave
   int          b_errors[LINES];
   int          r_errors[LINES];
   realtime     disturbed_until;
+  bit          b_stall;
+  longint      b_hold_slot[LINES];
+  bit          stale_errors;
 
   // dram and slots
   bit [63:0]   memory[longint];
@@ -73,6 +77,8 @@ module axi_slave
   int          read_words[LINES][256];
   int          read_beats[LINES][256];
   realtime     first_read_time[LINES][256];
+  realtime     header_write_time[LINES][256];
+  int          stale_bursts;
   int          writes_total;
   int          reads_total;
   int          errors_sent[LINES];
@@ -80,6 +86,7 @@ module axi_slave
   burst_t      write_queue[$];
   burst_t      b_queue[$];
   burst_t      read_queue[$];
+  int          b_index;
   longint      mem_cycle;
   longint      flush_until;
   int          flushed_bursts;
@@ -96,6 +103,10 @@ module axi_slave
     ready_permille = 1000;
     response_delay = 4;
     disturbed_until = 0;
+    b_stall = 0;
+    stale_errors = 0;
+    stale_bursts = 0;
+    b_index = 0;
     writes_total = 0;
     reads_total = 0;
     mem_cycle = 0;
@@ -110,7 +121,9 @@ module axi_slave
       b_errors[k] = 0;
       r_errors[k] = 0;
       errors_sent[k] = 0;
+      b_hold_slot[k] = -1;
       for (int s = 0; s < 256; s++) begin
+        header_write_time[k][s] = -1;
         header_reads[k][s] = 0;
         read_words[k][s] = 0;
         read_beats[k][s] = 0;
@@ -142,6 +155,25 @@ module axi_slave
 
   function automatic bit coin();
     return $urandom_range(999) < ready_permille;
+  endfunction
+
+  // next write response, in order, except that an ID held at a slot lets the
+  // other IDs pass
+  function automatic int next_response();
+    bit blocked[16];
+    for (int id = 0; id < 16; id++)
+      blocked[id] = 0;
+    if (b_stall)
+      return -1;
+    foreach (b_queue[b]) begin
+      int id;
+      id = b_queue[b].id & 15;
+      if ((b_queue[b].address >> 11) == b_hold_slot[id & 3])
+        blocked[id] = 1;
+      if (!blocked[id])
+        return b_queue[b].due <= mem_cycle ? b : -1;
+    end
+    return -1;
   endfunction
 
   // burst rules shared by AW and AR
@@ -191,11 +223,23 @@ module axi_slave
         fail("AXI valid in the first clk_mem cycle after rst_mem_n");
       in_reset = 0;
 
-      // a clk_sym reset cuts the bursts whose W is not complete
+      // a clk_sym reset cuts the bursts whose W is not complete, and the
+      // responses of every burst issued before it are discarded
       if (!rst_sym_n) begin
         flush_until = mem_cycle + FLUSH_CYCLES;
-        foreach (write_queue[b])
+        foreach (write_queue[b]) begin
           write_queue[b].flushed = 1;
+          if (!write_queue[b].stale)
+            stale_bursts++;
+          write_queue[b].stale = 1;
+          write_queue[b].error |= stale_errors;
+        end
+        foreach (b_queue[b]) begin
+          if (!b_queue[b].stale)
+            stale_bursts++;
+          b_queue[b].stale = 1;
+          b_queue[b].error |= stale_errors;
+        end
       end
 
       // W streams from a burst that has wholly crossed
@@ -230,6 +274,7 @@ module axi_slave
         burst.due = 0;
         burst.error = 0;
         burst.flushed = mem_cycle <= flush_until;
+        burst.stale = 0;
         write_queue.push_back(burst);
         begin
           int ahead;
@@ -269,6 +314,7 @@ module axi_slave
             slot_payload[slot] = 0;
             slot_complete[slot] = 0;
             slot_begun[slot] = $realtime;
+            payload_begun[int'(write_queue[0].address[20:19])][int'(write_queue[0].address[18:11])] = longint'($realtime);
           end
           if (!slot_payload.exists(slot))
             slot_payload[slot] = 0;
@@ -276,6 +322,7 @@ module axi_slave
         end else begin
           int length;
           memory[word_address] = axi_wdata;
+          header_write_time[int'(write_queue[0].address[20:19])][int'(write_queue[0].address[18:11])] = $realtime;
           length = int'(axi_wdata[55:48]) + 1;
           if (axi_wdata[63:56] != write_queue[0].address[18:11] || axi_wdata[25:24] != write_queue[0].address[20:19])
             fail($sformatf("header %016x written to slot %08x", axi_wdata, write_queue[0].address));
@@ -304,8 +351,9 @@ module axi_slave
       // write response
       if (axi_bvalid && axi_bready) begin
         burst_t done;
-        done = b_queue.pop_front();
-        if (done.error)
+        done = b_queue[b_index];
+        b_queue.delete(b_index);
+        if (done.error && !done.stale)
           errors_sent[done.id & 3]++;
         if (((done.address >> 3) & 255) == 0) begin
           slot_complete[done.address >> 11] = 1;
@@ -342,6 +390,7 @@ module axi_slave
         burst.beat = 0;
         burst.due = mem_cycle + $urandom_range(response_delay);
         burst.error = 0;
+        burst.stale = 0;
         if (r_errors[burst.id & 3] > 0) begin
           r_errors[burst.id & 3]--;
           burst.error = 1;
@@ -365,10 +414,13 @@ module axi_slave
       axi_wready <= coin() && write_queue.size() > 0;
       axi_arready <= coin() && read_queue.size() < 8;
 
-      if (b_queue.size() > 0 && b_queue[0].due <= mem_cycle) begin
+      // a response offered and not taken stays as it is
+      if (!(axi_bvalid && !axi_bready))
+        b_index = next_response();
+      if (b_index >= 0) begin
         axi_bvalid <= 1;
-        axi_bid <= 4'(b_queue[0].id);
-        axi_bresp <= b_queue[0].error ? 2'b10 : 2'b00;
+        axi_bid <= 4'(b_queue[b_index].id);
+        axi_bresp <= b_queue[b_index].error ? 2'b10 : 2'b00;
       end else begin
         axi_bvalid <= 0;
       end

@@ -59,8 +59,10 @@ package dtu_ref_pkg;
     return value;
   endfunction
 
-  // time of the B response to each dtu's header write
+  // time of the B response to each dtu's header write, and of its first
+  // payload word
   longint header_b_time[LINES][256];
+  longint payload_begun[LINES][256];
 
   typedef struct {
     longint start;
@@ -461,10 +463,11 @@ package dtu_ref_pkg;
             lost = 1;
           if (nack_permille > 0 && $urandom_range(999) < nack_permille)
             lost = 1;
-          // a dtu whose write may have been lost to a reset is never replayed
+          // a dtu whose write may have been lost to a reset, or ran across
+          // it, is never replayed
           if (nack_block_to > 0 && (header_b_time[line][received[r].sid] < 0
               || (header_b_time[line][received[r].sid] >= nack_block_from
-                  && header_b_time[line][received[r].sid] <= nack_block_to)))
+                  && payload_begun[line][received[r].sid] <= nack_block_to)))
             lost = 0;
         end
         if (lost) begin
@@ -594,8 +597,10 @@ package dtu_ref_pkg;
       end
     end
     for (int k = 0; k < LINES; k++)
-      for (int s = 0; s < 256; s++)
+      for (int s = 0; s < 256; s++) begin
         header_b_time[k][s] = -1;
+        payload_begun[k][s] = -1;
+      end
   endfunction
 
   function automatic bit base_ok(longint base);

@@ -653,6 +653,8 @@ module dtu_tx_tb;
       lines[k].nack_enable = 1;
       lines[k].nack_permille = 40;
     end
+    lines[3].force_nack[5] = 1;
+    lines[3].force_nack[7] = 1;
     set_rates(1.15);
     bring_up(8'h0f, 3);
     wait_period(21);
@@ -887,6 +889,8 @@ module dtu_tx_tb;
     realtime bound;
     realtime first_read;
     logic [31:0] status;
+    int drops_before;
+    int drops_read;
     u_south.down_periods = 2;
     line_length[3] = 128;
     set_rates(1.1);
@@ -1047,6 +1051,31 @@ module dtu_tx_tb;
       if (u_axi.header_reads[3][quiet[q]] != 1)
         fail($sformatf("NACKed dtu of line 3 sid %0d was read %0d times", quiet[q],
                        u_axi.header_reads[3][quiet[q]]));
+
+    // an ack word dropped after the fetch of ACK_DROPS was answered
+    // The count is sampled at most four clk_sym periods after the access
+    // starts, so a word sampled later must not be in the value read.
+    u_south.wait_acks_sent();
+    sym_cycles(4);
+    read_counter(1, ACK_DROPS, drops_before);
+    word.sid = (lines[1].next_sid + 64) % 256;
+    fork
+      read_counter(1, ACK_DROPS, drops_read);
+      begin
+        @(u_apb.setup_edge);
+        sym_cycles(3);
+        @(negedge clk_sym);
+        u_south.send_ack(word);
+      end
+    join
+    u_south.wait_acks_sent();
+    expected_ack_drops[1]++;
+    if (u_south.ack_sample_time - u_apb.setup_time <= 4 * period_sym)
+      fail($sformatf("ack word sampled %0.3f ns into the fetch, too early to test its answer",
+                     u_south.ack_sample_time - u_apb.setup_time));
+    else if (drops_read != drops_before)
+      fail($sformatf("ACK_DROPS of line 1 read %0d, with the word sampled %0.3f ns after the access started it was %0d",
+                     drops_read, u_south.ack_sample_time - u_apb.setup_time, drops_before));
     finish_traffic();
   endtask
 
@@ -1085,12 +1114,26 @@ module dtu_tx_tb;
     finish_traffic();
   endtask
 
+  // packets of 118 bytes, which with their trailer fill one 16-word dtu each,
+  // sent inside one symbol period so that no close request cuts them
+  task automatic dtu_packets(int line, int count);
+    u_source.fixed_bytes[line] = 118;
+    u_source.rate[line] = 0.5;
+    u_source.packets_left[line] = count;
+  endtask
+
   task automatic run_single_packet();
     realtime latency;
+    ack_word_t word;
+    longint slot;
     for (int k = 0; k < LINES; k++) begin
       u_source.packets_left[k] = 0;
       u_source.rate[k] = 0.0;
     end
+    line_length[1] = 16;
+    line_length[3] = 16;
+    lines[1].nack_enable = 1;
+    lines[3].nack_enable = 1;
     configure(32'h6ae0_0000, 2, 8'h0f);
     send_allocs();
     u_south.start();
@@ -1115,6 +1158,71 @@ module dtu_tx_tb;
     end
     if (lines[2].delivered != 1)
       fail("the single packet was not delivered");
+
+    // lines 1 and 3: window entries at both ends of the ring
+    wait_phase(4, 50);
+    dtu_packets(1, 47);
+    dtu_packets(3, 42);
+
+    // line 1: bits past the newest entry acknowledge nothing
+    // dtu 22 is kept unacknowledged at the first interval, so that it stays
+    // in the window while bits of the word below reach 48 sids beyond it
+    wait_period(5);
+    if (!lines[1].withhold(22))
+      fail("line 1 did not send dtu 22 in period 4");
+    while (lines[1].next_sid < 47 && period_index < 8)
+      @(posedge clk_sym);
+    if (lines[1].next_sid != 47)
+      fail($sformatf("line 1 sent %0d of 47 dtus by period 8", lines[1].next_sid));
+    word.line = 1;
+    word.sid = 46;
+    word.count = 32;
+    word.bitmap = '1;
+    void'(lines[1].withhold(46));
+    u_south.send_ack(word);
+    u_south.wait_acks_sent();
+    sym_cycles(10);
+    u_south.send_ack(lines[1].single_ack(22, 0));
+
+    // line 1: dtu 48 takes the entry of dtu 0 again
+    // The responses of dtu 47 are held until dtu 48 has closed, and those of
+    // dtu 48 until after its NACK, which must then wait for its own write.
+    wait_phase(9, 1000);
+    slot = longint'(dram_base >> 11) + 256;
+    u_axi.b_hold_slot[1] = slot + 47;
+    lines[1].force_nack[48] = 1;
+    dtu_packets(1, 2);
+    while (u_axi.header_write_time[1][48] < 0 && period_index < 10)
+      @(posedge clk_sym);
+    if (u_axi.header_write_time[1][48] < 0)
+      fail("line 1 dtu 48 was not written in period 9");
+    u_axi.b_hold_slot[1] = slot + 48;
+    wait_period(10);
+    sym_cycles(600);
+    lines[1].force_nack[48] = 0;
+    if (!lines[1].nack_pending[48])
+      fail("line 1 dtu 48 was not lost at the interval of period 10");
+    u_axi.b_hold_slot[1] = -1;
+
+    // line 3: 44 dtus after the interval that emptied its window
+    // The window then runs from entry 42 through the wrap to entry 37, and the
+    // newest four, lost, sit below the head.
+    wait_phase(11, 50);
+    if (lines[3].next_sid != 42)
+      fail($sformatf("line 3 sent %0d of 42 dtus by period 11", lines[3].next_sid));
+    dtu_packets(3, 44);
+    wait_period(15);
+    if (lines[3].next_sid != 86)
+      fail($sformatf("line 3 sent %0d of 86 dtus by period 15", lines[3].next_sid));
+    for (int s = 82; s < 86; s++)
+      lines[3].force_nack[s] = 1;
+    sym_cycles(600);
+    for (int s = 82; s < 86; s++) begin
+      lines[3].force_nack[s] = 0;
+      if (!lines[3].nack_pending[s])
+        fail($sformatf("line 3 dtu %0d was not lost at the interval of period 15", s));
+    end
+    wait_period(17);
     finish_traffic();
   endtask
 
@@ -1176,6 +1284,12 @@ module dtu_tx_tb;
     int waited;
     reset_traffic_setup();
 
+    // write responses held across the reset come back as errors, which
+    // predate the reset and must not be counted
+    u_axi.stale_errors = 1;
+    u_axi.b_stall = 1;
+    sym_cycles(100);
+
     // no word waits at the West port, so that the counters stay at zero
     // until they have been read; packets stay open in the block
     u_source.paused = 1;
@@ -1199,6 +1313,9 @@ module dtu_tx_tb;
     rst_sym_n = 1;
     u_south.first_cycle_access();
     sym_cycles(20);
+    if (u_axi.stale_bursts == 0)
+      fail("no write burst outstanding at the clk_sym reset");
+    u_axi.b_stall = 0;
     reset_values("after rst_sym_n", 32'hffff_ff0e);
     u_source.paused = 0;
     for (int k = 0; k < LINES; k++)
