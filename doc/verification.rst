@@ -294,17 +294,19 @@ Start states
 ------------
 
 The sign-off command runs every test from the simulator's default start, and
-on the netlists from three random starts and from all ones. Thirty further
-random starts of ``oversubscribed`` (``+verilator+rand+reset+2`` with
-``+verilator+seed+30`` to ``+verilator+seed+59``) were run on the RTL: 28 pass,
-and seeds 41 and 54 fail with 11 and 19 idle words on lane 1 in one period.
-Both draw 256-word DTUs for line 1. Under the admission limit of 567 words the
-768-word ring holds about two whole DTUs of that length and an open one, so a
-period that follows one in which the line was dropping packets can start with
-fewer whole words than the 552 that the lane sends, while the next DTU fills
-at the line's input rate of about 0.28 words per cycle. The same thirty
-starts failed 22 times before the framer padded a short lane's DTU during a
-dropped packet (specification, "Symbol plan and mapper").
+on the netlists from three random starts and from all ones. Thirty-eight
+further random starts of ``oversubscribed`` (``+verilator+rand+reset+2`` with
+``+verilator+seed+N`` for N of 2, 3, 5, 7, 11, 13, 17, 23 and 30 to 59) were
+run on the RTL: 35 pass, and seeds 11, 41 and 54 fail with 11, 11 and 19 idle
+words on lanes 3, 1 and 1 in one period. Seeds 41 and 54 draw 256-word DTUs
+for line 1. Under the admission limit of 567 words the 768-word ring holds
+about two whole DTUs of that length and an open one, so a period that follows
+one in which the line was dropping packets can start with fewer whole words
+than the 552 that the lane sends, while the next DTU fills at the line's input
+rate of about 0.28 words per cycle. Thirty of the same starts (seeds 30 to 59)
+failed 22 times before the framer padded a short lane's DTU during a dropped
+packet (specification, "Symbol plan and mapper"). The miss is listed in
+signoff/pending as ``oversubscribed-starts``.
 
 What is not checked
 -------------------

@@ -10,6 +10,9 @@ synth = "build/dtu_tx/synth/dtu_tx.v"
 def = "build/dtu_tx/layout/$stage.def"
 gds = "build/dtu_tx/layout/final.gds"
 
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dtu_tx.sdc", "constraints/dtu_tx_scan.sdc"]
