@@ -180,10 +180,18 @@ early: $(LAYOUT)/6_place.odb
 crossings: $(LAYOUT)/6_place.odb
 	signoff run signoff/dtu_tx.toml -j $(THREADS) --out $(BUILD)/signoff/crossings -D stage=6_place --only crossings
 
-# continuous integration: the sign-off command's source checks and the bench,
-# then the flow through placement with its checks, proof and early sign-off
+# continuous integration: the sign-off command's source checks, bench, coverage
+# and mutants, beside the flow through placement with its checks, proof and
+# early sign-off
+.PHONY: ci-checks ci-layout
 ci:
-	signoff run signoff/dtu_tx.toml -j $(THREADS) --out $(BUILD)/signoff/ci --only lock,design,bench
+	$(MAKE) --no-print-directory -j 2 ci-checks ci-layout
+
+CHECK_THREADS ?= $(THREADS)
+ci-checks:
+	signoff run signoff/dtu_tx.toml -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci --only lock,design,bench,coverage,mutants
+
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow equivalence early
 
 # the whole sign-off from the RTL to GDS, the project's own checks and the
