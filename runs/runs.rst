@@ -3,9 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Slacks are at
 the slow corner (setup) and the fast corner (hold) with 5% derates, in the
-flow's own timing, except run 6, whose figures are the sign-off command's.
-DRC is the router's marker count; the KLayout deck ran only in run 6 (see its
-record).
+flow's own timing, except runs 6 and 7, whose figures are the sign-off
+command's. DRC is the router's marker count; in run 7 the kit's KLayout deck
+(main rules) also found no marker, and in run 6 it had not finished.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -16,6 +16,7 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 4   36b7c87   routing, GDS      +0.546    0         +0.100    0        0     115,669   59.2%
 5   5d9624b   routing, ECO, GDS +0.685    0         +0.119    0        0     117,469   59.3%
 6   5167e49   whole sign-off    +0.715    0         +0.131    0        0     117,469   59.3%
+7   aba3461   whole sign-off    +0.477    0         +0.051    0        0     117,328   58.8%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.
