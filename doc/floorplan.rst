@@ -9,7 +9,7 @@ form one column on the East edge. The descriptor SRAMs and the scheduler sit
 in the middle of the shared region to the West. The scripts that build it find
 every object by query (flow/floorplan.tcl, flow/pdn.tcl, flow/cts.tcl), and
 the sizes below are recomputed from the netlist at every run. Figures in this
-page are from runs 5 and 6 (runs/runs.rst).
+page are from run 7 (runs/runs.rst).
 
 Outline
 -------
@@ -18,17 +18,17 @@ The core is sized for 56% starting utilization, counted as standard cells
 after the scan swap plus macros over the core area, at 1.4:1 width to height.
 
 =========================================== ===================
-Item                                        Runs 5 and 6
+Item                                        Run 7
 =========================================== ===================
-Standard cells after the scan swap          2,328,000 um2
+Standard cells after the scan swap          2,323,762 um2
 Macros (4 x 1024x64, 4 x 256x32)            1,440,851 um2
-Core at 56%                                 6,730,091 um2
+Core at 56%                                 6,722,523 um2
 Core, rows of 3.78 um and sites of 0.48 um  3069.6 x 2192.4 um
 Die, with a 10 um margin                    3089.8 x 2215.1 um
 =========================================== ===================
 
 The standard cells are about twice the area that the first plan estimated,
-because the flop-based buffers hold 23,229 flops instead of 13,000, so the
+because the flop-based buffers hold 23,233 flops instead of 13,000, so the
 core is 6.73 mm2 rather than 4.45 mm2.
 
 Macros
@@ -109,18 +109,18 @@ delay stages behind its root until its latest sink meets the latest tap. The SRA
 the read-capture flops of a line hang on that line's region tree.
 
 ================================ ========= ===================== =============
-Figure                           Limit     Run 6 (measured)      Plan
+Figure                           Limit     Run 7 (measured)      Plan
 ================================ ========= ===================== =============
-Insertion delay, latest sink     2.7 ns    2.424 ns              2.31 ns
-Skew at flops and SRAM pins      0.6 ns    0.358 ns              0.46 ns
+Insertion delay, latest sink     2.7 ns    2.327 ns              2.31 ns
+Skew at flops and SRAM pins      0.6 ns    0.359 ns              0.46 ns
 Spread of regional gate outputs  0.15 ns   0.096 ns              0.13 ns
-Tap latency, line 0              none      0.855 / 0.958 ns      1.0 ns
-Tap latency, line 1              none      0.856 / 0.959 ns      1.0 ns
-Tap latency, line 2              none      0.845 / 0.947 ns      1.0 ns
-Tap latency, line 3              none      0.844 / 0.946 ns      1.0 ns
-Tap latency, shared              none      0.660 / 0.739 ns
-clk_sym flops behind a gate      60%       79.1% (16,140 of      70%
-                                           20,401)
+Tap latency, line 0              none      0.863 / 0.968 ns      1.0 ns
+Tap latency, line 1              none      0.863 / 0.968 ns      1.0 ns
+Tap latency, line 2              none      0.846 / 0.949 ns      1.0 ns
+Tap latency, line 3              none      0.848 / 0.951 ns      1.0 ns
+Tap latency, shared              none      0.674 / 0.755 ns
+clk_sym flops behind a gate      60%       79.1% (16,144 of      70%
+                                           20,405)
 ================================ ========= ===================== =============
 
 Tap latencies are early and late arrivals at the gate's clock pin.

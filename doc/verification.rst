@@ -290,6 +290,40 @@ Figure                              Meaning
 ``short_dtus_expired_bound_line0``  lower bound on ``EXPIRED`` for line 0
 =================================== ==================================================
 
+Coverage and mutants
+--------------------
+
+The twelve runs reach 98.0% of the RTL's lines and 95.9% of its branches, and
+catch 26 of the 30 mutants drawn over all modules and 17 of the 20 drawn in
+control logic (sign-off command, bench of commit 1250709). The survivors are
+these:
+
+================================================ ===========================================
+Mutant                                           Why no run catches it
+================================================ ===========================================
+bit 12 of a line's ``AXI_ERRORS`` increment      needs 4096 error responses on one line; the
+stuck at 0                                       longest run gives about 2,000 bursts a line
+a synchronizer stage of the AXI data FIFO's      the stage keeps copying the real acknowledge
+read acknowledge without reset                   during the reset, so the flush ends two
+                                                 ``clk_sym`` cycles earlier, which no rule
+                                                 fixes
+line 1's staging SRAM clocked on the falling     under the fixed slot table every read, and
+edge                                             every write before it, gives the same data
+                                                 half a cycle earlier, which a simulation
+                                                 without delays cannot see
+line 3's reserved padding words, bit 3 stuck     the admission room is 8 words stricter only
+at 1                                             while the framer pads, about 30 cycles, so a
+                                                 check would need the ring's fill to a word
+``hold_last`` of the ingress input register      it is loaded before any valid word and never
+without reset                                    read while the register is empty
+``chunk_abort`` of line 1 held at 0 after a      the abort of a ``rst_pkt_n`` changes only
+load                                             how the open DTU is closed, which the
+                                                 specification leaves open
+the payload store's burst push held off          shows only when another line has a burst half
+                                                 pushed at ``rst_mem_n``, which the ports
+                                                 cannot steer
+================================================ ===========================================
+
 Start states
 ------------
 
@@ -307,6 +341,15 @@ rate of about 0.28 words per cycle. Thirty of the same starts (seeds 30 to 59)
 failed 22 times before the framer padded a short lane's DTU during a dropped
 packet (specification, "Symbol plan and mapper"). The miss is listed in
 signoff/pending as ``oversubscribed-starts``.
+
+The workload run gives ``sym_words_per_kcycle`` 998 at the sign-off command's
+start (``+verilator+seed+1``), below the goal of 1000: lane 2 sends 41 idle
+words in period 6. In that period 256 readback words of a line 3 replay were
+written into line 3's staging, the readback won the write slot 183 times
+against line 3's framer, the framer fell behind line 3's input (0.37 words
+per cycle), and its full input buffer held the ingress FIFO head for 224
+cycles, so line 2's open DTU filled too late. Of 30 random starts (seeds 30
+to 59), 27 give 1000, two 998 and one 999.
 
 What is not checked
 -------------------
