@@ -3,9 +3,11 @@ Runs
 
 Each run that decided something has a record beside this table. Slacks are at
 the slow corner (setup) and the fast corner (hold) with 5% derates, in the
-flow's own timing, except runs 6 and 7, whose figures are the sign-off
-command's. DRC is the router's marker count; in run 7 the kit's KLayout deck
-(main rules) also found no marker, and in run 6 it had not finished.
+flow's own timing, except runs 6 to 8, whose figures are the sign-off
+command's. DRC is the router's marker count; in runs 7 and 8 the kit's
+KLayout deck (main rules) also found no marker, and in run 6 it had not
+finished. Run 8 judged the layout of run 7 with a stronger bench, and its
+figures are recorded in runs/signoff.csv.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -17,6 +19,7 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 5   5d9624b   routing, ECO, GDS +0.685    0         +0.119    0        0     117,469   59.3%
 6   5167e49   whole sign-off    +0.715    0         +0.131    0        0     117,469   59.3%
 7   aba3461   whole sign-off    +0.477    0         +0.051    0        0     117,328   58.8%
+8   1250709   whole, recorded   +0.477    0         +0.051    0        0     117,328   58.8%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.
