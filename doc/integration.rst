@@ -79,6 +79,14 @@ feeds them from its TopMetal2 straps through TopVia2 where the two cross.
 TopMetal2 over the block belongs to the chip. The static drop limit of 3% per
 rail is shared between the chip's grid and the block's.
 
+The block's own drop is judged with feed points at the crossings of its
+TopMetal1 straps with chip TopMetal2 straps taken every 200 um for each rail
+(561 points on ``VDD``, 510 on ``VSS``, written by ``signoff/power_sources.py``
+into ``signoff/power_sources.toml``). At the workload's 150.6 mW it is
+0.035% on ``VDD`` and 0.039% on ``VSS`` (0.47 mV), so nearly the whole 3%
+is left to the chip. A chip grid that crosses the block more sparsely needs
+its own analysis of the block's share.
+
 Views
 -----
 

@@ -1,4 +1,4 @@
-include = "signoff/dtu_tx.limits.toml"
+include = ["signoff/dtu_tx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # stage = "6_place" judges the placed DEF, for the checks that need no routes
