@@ -58,3 +58,16 @@ A run of bench, goals and record alone after the pending row was added gave:
 
 so the whole run's verdict with the current pending list would be open on
 goals and size, and not signed off.
+
+After this run the IR check was given feed points where chip TopMetal2
+straps, every 200 um for each rail, cross the block's TopMetal1 straps,
+instead of the whole length of those straps. A run of lock, power and ir
+alone on the same layout gave:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2118 s
+           note: static, with ideal supplies: VDD at the 561 points of power.sources; VSS at the 510 points of power.sources
+
+with a worst drop of 0.035% on VDD and 0.039% (0.47 mV) on VSS, against
+0.037% fed over the whole straps.
