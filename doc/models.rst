@@ -94,7 +94,7 @@ lines                     2       round robin and shared pipeline collide
 entries per line          2       two groups of one entry
 ``RETRY_LIMIT``           1       one replay, then failure
 request queue             2       1 to show the overflow below
-ack words                 one every second edge
+ack words                 \-      one every second edge
 ========================= ======= ============================================
 
 It explores 2,601,666 states in about 80 s.

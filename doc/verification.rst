@@ -10,20 +10,20 @@ nothing inside it. Scan inputs, ``scan_en`` and ``test_mode`` are held at 0.
 Structure
 ---------
 
-================== ==================================================================
-File               Contents
-================== ==================================================================
-``dtu_ref_pkg.sv`` reference model: packet contents, the byte stream of each line,
-                   dtu bookkeeping, the far end that acknowledges, error reporting
-``pkt_source.sv``  West stream: packets per line, interleaved at most 8 words at a
-                   time, each line paced to its symbol rate plus a surplus
+=================== ==================================================================
+File                Contents
+=================== ==================================================================
+``dtu_ref_pkg.sv``  reference model: packet contents, the byte stream of each line,
+                    dtu bookkeeping, the far end that acknowledges, error reporting
+``pkt_source.sv``   West stream: packets per line, interleaved at most 8 words at a
+                    time, each line paced to its symbol rate plus a surplus
 ``south_driver.sv`` TDD frames, ``rx_sym_start`` with the next period's plan,
-                   allocation words and ack words
+                    allocation words and ack words
 ``lane_monitor.sv`` East lanes: symbol framing, dtu decode, words per period
-``axi_slave.sv``   DRAM model with burst checks and per-SID read counts
-``apb_master.sv``  APB3 accesses and register checks
-``dtu_tx_tb.sv``   clocks, resets, the design and the runs
-================== ==================================================================
+``axi_slave.sv``    DRAM model with burst checks and per-SID read counts
+``apb_master.sv``   APB3 accesses and register checks
+``dtu_tx_tb.sv``    clocks, resets, the design and the runs
+=================== ==================================================================
 
 The four clocks run at their own periods from unrelated start phases. The
 ``clk_sym`` period comes from ``+period_ns`` (9.435 ns by default). Every reset
@@ -265,30 +265,30 @@ NACKs to its quiet line.
 Figures
 -------
 
-=================================== ==================================================
-Figure                              Meaning
-=================================== ==================================================
-``sym_words_per_kcycle``            workload: dtu words (new and replayed, headers
-                                    included, idle words excluded) on the four lanes
-                                    per 1000 ``clk_sym`` cycles over the downstream
-                                    periods of frames 2 to 4, before the cut; the goal
-                                    is 1000
+========================================= ==================================================
+Figure                                    Meaning
+========================================= ==================================================
+``sym_words_per_kcycle``                  workload: dtu words (new and replayed, headers
+                                          included, idle words excluded) on the four lanes
+                                          per 1000 ``clk_sym`` cycles over the downstream
+                                          periods of frames 2 to 4, before the cut; the goal
+                                          is 1000
 ``oversubscribed_other_words_per_kcycle`` the same over lines 1 to 3 in frames 2 and 3
-``oversubscribed_drops``            packets of line 0 dropped
-``gate_reopenings_line1``           times ``STATUS`` showed line 1's gate reopen
-``packets65_words_per_kcycle``      as ``sym_words_per_kcycle``, frames 2 and 3
-``ack_to_read_ps``                  ack word sampled to the first AR of its replay
-``quiet_ack_to_read_ps``            the same for the NACKs to a line without a
-                                    symbol in the current or next period
-``replay_words_per_kcycle``         replayed words on the four lanes per 1000 cycles,
-                                    from the start of the next downstream interval to
-                                    the last replay
-``replay_cycles``                   cycles that the replays of the lost symbol took
-``single_packet_cycles``            last word of the packet accepted to the end of
-                                    its dtu on the lane
-``short_dtus_words_per_kcycle``     as ``sym_words_per_kcycle``, frames 2 and 3
-``short_dtus_expired_bound_line0``  lower bound on ``EXPIRED`` for line 0
-=================================== ==================================================
+``oversubscribed_drops``                  packets of line 0 dropped
+``gate_reopenings_line1``                 times ``STATUS`` showed line 1's gate reopen
+``packets65_words_per_kcycle``            as ``sym_words_per_kcycle``, frames 2 and 3
+``ack_to_read_ps``                        ack word sampled to the first AR of its replay
+``quiet_ack_to_read_ps``                  the same for the NACKs to a line without a
+                                          symbol in the current or next period
+``replay_words_per_kcycle``               replayed words on the four lanes per 1000 cycles,
+                                          from the start of the next downstream interval to
+                                          the last replay
+``replay_cycles``                         cycles that the replays of the lost symbol took
+``single_packet_cycles``                  last word of the packet accepted to the end of
+                                          its dtu on the lane
+``short_dtus_words_per_kcycle``           as ``sym_words_per_kcycle``, frames 2 and 3
+``short_dtus_expired_bound_line0``        lower bound on ``EXPIRED`` for line 0
+========================================= ==================================================
 
 Coverage and mutants
 --------------------
