@@ -8,19 +8,20 @@ above the admission limit of 567, with 424 words of whole DTUs and an open DTU
 each dropped packet kept taking line 1's share of the West stream through its
 last word, so the open DTU filled too slowly for the lane.
 
-Two changes were tried on the RTL against 30 random start states of that run
-(``+verilator+rand+reset+2``, seeds 30 to 59):
+Two changes were tried on the RTL against random start states of that run
+(``+verilator+rand+reset+2``, seeds 30 to 59, and for the second row also the
+seeds 1 and 11):
 
 ================================================== ============== ===========
 Change                                             Failing starts Head stalls
 ================================================== ============== ===========
-none (RTL of run 6)                                22 of 30       as before
-admission counting the words the symbol still
-reads (rejected)                                   20 of 32       about 11 a
+none (RTL of run 6)                                22 of 30       not counted
+padding a short lane's DTU while the line's packet
+is dropped (adopted, commit aba3461)               2 of 30        not counted
+the same, and admission counting the words the
+symbol still reads (rejected)                      20 of 32       about 11 a
                                                                   run, up to
                                                                   280 cycles
-padding a short lane's DTU while the line's packet
-is dropped (adopted, commit aba3461)               2 of 30        none new
 ================================================== ============== ===========
 
 Admitting against the words that the rest of the symbol reads lets line 0,
