@@ -9,7 +9,7 @@ each dropped packet kept taking line 1's share of the West stream through its
 last word, so the open DTU filled too slowly for the lane.
 
 Two changes were tried on the RTL against random start states of that run
-(``+verilator+rand+reset+2``, seeds 30 to 59, and for the second row also the
+(``+verilator+rand+reset+2``, seeds 30 to 59, and for the last row also
 seeds 1 and 11):
 
 ================================================== ============== ===========
