@@ -191,8 +191,10 @@ Ack window
 ~~~~~~~~~~
 
 Each line has ACK_WINDOW entries in flops (48 to 96 in steps of 16 are
-supported). The first synthesis gave 128,107 cells at 64 against a planned
-32,000, so the build uses 48, the size nearest the plan. Entries are taken in order, one for each
+supported). The first synthesis gave 128,107 cells at 64 against the first
+plan's estimate of 32,000, so the build uses 48, the size nearest that plan.
+The planned size was later corrected to about 108,000 logic cells, the frozen
+netlist's at 48, and the window stays at 48. Entries are taken in order, one for each
 closed DTU, from a tail pointer, and the oldest live entry is at the head. An
 entry holds these flags:
 

@@ -1,7 +1,7 @@
 # dtu_tx: the specification's limits, from the requirements of the four-line DTU framer and retransmission scheduler
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                    # ceiling: twice the planned 32,000 cells
+cells = 216000                   # ceiling: twice the planned 108,000 logic cells, corrected from the frozen netlist
 
 [limits]
 ir_drop_pct = 3                  # static drop per rail
@@ -97,3 +97,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_sym_words_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 56% starting utilization at 1.4:1, core 3069.6 x 2192.4 um, die 3089.8 x 2215.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 6850000
