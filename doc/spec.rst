@@ -85,7 +85,7 @@ words are discarded and the framer closes it as aborted.
 The switch may interleave lines word by word. A line whose input buffer is full
 holds the head of the FIFO, which stops ingress for every line. Sustained full
 rate therefore needs the switch to interleave lines, so that no line receives
-more than its staging write rate for long. This is an interface rule
+more than 3/8 word per cycle for long (see "Write budget"). This is an interface rule
 (doc/interface.rst) and a known limit (doc/design_review.rst).
 
 Framing
@@ -137,8 +137,8 @@ Each line has one 1024x64 single-port SRAM. Words 0 to 767 are the new-DTU ring
 and words 768 to 1023 the replay ring. Access follows a fixed table of four
 slots that repeats every four cycles. Slots 0 and 2 are mapper reads and are
 never given to a writer, so that the mapper's timing does not depend on
-traffic. Slots 1 and 3 are writes. In a write slot the readback writer wins over
-the framer writer, except that a writer that was refused three write slots
+traffic. Slots 1 and 3 are writes. In a write slot the framer wins over the
+readback writer, except that a writer that was refused three write slots
 running gets the next one. This follows the fixed display and system slots of
 the MCD212 (MCD212 reference, "DRAM arbitration") and the Agnus rule that
 releases the bus after three unsatisfied cycles (Agnus reference, "The 68000
@@ -150,6 +150,62 @@ line's readback buffer (8 words) into the replay ring in a write slot.
 ``payload_store`` issues a replay burst for a line only when the burst fits in
 both the readback buffer and the replay ring, counting the words already in
 flight, so the shared readback path never waits on one line.
+
+Write budget
+~~~~~~~~~~~~
+
+A symbol period of 2208 cycles gives each line's staging 1104 write slots.
+Every word that a lane sends was written once, by the framer (payload, header
+and padding) or by the readback (replayed DTUs), so over a period a line's
+writes equal the words its lane sends, at most 1104. The slots suffice on
+average, and the priority only decides which writer waits for a while. Under
+the refused-three rule, while both writers ask in every write slot, the loser
+gets one slot in four and the winner three.
+
+====================== ============================ ============================
+Write slot winner      Framer while both ask        Readback while both ask
+====================== ============================ ============================
+readback               1/8 word per cycle, 276 a    3/8 word per cycle, 828 a
+                       period                       period
+framer (this build)    3/8 word per cycle, 828 a    1/8 word per cycle, 276 a
+                       period                       period
+====================== ============================ ============================
+
+The readback can run ahead of the mapper only by the 256 words of the replay
+ring, so one run of replays holds the losing writer to its floor for at most
+256 readback words, and after that the readback follows the lane as it sends
+replays.
+
+With the readback first, those 256 words take 683 cycles, during which the
+framer writes at most 85 words. A line whose input arrives at *a* words per
+cycle fills its 16-word input buffer after 16 / (*a* - 1/8) cycles, 65 cycles
+for line 3 of the workload run (708 words a symbol, offered 1.15 times that,
+so *a* = 0.37), and then holds the ingress FIFO head. From then on the West
+stream moves only as fast as that framer drains. With line 3 sending 32% of
+the stream's words, the four lines together get 0.125 / 0.32 = 0.39 words per
+cycle for the remaining 618 cycles, and every other line receives 39% of its
+input. A line whose open DTU needed those words runs out of whole DTUs (lane 2
+sent 41 idle words in one period of that run).
+
+With the framer first, a line's framer writes at least 3/8 word per cycle
+whatever its readback does. A line that receives at most 3/8 word per
+cycle therefore never fills its input buffer because of a replay, and never
+holds the ingress head for that reason. The bound on a line's input is an
+interface rule: no line may receive more than 3/8 word per cycle (2.54 Gb/s)
+for longer than its input buffer covers.
+
+The cost falls on replays. The 256-word replay ring holds only one DTU of more
+than 128 words, so replays of long DTUs go one at a time: the readback fills
+the ring behind the mapper while the mapper sends the replay before, and the
+next replay starts at the lane's next DTU boundary once it is whole. While the
+framer asks in most write slots, and above all while it pads, the readback of a
+256-word DTU takes about a period, and a line whose symbol reads end before the
+replay is whole sends it in the next period. The replays that one
+acknowledgement asks for must all start before the next one (verification
+document, "Far end"). Five 256-word replays of one line after one
+acknowledgement come close to the four downstream periods of the testbench's
+frame, and at some random starts the last one misses it (runs/ records how
+often).
 
 Symbol plan and mapper
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -176,13 +232,19 @@ symbol. When they are fewer and the framer holds an open DTU, the framer is
 asked to close it, so that a single packet on an idle line leaves within two
 symbol periods.
 
-During a symbol, while the whole DTUs in staging hold fewer words than the
-symbol still has to send and the line's current packet is being dropped at
-ingress, the framer also pads its open DTU, under the same room rule as a close
-request. No word of the line can arrive before that packet's last word, so the
-padding holds up no other line. Without it, a line offered more than its rate
-drops packets at their first word while its ring is above the admission limit,
-and its lane runs out of whole DTUs while the dropped packet's words pass.
+While the whole DTUs in staging hold fewer words than the lane still sends in
+this symbol and in the line's next one, and the line's current packet is being
+dropped at ingress, the framer also pads its open DTU, under the same room rule
+as a close request. No word of the line can arrive before that packet's last
+word, so the padding holds up no other line. Without it, a line offered more
+than its rate drops packets at their first word while its ring is above the
+admission limit, and its lane runs out of whole DTUs while the dropped packet's
+words pass. The next symbol counts as well, because a dropped packet of 191
+words passes in about 700 cycles at 0.28 words per cycle (552 words a symbol
+offered 1.1 times), which can outlast this symbol's reads, and the next period
+must then begin with whole DTUs for its symbol. Counting only this symbol left
+three random starts of the bench run ``oversubscribed`` with periods that began
+with too few whole words, after a packet dropped late in the period before.
 
 When the mapper starts a DTU it reports the SID to the ack window, marked new
 or replay.
