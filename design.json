@@ -97,7 +97,9 @@
       "+test=reset_pkt",
       "+test=reset_sym",
       "+test=reset_mem",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=unleaved",
+      "+test=axi_errors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -69,10 +69,10 @@ D2   high     Low power in mid-packet blocks ingress for   Fixed. At the boundar
               every line, or joins the next packet to the  the rest of the packet and the framer closes
               first words of the old one.                  it as aborted. The gate stays open until
                                                            that and the line's replay bursts are done.
-D3   high     Sustained rate needs the switch to           Open. The interface states the rule. A       listed as open in the README
-              interleave lines; whole 191-word packets of  shared ingress buffer per line of 128 words
-              one line give about 0.55 words per cycle.    or more would need memory that the block
-                                                           does not have.
+D3   high     Sustained rate needs the switch to           Open. The interface states the rule. A       bench ``unleaved`` (802 words per
+              interleave lines; whole 191-word packets of  shared ingress buffer per line of 128 words  1000 cycles with whole packets,
+              one line give about 0.55 words per cycle.    or more would need memory that the block     ``+verilator+seed+1``), listed
+                                                           does not have.                               as a limitation
 D4   medium   A DTU whose replay has not yet been sent is  Fixed. Pending and covered flags: a NACK     bench ``replay_request``;
               marked again by the next ack word.           marks an entry only after an upstream        message model
                                                            interval has begun since it was last sent.

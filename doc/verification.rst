@@ -16,7 +16,8 @@ File                Contents
 ``dtu_ref_pkg.sv``  reference model: packet contents, the byte stream of each line,
                     dtu bookkeeping, the far end that acknowledges, error reporting
 ``pkt_source.sv``   West stream: packets per line, interleaved at most 8 words at a
-                    time, each line paced to its symbol rate plus a surplus
+                    time, or each packet whole before the next, each line paced to
+                    its symbol rate plus a surplus
 ``south_driver.sv`` TDD frames, ``rx_sym_start`` with the next period's plan,
                     allocation words and ack words
 ``lane_monitor.sv`` East lanes: symbol framing, dtu decode, words per period
@@ -248,6 +249,16 @@ reset_apb         R8, R9                    ``rst_apb_n`` alone with a write wai
                                             registers back to reset values, counters kept,
                                             configuration written again with a new
                                             ``DRAM_BASE``
+unleaved          D3                        the workload's allocations and dtu lengths,
+                                            mixed packets at 1.15 times each line's rate,
+                                            no losses, every packet sent whole before the
+                                            next one of any line starts; the usual checks,
+                                            and no word of another line inside a packet
+                                            at the West port; the rate is only a figure
+axi_errors        counter width             16-word dtus at 640 words per symbol on every
+                                            line and every B response an error, until
+                                            each line has had 4200 or more; ``AXI_ERRORS``
+                                            must then equal the errors given, modulo 2^16
 ================= ========================= ===============================================
 
 In ``reset_pkt``, ``reset_mem`` and ``reset_apb``, ``STATUS`` bit 0 must read
@@ -288,6 +299,10 @@ Figure                                    Meaning
                                           its dtu on the lane
 ``short_dtus_words_per_kcycle``           as ``sym_words_per_kcycle``, frames 2 and 3
 ``short_dtus_expired_bound_line0``        lower bound on ``EXPIRED`` for line 0
+``unleaved_words_per_kcycle``             as ``sym_words_per_kcycle``, frames 2 to 4, with
+                                          whole packets
+``axi_errors_fewest``                     error responses given to the line that had the
+                                          fewest
 ========================================= ==================================================
 
 Coverage and mutants
@@ -295,33 +310,44 @@ Coverage and mutants
 
 The twelve runs reach 98.0% of the RTL's lines and 95.9% of its branches, and
 catch 26 of the 30 mutants drawn over all modules and 17 of the 20 drawn in
-control logic (sign-off command, bench of commit 1250709). The survivors are
-these:
+control logic (sign-off command, bench of commit 1250709). Seven mutants
+survived. Each was studied on a copy of the RTL with the mutant applied by
+hand. Only the first can be seen at the ports, and the run ``axi_errors`` was
+added for it. With the mutant every line's ``AXI_ERRORS`` reads 4096 less than
+the errors given (146 against 4242 on line 0), and the run fails. It passes on
+the unchanged RTL. Coverage and the mutant count were not measured again with
+the two new runs.
 
 ================================================ ===========================================
-Mutant                                           Why no run catches it
+Mutant                                           Test, or why no run catches it
 ================================================ ===========================================
-bit 12 of a line's ``AXI_ERRORS`` increment      needs 4096 error responses on one line; the
-stuck at 0                                       longest run gives about 2,000 bursts a line
+bit 12 of a line's ``AXI_ERRORS`` increment      caught by ``axi_errors``
+stuck at 0
 a synchronizer stage of the AXI data FIFO's      the stage keeps copying the real acknowledge
 read acknowledge without reset                   during the reset, so the flush ends two
                                                  ``clk_sym`` cycles earlier, which no rule
-                                                 fixes
+                                                 fixes and no port shows
 line 1's staging SRAM clocked on the falling     under the fixed slot table every read, and
 edge                                             every write before it, gives the same data
                                                  half a cycle earlier, which a simulation
                                                  without delays cannot see
-line 3's reserved padding words, bit 3 stuck     the admission room is 8 words stricter only
-at 1                                             while the framer pads, about 30 cycles, so a
-                                                 check would need the ring's fill to a word
+line 3's reserved padding words, bit 3 stuck     the admission room is up to 8 words stricter,
+at 1                                             and only while the framer pads (about 30
+                                                 cycles); the bench judges admission only by
+                                                 the gaps in each stream, because it does not
+                                                 know the ring's fill to a word
 ``hold_last`` of the ingress input register      it is loaded before any valid word and never
 without reset                                    read while the register is empty
 ``chunk_abort`` of line 1 held at 0 after a      the abort of a ``rst_pkt_n`` changes only
 load                                             how the open DTU is closed, which the
-                                                 specification leaves open
-the payload store's burst push held off          shows only when another line has a burst half
-                                                 pushed at ``rst_mem_n``, which the ports
-                                                 cannot steer
+                                                 specification leaves open; the trailer's
+                                                 abort bit does not come from this flop
+the payload store's burst push held off          a ``rst_mem_n`` during a half-pushed burst of
+                                                 line 1, 2 or 3 then marks line 0's open DTU
+                                                 damaged instead of that line's; the ports
+                                                 cannot time the reset against a push, and
+                                                 the bench sends no NACK for a DTU written
+                                                 across that reset
 ================================================ ===========================================
 
 Start states
@@ -341,6 +367,25 @@ rate of about 0.28 words per cycle. Thirty of the same starts (seeds 30 to 59)
 failed 22 times before the framer padded a short lane's DTU during a dropped
 packet (specification, "Symbol plan and mapper"). The miss is listed in
 signoff/pending as ``oversubscribed-starts``.
+
+The three failing starts are fixed cases of the bench. ``make bench-starts``
+runs them, ``make bench`` runs them after its runs, and continuous integration
+runs them after the sign-off command's checks, on a bench build of its own.
+Each is judged like a run. With the RTL of this bench all three fail:
+
+=========================================================== ======= ==========================================
+Start of ``oversubscribed``                                 Result  First error
+=========================================================== ======= ==========================================
+``+verilator+rand+reset+2 +verilator+seed+11``              fail    lane 3: 11 idle words while line 0 is
+                                                                    over-subscribed
+``+verilator+rand+reset+2 +verilator+seed+41``              fail    lane 1: 11 idle words
+``+verilator+rand+reset+2 +verilator+seed+54``              fail    lane 1: 19 idle words
+=========================================================== ======= ==========================================
+
+The runs ``unleaved`` and ``axi_errors`` draw their own random numbers, but no
+draw was added to or moved in the code that ``workload`` and ``oversubscribed``
+run. Both give the same FIGURE and NOTE lines at ``+verilator+seed+1`` with
+and without the two new runs on one RTL.
 
 The workload run gives ``sym_words_per_kcycle`` 998 at the sign-off command's
 start (``+verilator+seed+1``), below the goal of 1000: lane 2 sends 41 idle
@@ -376,4 +421,6 @@ What is not checked
 - the payload count of dtus written across a ``DRAM_BASE`` change or a
   ``clk_mem`` reset, which split a dtu between two slots or cut its bursts
 - time stamps beyond the bounds above
+- the rate of ``unleaved``, which is only a figure because the design does
+  not reach full rate without interleaving
 - scan shift and ``test_mode``, which have their own simulation

@@ -5,7 +5,13 @@ BENCH_BUILD   := build/tb
 BENCH_FILES   := tb/dtu_ref_pkg.sv tb/pkt_source.sv tb/south_driver.sv tb/lane_monitor.sv \
                  tb/axi_slave.sv tb/apb_master.sv tb/dtu_tx_tb.sv
 BENCH_RUNS    := workload oversubscribed gates packets65 replay_request common_loss \
-                 single_packet short_dtus reset_pkt reset_sym reset_mem reset_apb
+                 single_packet short_dtus reset_pkt reset_sym reset_mem reset_apb \
+                 unleaved axi_errors
+
+# random start states that once failed, each as run:argument,argument
+BENCH_STARTS  := oversubscribed:+verilator+rand+reset+2,+verilator+seed+11 \
+                 oversubscribed:+verilator+rand+reset+2,+verilator+seed+41 \
+                 oversubscribed:+verilator+rand+reset+2,+verilator+seed+54
 BENCH_PERIOD  := 9.435
 BENCH_THREADS ?= 4
 
@@ -25,7 +31,7 @@ VERILATOR_BENCH_FLAGS := --binary --timing -j $(BENCH_THREADS) --top-module $(BE
                  +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                  --timescale 1ns/1ps -O2
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-starts
 
 bench-build: $(BENCH_BINARY)
 
@@ -40,20 +46,42 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) rtl/files.f tb/bench.mk
 
 # A run passes when its last line of its own is BENCH PASS, with no failure,
 # assertion or crash. Verilator's closing report lines start with "- ".
+# $(call bench_case,LABEL,ARGUMENTS) runs one case in the shell variables
+# named and sets failed=1 when it does not pass.
+define bench_case
+log=$(BENCH_BUILD)/$(1).log; \
+start=$$(date +%s%N); \
+./$(BENCH_BINARY) $(2) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+last=$$(grep -v '^- ' $$log | tail -n 1); \
+if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+   && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+  verdict=pass; \
+else \
+  verdict=FAIL; failed=1; \
+fi; \
+printf '%-16s %-5s %6d ms  %s\n' $(1) $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"
+endef
+
+# the label of a start is its run and arguments, e.g. oversubscribed_rand_reset_2_seed_11
+define bench_starts
+for entry in $(BENCH_STARTS); do \
+  run=$${entry%%:*}; \
+  arguments="+test=$$run $$(echo $${entry#*:} | tr ',' ' ')"; \
+  label=$$(echo $$entry | sed 's/+verilator+//g; s/[^a-z0-9]\{1,\}/_/g'); \
+  $(call bench_case,$$label,$$arguments); \
+done
+endef
+
 bench: $(BENCH_BINARY)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_BUILD)/$$run.log; \
-	  start=$$(date +%s%N); \
-	  ./$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
-	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
-	     && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
-	    verdict=pass; \
-	  else \
-	    verdict=FAIL; failed=1; \
-	  fi; \
-	  printf '%-16s %-5s %6d ms  %s\n' $$run $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  $(call bench_case,$$run,+test=$$run); \
 	done; \
+	$(bench_starts); \
+	exit $$failed
+
+bench-starts: $(BENCH_BINARY)
+	@failed=0; \
+	$(bench_starts); \
 	exit $$failed

@@ -710,6 +710,56 @@ module dtu_tx_tb;
     figure("oversubscribed_drops", lines[0].dropped);
   endtask
 
+  task automatic run_unleaved();
+    int figure_value;
+    line_words = '{300, 552, 648, 708};
+    line_rmc = '{352, 552, 652, 652};
+    line_length = '{256, 242, 200, 256};
+    u_source.whole_packets = 1;
+    u_source.credit_cap = 400.0;
+    set_rates(1.15);
+    bring_up(8'h0f, 2);
+    wait_period(21);
+    figure_value = words_per_kcycle(6, 19, 4'b1111);
+    figure("unleaved_words_per_kcycle", figure_value);
+    for (int k = 0; k < LINES; k++)
+      $display("NOTE lane %0d: %0d idle words in periods 6 to 19", k, idle_words(6, 19, k));
+    $display("NOTE west port: %0d words accepted, %0d cycles with a word offered and not taken",
+             u_source.words_accepted, u_source.stall_cycles);
+    finish_traffic();
+    if (u_source.interleaved_words != 0)
+      fail($sformatf("%0d words of another line were sent inside a packet", u_source.interleaved_words));
+  endtask
+
+  // every write response of every line is an error, so that each line's
+  // AXI_ERRORS passes 4096 and its bit 12 is exercised
+  task automatic run_axi_errors();
+    int fewest;
+    line_words = '{640, 640, 640, 640};
+    line_rmc = '{640, 640, 640, 640};
+    for (int k = 0; k < LINES; k++) begin
+      line_length[k] = 16;
+      u_axi.b_errors[k] = 1_000_000;
+      counter_mode[k][EXPIRED] = AT_LEAST;
+      counter_mode[k][ACK_DROPS] = SKIP;
+    end
+    set_rates(1.05);
+    bring_up(8'h0f, 2);
+    do begin
+      wait_period(period_index + 1);
+      fewest = u_axi.errors_sent[0];
+      for (int k = 1; k < LINES; k++)
+        if (u_axi.errors_sent[k] < fewest)
+          fewest = u_axi.errors_sent[k];
+    end while (fewest < 4200 && period_index < 70);
+    if (fewest < 4200)
+      fail($sformatf("a line had %0d error responses by period %0d, 4200 were due", fewest, period_index));
+    for (int k = 0; k < LINES; k++)
+      lines[k].count_expiry();
+    finish_traffic();
+    figure("axi_errors_fewest", fewest);
+  endtask
+
   // gate enables seen in STATUS
   int gate_closed_seen[LINES];
   int gate_reopened[LINES];
@@ -1486,7 +1536,7 @@ module dtu_tx_tb;
     u_source.cycle_ratio = 8.0 / period_sym;
     start_clocks();
 
-    time_limit = 1_000_000.0;
+    time_limit = test == "axi_errors" ? 2_000_000.0 : 1_000_000.0;
     fork
       begin
         #(time_limit);
@@ -1527,6 +1577,8 @@ module dtu_tx_tb;
       "reset_sym":      run_reset_sym();
       "reset_mem":      run_reset_mem();
       "reset_apb":      run_reset_apb();
+      "unleaved":       run_unleaved();
+      "axi_errors":     run_axi_errors();
       default:          fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -23,6 +23,10 @@ module pkt_source
   int          packets_left[LINES];
   int          gap_permille;
   bit          paused;
+  real         credit_cap;
+
+  // each packet goes out whole before the next one starts, of any line
+  bit          whole_packets;
 
   // one long packet of split_line stops after split_words words until released
   int          split_line;
@@ -46,12 +50,18 @@ module pkt_source
   int          stall_cycles;
   realtime     last_accept_time[LINES];
   int          line_accepted[LINES];
+  int          open_line;
+  int          interleaved_words;
 
   initial begin
     enable = 0;
     cycle_ratio = 8.0 / 9.435;
     gap_permille = 0;
     paused = 0;
+    credit_cap = 16.0;
+    whole_packets = 0;
+    open_line = -1;
+    interleaved_words = 0;
     split_line = -1;
     split_words = 0;
     split_hold = 0;
@@ -155,8 +165,8 @@ module pkt_source
 
     for (int k = 0; k < LINES; k++) begin
       credit[k] += rate[k] * cycle_ratio;
-      if (credit[k] > 16.0)
-        credit[k] = 16.0;
+      if (credit[k] > credit_cap)
+        credit[k] = credit_cap;
     end
 
     // ready must stay low through either reset and its first cycle after
@@ -179,12 +189,15 @@ module pkt_source
       k = int'(pkt_line);
       if (position[k] == 0)
         lines[k].packet_accepted(seq[k], symcount);
+      if (open_line >= 0 && open_line != k)
+        interleaved_words++;
       position[k] += 8;
       words_accepted++;
       line_accepted[k]++;
       last_accept_time[k] = $realtime;
       if (position[k] >= length[k])
         busy[k] = 0;
+      open_line = busy[k] ? k : -1;
       holding = 0;
     end
 
@@ -196,6 +209,8 @@ module pkt_source
           if (holding && int'(pkt_line) == k)
             holding = 0;
         end
+    if (!rst_pkt_n || !rst_sym_n)
+      open_line = -1;
 
     if (pkt_valid && !pkt_ready && holding) begin
       // hold the offered word
@@ -204,7 +219,22 @@ module pkt_source
       holding = 0;
       found = 0;
       if ($urandom_range(999) >= gap_permille) begin
-        if (run < run_limit && can_send(current)) begin
+        // a packet in progress goes on at the port's rate, however far its
+        // line's credit falls, and only then does the next line get a turn
+        if (whole_packets) begin
+          if (busy[current]) begin
+            if (!paused && !split_stopped(current)) begin
+              pick = current;
+              found = 1;
+            end
+          end else begin
+            for (int step = 1; step <= LINES && !found; step++) begin
+              pick = (current + step) % LINES;
+              if (can_send(pick))
+                found = 1;
+            end
+          end
+        end else if (run < run_limit && can_send(current)) begin
           pick = current;
           found = 1;
         end else begin
