@@ -3,6 +3,7 @@
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include tb/robustness.mk
 
 BUILD ?= build/dtu_tx
 FILE_LIST ?= rtl/files.f
@@ -125,9 +126,9 @@ $(LAYOUT)/final.odb: $(LAYOUT)/final.sum
 
 finish: $(LAYOUT)/final.odb
 
-# trunk figures against the specification's targets, from the routed layout
-# unless CLOCK_DB names another
-CLOCK_DB ?= $(LAYOUT)/9_eco.odb
+# trunk figures against the specification's targets and the other trees, from
+# the routed layout after fill unless CLOCK_DB names another
+CLOCK_DB ?= $(LAYOUT)/final.odb
 clock-trunk: $(CLOCK_DB)
 	$(call layout,flow/measure_clock.tcl,$(LAYOUT)/clock_trunk.log,IN_DB=$(CLOCK_DB) REPORT=$(LAYOUT)/clock_trunk.txt)
 	@cat $(LAYOUT)/clock_trunk.txt
@@ -143,9 +144,22 @@ clock-trunk-fails: $(CLOCK_DB)
 
 # macros, regions, fixed cells and cell density of the placed DEF
 $(LAYOUT)/placed.png: $(LAYOUT)/6_place.odb flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(LAYOUT)/6_place.def $@ $(KIT_LEFS)
+	$(PYTHON_EXE) flow/picture.py placed $(LAYOUT)/6_place.def $@ $(KIT_LEFS)
 
 picture: $(LAYOUT)/placed.png
+
+# macros, supply straps and wire density of the routed DEF, kept in runs/
+# for the README
+.PHONY: picture-routed
+$(LAYOUT)/final.def: $(LAYOUT)/final.odb ;
+
+$(LAYOUT)/routed_picture.sum: $(LAYOUT)/final.def flow/picture.py FORCE
+	$(inputs)
+
+runs/routed.png: $(LAYOUT)/routed_picture.sum
+	$(PYTHON_EXE) flow/picture.py routed $(LAYOUT)/final.def $@ $(KIT_LEFS)
+
+picture-routed: runs/routed.png
 
 # checks of the flow and of the floorplan and scan targets
 check-floorplan: $(LAYOUT)/6_place.odb
@@ -188,15 +202,29 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-checks ci-layout
 
 CHECK_THREADS ?= $(THREADS)
+# then the bench's fixed random starts, on a bench build of their own
 ci-checks:
 	signoff run signoff/dtu_tx.toml -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory bench-starts
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow equivalence early
 
+# feed points of the IR check where the chip's straps cross the block's;
+# the file is committed, since the sign-off file includes it
+.PHONY: power-sources
+$(LAYOUT)/power_sources.sum: $(LAYOUT)/final.def signoff/power_sources.py FORCE
+	$(inputs)
+
+signoff/power_sources.toml: $(LAYOUT)/power_sources.sum
+	$(PYTHON_EXE) signoff/power_sources.py $(LAYOUT)/final.def > $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+power-sources: signoff/power_sources.toml
+
 # the whole sign-off from the RTL to GDS, the project's own checks and the
 # sign-off command; a failing check is reported and the rest still run
-signoff: $(LAYOUT)/final.odb
+signoff: $(LAYOUT)/final.odb signoff/power_sources.toml
 	@status=0; \
 	for check in check-floorplan clock-trunk scan-shift four-state; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
@@ -266,7 +294,7 @@ four-state-fails: $(FILE_LIST) $(RTL) tests/cases/skid_count_no_reset.patch
 	@grep 'FOUR STATE FAIL' $(SIMCHECKS)/four_state_bad.log || { echo "no unknown output reported"; exit 1; }
 	@echo "missing reset refused as expected"
 
-.PHONY: views
+.PHONY: views check-views check-views-fails
 VIEWS := $(BUILD)/views
 VIEW_WORK := $(LAYOUT)/views
 VIEW_FILES := dtu_tx.gds dtu_tx.lef dtu_tx.v dtu_tx_func.sdc dtu_tx_shift.sdc \
@@ -282,6 +310,24 @@ views: $(LAYOUT)/final.odb
 	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/slow.log,$(VIEW_VARIABLES) CORNER=slow BLOCK_VIEWS=1)
 	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/typical.log,$(VIEW_VARIABLES) CORNER=typical)
 	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/fast.log,$(VIEW_VARIABLES) CORNER=fast)
-	@for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || { echo "view $$file missing or empty"; exit 1; }; done
 	@grep -h '^views:' $(foreach corner,slow typical fast,$(VIEW_WORK)/$(corner).log)
 	@ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS)
+
+check-views:
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS)
+
+# the fast view with the slow view's delays, as a session with both corners
+# loaded writes it, must fail the check; the other views are linked
+VIEWS_BAD := $(BUILD)/views_bad
+check-views-fails:
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@for file in $(VIEW_FILES); do ln -s $(abspath $(VIEWS))/$$file $(VIEWS_BAD)/$$file; done
+	@rm $(VIEWS_BAD)/dtu_tx_fast.lib
+	@sed '/^  cell (/,$$d' $(VIEWS)/dtu_tx_fast.lib > $(VIEWS_BAD)/dtu_tx_fast.lib
+	@sed -n '/^  cell (/,$$p' $(VIEWS)/dtu_tx_slow.lib >> $(VIEWS_BAD)/dtu_tx_fast.lib
+	@if $(PYTHON_EXE) flow/check_views.py $(VIEWS_BAD) > $(VIEWS_BAD)/check.log 2>&1; then \
+	  echo "the check passed the slow delays in the fast view"; exit 1; fi
+	@grep -q 'clock-to-output arcs are not faster' $(VIEWS_BAD)/check.log || { tail $(VIEWS_BAD)/check.log; exit 1; }
+	@grep 'FAULT' $(VIEWS_BAD)/check.log
+	@echo "slow delays in the fast view refused as expected"

@@ -101,37 +101,82 @@ Signals route on Metal2 to Metal5, with Metal1 for pin access only.
 Clock trunk
 -----------
 
-``clk_sym`` enters at the centre of the North edge. One trunk of sg13g2_buf_16
-cells on double-width, double-spaced wires runs to a split point at mid-height,
-on the centre line of the line-region logic. From there an H of equal branches
-reaches the four line taps, each with its regional gate (``u_line_gateN``, an
-sg13g2_slgcp_1) at the tap, and a fifth branch reaches the shared tap. Each
-gate and the shared tap drive one fixed sg13g2_buf_16 root, so every gate sees
-the same load and every region tree starts alike, and an earlier tree gets
-delay stages behind its root until its latest sink meets the latest tap. The SRAM clock pins and
+``clk_sym`` enters at the centre of the North edge. A trunk of sg13g2_buf_16
+cells on double-width, double-spaced wires runs down to a split point at
+mid-height, on the centre line of the line-region logic. From there an H of
+equal branches reaches the four line taps, each with its regional gate
+(``u_line_gateN``, an sg13g2_slgcp_1) at the tap, and a fifth branch runs West
+to the shared tap. Each gate and the shared tap drive one fixed sg13g2_buf_16
+root, so every gate sees the same load and every region tree starts alike. A
+tree that is faster than the slowest gets delay stages behind its root until
+its latest sink meets the latest sink of the slowest. The SRAM clock pins and
 the read-capture flops of a line hang on that line's region tree.
 
+The trunk as built in the routed database of run 9 is as follows. The common
+segment has three cells: ``clk_sym_entry`` just inside the edge at (1549.2,
+2201.8), ``clk_sym_common_1`` at (1552.1, 1464.8) and ``clk_sym_common_2`` at
+the split point (1933.7, 1105.7), with 1533 um of wire from the pin at
+(1545.1, 2214.7). The split net feeds the upper arm (``clk_sym_upper`` at
+(1932.7, 1653.8)), the lower arm (``clk_sym_lower`` at (1923.6, 561.3)) and the
+shared branch, in 2278 um of wire. Each arm feeds two line branches of two
+cells each, whose second cell drives the line's gate.
+
+=========== ========================== ================== ========== ============
+Tap         Cell at the tap            Location (um)      Trunk      Delay stages
+                                                          cells      behind the
+                                                          from pin   root
+=========== ========================== ================== ========== ============
+line 0      ``u_line_gate0``           (1934.6, 1929.7)   6          1
+line 1      ``u_line_gate1``           (1934.6, 1381.6)   6          0
+line 2      ``u_line_gate2``           (1934.6, 833.5)    6          1
+line 3      ``u_line_gate3``           (1934.6, 285.4)    6          1
+shared      ``clk_sym_tap_shared``     (767.5, 1510.1)    4          1
+            (sg13g2_buf_4)
+=========== ========================== ================== ========== ============
+
+The shared branch is one sg13g2_buf_16 (``clk_sym_shared``) beside the shared
+tap, at the far end of the split net. The shared tap is reached through two
+cells fewer than the line taps, about 0.2 ns earlier, because the shared tree
+is slower than the line trees.
+
 ================================ ========= ===================== =============
-Figure                           Limit     Run 7 (measured)      Plan
+Figure                           Limit     Run 9 (measured)      Plan
 ================================ ========= ===================== =============
 Insertion delay, latest sink     2.7 ns    2.327 ns              2.31 ns
 Skew at flops and SRAM pins      0.6 ns    0.359 ns              0.46 ns
 Spread of regional gate outputs  0.15 ns   0.096 ns              0.13 ns
 Tap latency, line 0              none      0.863 / 0.968 ns      1.0 ns
 Tap latency, line 1              none      0.863 / 0.968 ns      1.0 ns
-Tap latency, line 2              none      0.846 / 0.949 ns      1.0 ns
+Tap latency, line 2              none      0.847 / 0.949 ns      1.0 ns
 Tap latency, line 3              none      0.848 / 0.951 ns      1.0 ns
 Tap latency, shared              none      0.674 / 0.755 ns
 clk_sym flops behind a gate      60%       79.1% (16,144 of      70%
                                            20,405)
 ================================ ========= ===================== =============
 
-Tap latencies are early and late arrivals at the gate's clock pin.
-Figures are at the slow corner with 5% derates, from extracted parasitics of
-the routed database (flow/measure_clock.tcl). Skew and spread count late
-against early arrivals, less the credit of the last common trunk pin. The
-enable of each regional gate is a flop in ``rtx_sched`` that is clocked at a
-leaf, later than the gate's own clock pin, so the enable path loses the
+Tap latencies are the early and late arrivals at the gate's clock pin, or at
+the input of the shared tap buffer. Skew and spread count late against early
+arrivals, less the credit of the last trunk pin that the two paths share.
+
+The other clocks have plain trees from their pins. Their skew below is the
+spread of the late arrivals at the sinks.
+
+========= ====== ======= =========== =============== ========
+Clock     Sinks  Buffers Clock gates Insertion delay Skew
+========= ====== ======= =========== =============== ========
+clk_pkt   1,311  205     0           0.842 ns        0.031 ns
+clk_mem   1,421  220     0           0.830 ns        0.045 ns
+clk_apb   96     29      5           0.776 ns        0.037 ns
+========= ====== ======= =========== =============== ========
+
+Every figure of this section is from the routed database of run 9 after fill,
+at the slow corner with the 5% derates of the constraints and parasitics
+extracted with the platform's nominal rules. ``make clock-trunk`` writes them
+all to ``clock_trunk.txt`` in the build's layout folder, and fails when a
+limit is missed.
+
+The enable of each regional gate is a flop in ``rtx_sched`` that is clocked
+at a leaf, later than the gate's own clock pin, so the enable path loses the
 tap-to-leaf latency. It is timed as an ordinary clock-gating check, with
 5.9 ns of setup slack after the tree on the development placement.
 

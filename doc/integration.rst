@@ -62,6 +62,29 @@ Interface rules
   unprotected and counted in ``EXPIRED``. ACK_WINDOW = 64 would cover 552
   words per symbol with DTUs of 242 words or more.
 
+Interleaving on the West port
+-----------------------------
+
+The four lines share one ingress FIFO, and its head word waits until its own
+line's framer input buffer (16 words) has room. A line's framer writes
+staging only in the line's write slots, at most 0.5 words per ``clk_sym``
+cycle, so a line that receives words faster than that fills its buffer within
+a few dozen cycles and then holds ingress for every line. The full rate of one
+word per ``clk_sym`` cycle over the four lines therefore needs the switch to
+send at most 8 consecutive words of one line while another line has data
+(interface specification, "West: ingress", and specification, "Ingress and
+admission").
+
+A switch that sends every packet whole, one after another, was measured with
+the testbench run ``unleaved`` at the sign-off command's start
+(``+verilator+seed+1``). It uses the workload's allocations and DTU lengths and
+offers packets of 64 to 1522 bytes at 1.15 times each line's rate, without
+losses. The four lanes carried 802 DTU words per 1000 ``clk_sym`` cycles over
+periods 6 to 19, where the interleaved workload carries 998 to 1000. Lanes 1,
+2 and 3 sent 1058, 1730 and 2440 idle words in those periods, and 99 of 447
+packets were dropped at admission. Every admitted packet left intact and in
+order. The limit is listed as case D3 of the design review.
+
 Test
 ----
 
@@ -81,48 +104,59 @@ rail is shared between the chip's grid and the block's.
 
 The block's own drop is judged with feed points at the crossings of its
 TopMetal1 straps with chip TopMetal2 straps taken every 200 um for each rail
-(561 points on ``VDD``, 510 on ``VSS``, written by ``signoff/power_sources.py``
-into ``signoff/power_sources.toml``). At the workload's 150.6 mW it is
-0.035% on ``VDD`` and 0.039% on ``VSS`` (0.47 mV), so nearly the whole 3%
-is left to the chip. A chip grid that crosses the block more sparsely needs
-its own analysis of the block's share.
+(561 points on ``VDD``, 510 on ``VSS``). ``signoff/power_sources.py`` writes
+them from the routed DEF into ``signoff/power_sources.toml``, which the
+sign-off file includes and which is committed with the script.
+``make power-sources`` writes the file again whenever the content of the
+routed DEF or of the script changes, and ``make signoff`` runs it ahead of the
+sign-off command. At the workload's 150.6 mW the drop is 0.035% on ``VDD``
+and 0.039% on ``VSS`` (0.47 mV), so nearly the whole 3% is left to the chip.
+A chip grid that crosses the block more sparsely needs its own analysis of
+the block's share.
 
 Views
 -----
 
-The views are written from the routed database by ``make views``. Each
-corner's Liberty and SPEF views are written in a session of their own, with
-only that corner's libraries loaded.
+The views are written by ``make views`` into ``views/`` of the build folder,
+from the routed database after fill. The views described here are from the
+routed database of run 9. Each corner's Liberty and SPEF views are written in
+a session of their own, with only that corner's libraries loaded, because with
+several corners loaded the fast view gets the slow corner's clock-to-output.
 
-=====================  ==========================  =====================================================
-View                   File                        How it is made
-=====================  ==========================  =====================================================
-Layout                 ``dtu_tx.gds``              copy of the final GDS
-Abstract               ``dtu_tx.lef``              ``write_abstract_lef -bloat_occupied_layers``: every
-                                                   pin, and each occupied layer (Metal1 to TopMetal1)
-                                                   blocked over the whole block
-Netlist                ``dtu_tx.v``                copy of the final netlist, fillers included
-Timing, slow           ``dtu_tx_slow.lib``         ``write_timing_model`` at 1.08 V and 125 °C, on the
-                                                   slow parasitics
-Timing, typical        ``dtu_tx_typical.lib``      the same at 1.20 V and 25 °C, on the typical
-                                                   parasitics
-Timing, fast           ``dtu_tx_fast.lib``         the same at 1.32 V and −40 °C (SRAMs at −55 °C), on
-                                                   the fast parasitics
-Parasitics             ``dtu_tx_slow.spef``,       ``extract_parasitics`` with the platform's rules, with
-                       ``dtu_tx_typical.spef``,    their capacitance and resistance tables scaled by
-                       ``dtu_tx_fast.spef``        1.11 (maximum RC), 1.0 and 0.89 (minimum RC)
-Constraints, function  ``dtu_tx_func.sdc``         both constraint files with the mode set to ``func``
-Constraints, shift     ``dtu_tx_shift.sdc``        both constraint files with the mode set to ``shift``
-=====================  ==========================  =====================================================
+=====================  ==========================  ===============  =====================================================
+View                   File                        Target           How it is made
+=====================  ==========================  ===============  =====================================================
+Layout                 ``dtu_tx.gds``              ``make views``   copy of the final GDS, which ``make finish`` merges
+                                                                    from the DEF and the kit's cell and SRAM layouts
+Abstract               ``dtu_tx.lef``              ``make views``   ``write_abstract_lef -bloat_occupied_layers``, with
+                                                                    the TopMetal1 obstruction cut back to the straps
+Netlist                ``dtu_tx.v``                ``make views``   copy of the final netlist, fillers included
+Timing, slow           ``dtu_tx_slow.lib``         ``make views``   ``write_timing_model`` at 1.08 V and 125 °C, on the
+                                                                    slow parasitics
+Timing, typical        ``dtu_tx_typical.lib``      ``make views``   the same at 1.20 V and 25 °C, on the typical
+                                                                    parasitics
+Timing, fast           ``dtu_tx_fast.lib``         ``make views``   the same at 1.32 V and −40 °C (SRAMs at −55 °C), on
+                                                                    the fast parasitics
+Parasitics             ``dtu_tx_slow.spef``,       ``make views``   ``extract_parasitics`` with the platform's rules, with
+                       ``dtu_tx_typical.spef``,                     their capacitance and resistance tables scaled by
+                       ``dtu_tx_fast.spef``                         1.11 (maximum RC), 1.0 and 0.89 (minimum RC)
+Constraints, function  ``dtu_tx_func.sdc``         ``make views``   both constraint files with the mode set to ``func``
+Constraints, shift     ``dtu_tx_shift.sdc``        ``make views``   both constraint files with the mode set to ``shift``
+=====================  ==========================  ===============  =====================================================
+
+The abstract has the outline of the die (3089.76 x 2215.08 um) and every
+port as a pin on the edge and layer of its interface (Floorplan and clocking,
+Pins). Metal1 to Metal5 are blocked over the whole block, signal pins
+included, and the chip reaches the signal pins from outside the block. On
+TopMetal1 only the supply straps are blocked, 6 um wide at a 30 um pitch with
+``VDD`` and ``VSS`` alternating. They are the block's supply pins, which the
+chip reaches from TopMetal2. TopMetal1 between the straps and every layer
+above are free for the chip.
 
 The timing models are made from the constraints of function with
 ``scan_en`` left free, so that the scan ports keep their arcs, and without
 the driving cells of the ports, which would otherwise be counted into every
 arc. ``test_mode`` is held low in them.
-
-The abstract's blockages also cover the signal pins on the block's edges
-and the supply straps on TopMetal1. The chip reaches the signal pins from
-outside the block and the supply pins from TopMetal2.
 
 The platform provides nominal extraction rules only. The maximum and minimum
 RC are taken as 11% either side of nominal, which is the spread of the kit's
@@ -130,5 +164,33 @@ own maximum and minimum rule sets on this layout.
 
 In the mode constraints every conditional is resolved and the scan chain
 table is read in. The port delays still count from the mean clock arrival at
-the block's registers, which ``at_mean_arrival``, sourced by the constraints, finds once
-the clock tree is built.
+the block's registers, which ``at_mean_arrival`` finds once the clock tree is
+built. The constraints source it from the sign-off command's SDC helper, so
+the chip must provide that procedure or replace the port delays.
+
+``make views`` ends with a check of the views, which ``make check-views``
+also runs alone. It fails when a view is missing or empty, or when one of the
+following does not hold:
+
+- The abstract is a block of the die's size. Every signal pin lies on the edge
+  and layer that the floorplan settings give its interface, the supply pins
+  are on TopMetal1 only, Metal1 to Metal5 are blocked over the whole block,
+  the TopMetal1 obstruction is exactly the supply straps, and nothing above
+  TopMetal1 is blocked.
+- The pins of each Liberty view and the ports of the netlist are the
+  abstract's signal pins.
+- Each Liberty view has setup, hold and clock-to-output arcs, all from clocks
+  of the mode constraints, and every corner has the same arcs. The nominal
+  voltage rises from slow to fast, and every clock-to-output arc is faster at
+  the fast corner than at the typical corner, and there faster than at the
+  slow corner.
+- Each SPEF view holds the same nets, and the total capacitance falls from
+  slow to typical to fast.
+- The function constraints hold ``scan_en`` and ``test_mode`` at 0 and the
+  shift constraints hold them at 1, and both create clocks.
+- The GDS has one top cell, ``dtu_tx``, whose extent is the abstract's
+  outline, and no cell placed in it is empty.
+
+``make check-views-fails`` gives the check a fast view made of the fast
+header and the slow cells, as a session with both corners loaded would write
+it, and passes only when the check refuses it.

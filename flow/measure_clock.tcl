@@ -148,6 +148,110 @@ foreach first $lines {
   }
 }
 
+# trunk as built: each tap's chain of trunk cells back to the pin; the chains
+# share the common segment, and the split point is where they part
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc centre {inst} {
+  set box [$inst getBBox]
+  format "(%.1f, %.1f)" [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc output_term {inst} {
+  foreach term [$inst getITerms] { if {[$term isOutputSignal]} { return $term } }
+  error "[$inst getName] has no output"
+}
+proc output_net {inst} { [output_term $inst] getNet }
+proc routed_length {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}
+}
+proc instance_of {pin} { [ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]] }
+proc chain_to {pin} {
+  global root
+  set net [[[instance_of $pin] findITerm [file tail $pin]] getNet]
+  set cells {}
+  while {$net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "[$net getName] between $pin and the clk_sym pin has no driver" }
+    set cells [linsert $cells 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $cells
+}
+proc describe {cells} {
+  join [lmap cell $cells {
+    format "%s %s %s, %.0f um, %.3f ns" [$cell getName] [[$cell getMaster] getName] [centre $cell] \
+      [routed_length [output_net $cell]] [late [$cell getName]/[[[output_term $cell] getMTerm] getName]]
+  }] "\n    "
+}
+
+set chains {}
+foreach tap [concat $lines shared] { dict set chains $tap [chain_to [lindex [dict get $taps $tap] 0]] }
+set common {}
+foreach cell [dict get $chains shared] {
+  if {[llength [lsort -unique [dict values [dict map {tap chain} $chains { lindex $chain [llength $common] }]]]] != 1} break
+  lappend common $cell
+}
+if {![llength $common]} { error "the clk_sym taps share no trunk cell" }
+
+set pin_box [[lindex [[$block findBTerm clk_sym] getBPins] 0] getBBox]
+set trunk [list "" "clk_sym trunk as built: cell, centre (um), routed length of its output net, late arrival at its output" \
+  [format "  pin clk_sym at (%.1f, %.1f), %.0f um to the first cell" \
+    [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] \
+    [routed_length $root]] \
+  [format "  common segment, %d cells, %.0f um of wire from the pin to the split point:" [llength $common] \
+    [expr [join [concat [routed_length $root] [lmap cell [lrange $common 0 end-1] { routed_length [output_net $cell] }]] +]]] \
+  "    [describe $common]"]
+foreach tap [concat $lines shared] {
+  set tap_cell [instance_of [lindex [dict get $taps $tap] 0]]
+  # buffers in line behind the tap: its root and the delay stages
+  set stages {}
+  set net [output_net $tap_cell]
+  while {[llength [set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]]] == 1
+         && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend stages [[lindex $loads 0] getInst]
+    set net [output_net [lindex $stages end]]
+  }
+  lappend trunk "  branch $tap, [llength [dict get $chains $tap]] cells from the pin:" \
+    "    [describe [lrange [dict get $chains $tap] [llength $common] end]]" \
+    "    tap [describe [list $tap_cell]]" \
+    "    [llength $stages] buffer(s) in line behind the tap: [join [lmap stage $stages { $stage getName }] {, }]"
+}
+
+# trees of the other clocks: buffers, clock gates and the arrivals at the sinks
+proc tree_of {net} {
+  set found [dict create buffers 0 gates 0 sinks {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      dict incr found buffers
+      set below [tree_of [output_net $inst]]
+    } elseif {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
+      dict incr found gates
+      set below [tree_of [[$inst findITerm GCLK] getNet]]
+    } else {
+      dict lappend found sinks [$inst getName]/$pin
+      continue
+    }
+    foreach key {buffers gates} { dict incr found $key [dict get $below $key] }
+    dict lappend found sinks {*}[dict get $below sinks]
+  }
+  return $found
+}
+set trees [list "" "other clock trees: skew is the spread of late arrivals at the sinks" \
+  [format "  %-8s %6s %8s %6s %14s %10s" clock sinks buffers gates "insertion (ns)" "skew (ns)"]]
+foreach clock {clk_pkt clk_mem clk_apb} {
+  set tree [tree_of [[$block findBTerm $clock] getNet]]
+  set arrivals [lmap pin [dict get $tree sinks] { late $pin }]
+  if {![llength $arrivals]} { error "$clock reaches no clock pin" }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  lappend trees [format "  %-8s %6d %8d %6d %14.3f %10.3f" $clock [llength $arrivals] [dict get $tree buffers] \
+    [dict get $tree gates] $latest [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+
 # table
 set rows {}
 lappend rows [list "clk_sym insertion delay, latest sink (ns)" [format %.3f $insertion] \
@@ -163,7 +267,7 @@ lappend rows [list "spread of the regional gate outputs (ns)" [format %.3f $spre
 lappend rows [list "clk_sym flops behind a regional gate (%)" [format "%.1f (%d of %d)" $share $gated $flops] \
   [format ">= %.1f" [dict get $targets gated_pct]] [expr {$share >= [dict get $targets gated_pct]}]]
 
-set table [list "clk_sym trunk at the slow corner with 5% derates, parasitics $parasitics" \
+set table [list "clk_sym trunk at the slow corner with 5% derates, parasitics $parasitics, from [file tail $::env(IN_DB)]" \
   "tap latencies are early / late arrivals; skew and spread are late against early, less the common path" \
   [format "%-56s %-22s %-10s %s" figure measured target result]]
 set missed 0
@@ -173,6 +277,7 @@ foreach row $rows {
   if {$met eq "0"} { incr missed }
   lappend table [format "%-56s %-22s %-10s %s" $figure $value $target $result]
 }
+lappend table {*}$trunk {*}$trees
 set report [open $::env(REPORT) w]
 puts $report [join $table \n]
 close $report

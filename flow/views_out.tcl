@@ -165,6 +165,38 @@ write_timing_model -library_name dtu_tx_$corner -cell_name dtu_tx $views/dtu_tx_
 set block_views [expr {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS)}]
 if {$block_views} {
   write_abstract_lef -bloat_occupied_layers $views/dtu_tx.lef
+
+  # the writer blocks TopMetal1 over the whole block, where the block has only
+  # its supply straps; the obstruction is cut back to the straps, so that the
+  # chip keeps the tracks between them
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+        lappend straps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$wire xMin] / $dbu}] \
+          [expr {[$wire yMin] / $dbu}] [expr {[$wire xMax] / $dbu}] [expr {[$wire yMax] / $dbu}]]
+      }
+    }
+  }
+  set stream [open $views/dtu_tx.lef]
+  set lef [read $stream]
+  close $stream
+  set obs [string first "\n  OBS\n" $lef]
+  set heading "    LAYER TopMetal1 ;\n"
+  set layer [string first $heading $lef $obs]
+  set start [expr {$layer + [string length $heading]}]
+  set end [string first "\n" $lef $start]
+  if {$obs < 0 || $layer < 0 || ![regexp {^\s*RECT\s+0 0 } [string range $lef $start $end]] || ![llength $straps]} {
+    error "abstract has no TopMetal1 obstruction over the block, or the block has no TopMetal1 straps"
+  }
+  set stream [open $views/dtu_tx.lef w]
+  puts -nonewline $stream [string replace $lef $start $end "[join $straps \n]\n"]
+  close $stream
+
   foreach mode {func shift} {
     resolve::constraints $mode $sdc_files $views/dtu_tx_$mode.sdc
     # read back, so that a line the timer refuses stops the run
