@@ -81,3 +81,59 @@ D5   medium   Planning a whole symbol one period ahead     Fixed. No symbol is p
                                                            gate follows the downstream schedule and
                                                            pending work.
 ==== ======== ============================================ ============================================ ================================
+
+Third review
+------------
+
+The change of the staging write priority to the framer and the padding during
+a dropped packet that counts the line's next symbol (specification, "Staging
+and the slot table", "Write budget" and "Symbol plan and mapper") were
+reviewed before the RTL was changed, working from the requirements and the
+changed sections alone. The cases E1 to E11 came out of it.
+
+==== ======== ============================================ ============================================ ================================
+ID   Severity Failing case                                 Outcome                                      Covered by
+==== ======== ============================================ ============================================ ================================
+E1   high     A pad of up to 255 words takes 510 cycles or Open. A line that admitted no packet while   ``make robustness``
+              more. A dropped packet can end sooner, and   its framer padded for a drop was tried: 4 of (runs/)
+              the next packet of the line then waits       99 random starts missed the workload goal,
+              behind the pad and holds the ingress head.   against 2 without it, so it was not
+              A close at ``rx_sym_start`` can do the same. adopted. The limit is stated in the
+                                                           specification.
+E2   high     Five 256-word replays of one line after one  Open. The specification states the           far end of the bench, which
+              acknowledgement need 10,240 cycles at the    guaranteed rate, three 256-word replays per  fails a run on a late replay;
+              readback's floor, more than four downstream  line in four downstream periods. The bench's ``make robustness``
+              periods.                                     far end asks for more at some random starts,
+                                                           and those runs fail.
+E3   high     A line region whose gate closes while its    Does not hold. The gate also stays open      bench ``gates``
+              framer holds input words cannot frame, and   while the framer, staging or mapper has work
+              its full input buffer holds the ingress      in progress. The list of the specification
+              head.                                        now says so.
+E4   medium   The 3/8 word per cycle rule counts input     Fixed in the specification: the bound is     interface rule
+              words, but headers and trailers cost writes  divided by the header and trailer factor,
+              too (1.10 for 16-word DTUs and 64-byte       0.34 word per cycle in the worst case.
+              packets).
+E5   medium   A pad may start on ring room that only later Open, part of E1: the packer then waits for  ``make robustness``
+              reads free, which holds the packer longer.   the reads.
+E6   medium   A symbol of more than the ring's whole DTUs  Open. The close and the padding pad more     bench ``workload`` figures
+              asks for a close at every symbol boundary    than they need on long symbols, which costs  (payload delivered)
+              between packets, and the padding compares    payload but no lane time.
+              against reads beyond what a dropped packet
+              can outlast.
+E7   low      A close declined because a packet arrives    Stated in the specification. The two-period  bench ``single_packet``
+              across ``rx_sym_start`` is not kept.         bound holds for a single packet on an idle
+                                                           line.
+E8   low      "The line's next symbol" is not defined      Fixed in the specification: none when the    bench ``oversubscribed``
+              when the next period has no downstream       next period has no downstream symbol for
+              symbol for the line.                         the line.
+E9   low      The whole-DTU count leaves out the rest of   Open. It can cause a needless close or pad.  none
+              the DTU in progress and requested replays.
+E10  low      Admission reserves for the old DTU length    Open. A change of the DTU length during a    none
+              when the length changes during a packet.     packet is not tested.
+E11  low      The replay rate depends on the memory's      Stated in the specification. A line has one  none
+              round trip, since one burst is in flight.    burst in flight.
+==== ======== ============================================ ============================================ ================================
+
+The slot arithmetic (1104 write slots a period, 3/8 and 1/8 word per cycle
+under the refused-three rule, 828 and 276 words a period), the figures of the
+readback-first case and the admission reserve were worked through and hold.

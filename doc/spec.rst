@@ -107,8 +107,9 @@ holds the number of payload bytes and the end offset of the last packet, which
 are known only at the close. When the line asks for a close (see Symbol plan)
 and the DTU holds at least one payload byte, the rest of the DTU is filled with
 zero bytes, which the header's byte count excludes. A close request applies to
-the DTU open at that moment only. Padding takes the packer for up to two cycles
-a word, so the framer declines a close while a packet of the line is arriving,
+the DTU open at that moment only. Padding takes the packer for two cycles a
+word or more (8/3 while the readback takes one write slot in four), so the
+framer declines a close while a packet of the line is arriving,
 or when the padding would leave less than 200 words of room in the ring and
 the new symbol frees fewer words than it takes. Each DRAM queue entry holds up
 to two payload words, and the queue has 8 entries. SIDs are given in order,
@@ -183,16 +184,21 @@ for line 3 of the workload run (708 words a symbol, offered 1.15 times that,
 so *a* = 0.37), and then holds the ingress FIFO head. From then on the West
 stream moves only as fast as that framer drains. With line 3 sending 32% of
 the stream's words, the four lines together get 0.125 / 0.32 = 0.39 words per
-cycle for the remaining 618 cycles, and every other line receives 39% of its
-input. A line whose open DTU needed those words runs out of whole DTUs (lane 2
+cycle for the remaining 618 cycles, against the 1.15 words per cycle offered,
+and every other line receives 34% of its input. A line whose open DTU needed those words runs out of whole DTUs (lane 2
 sent 41 idle words in one period of that run).
 
 With the framer first, a line's framer writes at least 3/8 word per cycle
 whatever its readback does. A line that receives at most 3/8 word per
 cycle therefore never fills its input buffer because of a replay, and never
-holds the ingress head for that reason. The bound on a line's input is an
-interface rule: no line may receive more than 3/8 word per cycle (2.54 Gb/s)
-for longer than its input buffer covers.
+holds the ingress head for that reason. The framer's floor counts written
+words, and every input word costs a little more than one: a header in each DTU
+of L words (L / (L - 1)), and a two-byte trailer for each packet. For DTUs of
+256 words and packets of 1522 bytes the factor is 1.005, for DTUs of 16 words
+and 64-byte packets 1.10. The bound on a line's input is an interface rule: no
+line may receive more than 3/8 word per cycle divided by that factor for longer
+than its input buffer covers, which is 0.34 word per cycle (2.31 Gb/s) in the
+worst case of 16-word DTUs and 64-byte packets.
 
 The cost falls on replays. The 256-word replay ring holds only one DTU of more
 than 128 words, so replays of long DTUs go one at a time: the readback fills
@@ -203,9 +209,15 @@ framer asks in most write slots, and above all while it pads, the readback of a
 replay is whole sends it in the next period. The replays that one
 acknowledgement asks for must all start before the next one (verification
 document, "Far end"). Five 256-word replays of one line after one
-acknowledgement come close to the four downstream periods of the testbench's
-frame, and at some random starts the last one misses it (runs/ records how
-often).
+acknowledgement take at least 5 x 2048 = 10,240 cycles at the readback's floor,
+more than the four downstream periods (8,832 cycles) of the testbench's frame,
+and even four can miss it when the framer asks in every slot. The guaranteed
+rate is therefore three replays of 256-word DTUs per line in a frame of four
+downstream periods. The testbench's far end asks for more at some random
+starts, and the last replay then misses the next acknowledgement (runs/
+records how often). The rate also depends on the memory's round trip, since a
+line has one 8-beat burst in flight and the next is issued only when the
+readback buffer is empty.
 
 Symbol plan and mapper
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -230,13 +242,19 @@ At each ``rx_sym_start`` after which the line has a downstream symbol, the line
 compares the words of whole unsent DTUs in staging with the words of that
 symbol. When they are fewer and the framer holds an open DTU, the framer is
 asked to close it, so that a single packet on an idle line leaves within two
-symbol periods.
+symbol periods. A close that is declined is not kept, so a packet that
+arrives across ``rx_sym_start`` waits for the next symbol's request.
 
 While the whole DTUs in staging hold fewer words than the lane still sends in
-this symbol and in the line's next one, and the line's current packet is being
+this symbol and in the line's next one (none when the next period has no
+downstream symbol for the line), and the line's current packet is being
 dropped at ingress, the framer also pads its open DTU, under the same room rule
-as a close request. No word of the line can arrive before that packet's last
-word, so the padding holds up no other line. Without it, a line offered more
+as a close request. No word of the line reaches the framer before the dropped
+packet's last word. A pad of up to 255 words takes 510 cycles or more, though,
+longer than a short dropped packet lasts, and a packet admitted behind it
+waits with its first 16 words in the input buffer and the rest at the ingress
+FIFO head, which holds every line. This is a known limit (design review, case
+E1). Without it, a line offered more
 than its rate drops packets at their first word while its ring is above the
 admission limit, and its lane runs out of whole DTUs while the dropped packet's
 words pass. The next symbol counts as well, because a dropped packet of 191
@@ -374,6 +392,7 @@ when the line is enabled and not in low power, and any of these holds:
 - an ack word for the line is in the pipeline, or a pick, a replay burst, a
   readback word or a DRAM queue burst of the line is in progress,
 - an ingress word for the line is waiting,
+- the line's framer, staging or mapper has work in progress,
 - an event for the line is held on the shared side (below),
 - the line is being flushed after a disable, or is closing an aborted packet.
 
