@@ -97,23 +97,27 @@ module staging
   end
 
   // write slot arbitration
-  logic [1:0] fw_refused;
+  // the framer wins a write slot over the readback, except that a readback
+  // refused three write slots running gets the next one
+  logic [1:0] rb_refused;
+  logic       rb_wins;
   logic       fw_wins;
 
-  assign fw_wins = fw_req && (!rb_has || (fw_refused == 2'd3));
+  assign rb_wins = rb_has && (!fw_req || (rb_refused == 2'd3));
+  assign fw_wins = fw_req && !rb_wins;
   assign fw_grant = write_slot && fw_wins;
-  assign rb_pop = write_slot && rb_has && !fw_wins;
+  assign rb_pop = write_slot && rb_wins;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fw_refused <= 2'd0;
+      rb_refused <= 2'd0;
     end else if (flush) begin
-      fw_refused <= 2'd0;
+      rb_refused <= 2'd0;
     end else if (write_slot) begin
-      if (fw_req && !fw_wins) begin
-        fw_refused <= fw_refused + 1'b1;
+      if (rb_has && !rb_wins) begin
+        rb_refused <= rb_refused + 1'b1;
       end else begin
-        fw_refused <= 2'd0;
+        rb_refused <= 2'd0;
       end
     end
   end
@@ -215,6 +219,24 @@ module staging
       rd_data_valid <= rd_issued;
     end
   end
+
+  // slot table rules: no write in a read slot, the framer loses a write slot
+  // only to a readback refused three write slots running, and such a readback
+  // gets the next one
+  logic rb_refused_slot;
+
+  assign rb_refused_slot = write_slot && rb_has && !rb_pop;
+
+  /* verilator lint_off SYNCASYNCNET */
+  a_read_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    !write_slot |-> !fw_grant && !rb_pop);
+  a_framer_first: assert property (@(posedge clk) disable iff (!rst_n || flush)
+    write_slot && fw_req && rb_pop |->
+      $past(rb_refused_slot, 2) && $past(rb_refused_slot, 4) && $past(rb_refused_slot, 6));
+  a_refused_three: assert property (@(posedge clk) disable iff (!rst_n || flush)
+    write_slot && rb_has && $past(rb_refused_slot, 2) && $past(rb_refused_slot, 4)
+      && $past(rb_refused_slot, 6) |-> rb_pop);
+  /* verilator lint_on SYNCASYNCNET */
 
   logic [1:0] unused_replay_rd_ptr;
 

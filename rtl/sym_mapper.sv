@@ -240,6 +240,8 @@ module sym_mapper
   // whole DTUs from its first slot on. The framer may pad that many words
   // even into a full ring, because the ring frees a word for every one it
   // writes. Replay words go first and free none, so they leave it at zero
+  // lane_short counts the line's next symbol as well, because a packet that
+  // is dropped late in a period can outlast this symbol's reads
   logic [11:0] queued_words;
   logic [10:0] new_read_words;
 
@@ -261,7 +263,7 @@ module sym_mapper
       close_req <= sym_begin && (next_words != 11'd0) && open_dtu
                    && (queued_words < 12'(sym_words) + 12'(next_words));
       close_room <= new_read_words;
-      lane_short <= !sym_begin && (words_left != 11'd0) && (queued_words < {1'b0, words_left});
+      lane_short <= !sym_begin && (queued_words < 12'(words_left) + 12'(next_words));
     end
   end
 
