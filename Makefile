@@ -223,14 +223,21 @@ signoff/power_sources.toml: $(LAYOUT)/power_sources.sum
 power-sources: signoff/power_sources.toml
 
 # the whole sign-off from the RTL to GDS, the project's own checks and the
-# sign-off command; a failing check is reported and the rest still run
+# sign-off command; a failing check is reported and the rest still run.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv
 signoff: $(LAYOUT)/final.odb signoff/power_sources.toml
 	@status=0; \
 	for check in check-floorplan clock-trunk scan-shift four-state; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/dtu_tx.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dtu_tx.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# the kit's extra and density rules on the release layout, outside the whole
+# sign-off
+.PHONY: drc-full
+drc-full: $(LAYOUT)/final.odb
+	signoff run signoff/dtu_tx_decks.toml -j $(THREADS) --only drc --out $(BUILD)/signoff/drc_full
 
 FORCE:
 

@@ -1,0 +1,23 @@
+# the kit's extra DRC rules and its density rules, run once on the release
+# layout with make drc-full; the whole sign-off leaves both out
+include = ["signoff/dtu_tx.limits.toml", "signoff/power_sources.toml"]
+name = "dtu_tx"
+design = "design.json"
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/dtu_tx/synth/dtu_tx.v"
+def = "build/dtu_tx/layout/$stage.def"
+gds = "build/dtu_tx/layout/final.gds"
+
+[decks]
+extra_rules = true
+density = true
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
