@@ -68,22 +68,25 @@ Interleaving on the West port
 The four lines share one ingress FIFO, and its head word waits until its own
 line's framer input buffer (16 words) has room. A line's framer writes
 staging only in the line's write slots, at most 0.5 words per ``clk_sym``
-cycle, so a line that receives words faster than that fills its buffer within
-a few dozen cycles and then holds ingress for every line. The full rate of one
-word per ``clk_sym`` cycle over the four lines therefore needs the switch to
-send at most 8 consecutive words of one line while another line has data
-(interface specification, "West: ingress", and specification, "Ingress and
-admission").
+cycle and at least 3/8 while the line's readback also writes, so a line that
+receives words faster than that fills its buffer within a few dozen cycles
+and then holds ingress for every line. The full rate of one word per
+``clk_sym`` cycle over the four lines therefore needs the switch to send at
+most 8 consecutive words of one line while another line has data, and no more
+than 3/8 word per cycle of one line for long, 0.34 with 16-word DTUs and
+64-byte packets (interface specification, "West: ingress (clk_pkt)", and specification,
+"Write budget").
 
 A switch that sends every packet whole, one after another, was measured with
 the testbench run ``unleaved`` at the sign-off command's start
 (``+verilator+seed+1``). It uses the workload's allocations and DTU lengths and
 offers packets of 64 to 1522 bytes at 1.15 times each line's rate, without
 losses. The four lanes carried 802 DTU words per 1000 ``clk_sym`` cycles over
-periods 6 to 19, where the interleaved workload carries 998 to 1000. Lanes 1,
+periods 6 to 19, where the interleaved workload carries 1000. Lanes 1,
 2 and 3 sent 1058, 1730 and 2440 idle words in those periods, and 99 of 447
 packets were dropped at admission. Every admitted packet left intact and in
-order. The limit is listed as case D3 of the design review.
+order. The RTL of c0008c5 gives the same figures as that of aba3461, since the
+run has no replays. The limit is listed as case D3 of the design review.
 
 Test
 ----

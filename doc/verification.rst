@@ -353,48 +353,60 @@ the payload store's burst push held off          a ``rst_mem_n`` during a half-p
 Start states
 ------------
 
-The sign-off command runs every test from the simulator's default start, and
-on the netlists from three random starts and from all ones. Thirty-eight
-further random starts of ``oversubscribed`` (``+verilator+rand+reset+2`` with
-``+verilator+seed+N`` for N of 2, 3, 5, 7, 11, 13, 17, 23 and 30 to 59) were
-run on the RTL: 35 pass, and seeds 11, 41 and 54 fail with 11, 11 and 19 idle
-words on lanes 3, 1 and 1 in one period. Seeds 41 and 54 draw 256-word DTUs
-for line 1. Under the admission limit of 567 words the 768-word ring holds
-about two whole DTUs of that length and an open one, so a period that follows
-one in which the line was dropping packets can start with fewer whole words
-than the 552 that the lane sends, while the next DTU fills at the line's input
-rate of about 0.28 words per cycle. Thirty of the same starts (seeds 30 to 59)
-failed 22 times before the framer padded a short lane's DTU during a dropped
-packet (specification, "Symbol plan and mapper"). The miss is listed in
-signoff/pending as ``oversubscribed-starts``.
+The sign-off command runs every test from one start (``+verilator+seed+1``),
+and on the netlists also from three random starts and from all ones.
+``make robustness`` runs ``workload`` and ``oversubscribed`` from that start
+and from the 38 random starts of tb/robustness_starts
+(``+verilator+rand+reset+2`` with ``+verilator+seed+N`` for N of 2, 3, 5, 7,
+11, 13, 17, 23 and 30 to 59), and writes a table of figure, idle words and
+verdict for each. It runs outside continuous integration, and exits with an
+error when any start misses. Its records are runs/robustness-aba3461.rst and
+runs/robustness.rst.
 
-The three failing starts are fixed cases of the bench. ``make bench-starts``
-runs them, ``make bench`` runs them after its runs, and continuous integration
-runs them after the sign-off command's checks, on a bench build of its own.
-Each is judged like a run. With the RTL of this bench all three fail:
+============================================ ================== ==================
+Over the 39 starts                           RTL of aba3461     RTL of c0008c5
+============================================ ================== ==================
+``workload`` figure 1000                     34                 38 (999 at seed 47)
+``workload`` run passes                      38                 37 (seeds 46 and
+                                                                54 fail)
+``oversubscribed`` passes                    36                 39
+============================================ ================== ==================
 
-=========================================================== ======= ==========================================
-Start of ``oversubscribed``                                 Result  First error
-=========================================================== ======= ==========================================
-``+verilator+rand+reset+2 +verilator+seed+11``              fail    lane 3: 11 idle words while line 0 is
-                                                                    over-subscribed
-``+verilator+rand+reset+2 +verilator+seed+41``              fail    lane 1: 11 idle words
-``+verilator+rand+reset+2 +verilator+seed+54``              fail    lane 1: 19 idle words
-=========================================================== ======= ==========================================
+At seeds 46 and 54 a replay is sent after the next acknowledgement, because
+that acknowledgement asked one line for more than the three 256-word replays
+per four downstream periods that the specification guarantees ("Write
+budget"). At seed 47, and at 3 of 60 further starts of ``oversubscribed``
+(seeds 60 to 99: 21, 62 and 70 fail, and seed 99 gives a workload figure of
+998), a lane runs out of whole DTUs at the end of a symbol on a line that had
+dropped whole packets, with no ingress head held. Each is listed in
+signoff/pending. Run 9 in runs/ has the analysis and the variants that were
+compared.
+
+The three starts of ``oversubscribed`` that failed on the RTL of aba3461 are
+fixed cases of the bench. ``make bench-starts`` runs them, ``make bench`` runs
+them after its runs, and continuous integration runs them after the sign-off
+command's checks, on a bench build of its own. Each is judged like a run.
+
+=========================================================== ============== ==============
+Start of ``oversubscribed``                                 RTL of aba3461 RTL of c0008c5
+=========================================================== ============== ==============
+``+verilator+rand+reset+2 +verilator+seed+11``              fail, lane 3:  pass
+                                                            11 idle words
+``+verilator+rand+reset+2 +verilator+seed+41``              fail, lane 1:  pass
+                                                            11 idle words
+``+verilator+rand+reset+2 +verilator+seed+54``              fail, lane 1:  pass
+                                                            19 idle words
+=========================================================== ============== ==============
 
 The runs ``unleaved`` and ``axi_errors`` draw their own random numbers, but no
 draw was added to or moved in the code that ``workload`` and ``oversubscribed``
 run. Both give the same FIGURE and NOTE lines at ``+verilator+seed+1`` with
 and without the two new runs on one RTL.
 
-The workload run gives ``sym_words_per_kcycle`` 998 at the sign-off command's
-start (``+verilator+seed+1``), below the goal of 1000: lane 2 sends 41 idle
-words in period 6. In that period 256 readback words of a line 3 replay were
-written into line 3's staging, the readback won the write slot 183 times
-against line 3's framer, the framer fell behind line 3's input (0.37 words
-per cycle), and its full input buffer held the ingress FIFO head for 224
-cycles, so line 2's open DTU filled too late. Of 30 random starts (seeds 30
-to 59), 27 give 1000, two 998 and one 999.
+The slot rules of staging are assertions in the RTL (``a_read_slot``,
+``a_framer_first``, ``a_refused_three``), checked in every run. With the
+readback put back ahead of the framer, ``workload`` stops at the first replay
+of line 3 on ``a_framer_first``.
 
 What is not checked
 -------------------
