@@ -97,9 +97,7 @@
       "+test=reset_pkt",
       "+test=reset_sym",
       "+test=reset_mem",
-      "+test=reset_apb",
-      "+test=unleaved",
-      "+test=axi_errors"
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/spec.rst",

@@ -315,8 +315,12 @@ survived. Each was studied on a copy of the RTL with the mutant applied by
 hand. Only the first can be seen at the ports, and the run ``axi_errors`` was
 added for it. With the mutant every line's ``AXI_ERRORS`` reads 4096 less than
 the errors given (146 against 4242 on line 0), and the run fails. It passes on
-the unchanged RTL. Coverage and the mutant count were not measured again with
-the two new runs.
+the unchanged RTL. The sign-off command takes at most 12 runs, so
+``unleaved`` and ``axi_errors`` are not in its list (design.json). ``make
+bench`` runs all fourteen, and continuous integration runs the two with the
+fixed starts (``make bench-starts``). The sign-off command's coverage and
+mutant figures therefore come from the twelve runs without them, and its
+count still has the ``AXI_ERRORS`` mutant as a survivor.
 
 ================================================ ===========================================
 Mutant                                           Test, or why no run catches it

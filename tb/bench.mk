@@ -8,8 +8,12 @@ BENCH_RUNS    := workload oversubscribed gates packets65 replay_request common_l
                  single_packet short_dtus reset_pkt reset_sym reset_mem reset_apb \
                  unleaved axi_errors
 
-# random start states that once failed, each as run:argument,argument
-BENCH_STARTS  := oversubscribed:+verilator+rand+reset+2,+verilator+seed+11 \
+# the sign-off command takes at most 12 runs, so the last two of BENCH_RUNS
+# run here as well, beside random start states that once failed; each entry
+# is run:argument,argument
+BENCH_STARTS  := unleaved:+verilator+seed+1 \
+                 axi_errors:+verilator+seed+1 \
+                 oversubscribed:+verilator+rand+reset+2,+verilator+seed+11 \
                  oversubscribed:+verilator+rand+reset+2,+verilator+seed+41 \
                  oversubscribed:+verilator+rand+reset+2,+verilator+seed+54
 BENCH_PERIOD  := 9.435
