@@ -407,6 +407,11 @@ draw was added to or moved in the code that ``workload`` and ``oversubscribed``
 run. Both give the same FIGURE and NOTE lines at ``+verilator+seed+1`` with
 and without the two new runs on one RTL.
 
+The check of ``unleaved`` that no word of another line is sent inside a
+packet was run once with a packet source that breaks whole-packet mode (it
+moves to another line in three of four words of an open packet): the run
+failed with "12032 words of another line were sent inside a packet".
+
 The slot rules of staging are assertions in the RTL (``a_read_slot``,
 ``a_framer_first``, ``a_refused_three``), checked in every run. With the
 readback put back ahead of the framer, ``workload`` stops at the first replay
