@@ -9,7 +9,9 @@ form one column on the East edge. The descriptor SRAMs and the scheduler sit
 in the middle of the shared region to the West. The scripts that build it find
 every object by query (flow/floorplan.tcl, flow/pdn.tcl, flow/cts.tcl), and
 the sizes below are recomputed from the netlist at every run. Figures in this
-page are from run 7 (runs/runs.rst).
+page are from run 10, the release run (runs/runs.rst), in the outline and the
+clock trunk, and from run 7 elsewhere. The two netlists differ by 0.4% of
+standard-cell area, and the outline, macros, regions and pins are the same.
 
 Outline
 -------
@@ -18,12 +20,13 @@ The core is sized for 56% starting utilization, counted as standard cells
 after the scan swap plus macros over the core area, at 1.4:1 width to height.
 
 =========================================== ===================
-Item                                        Run 7
+Item                                        Run 10
 =========================================== ===================
-Standard cells after the scan swap          2,323,762 um2
+Standard cells after the scan swap          2,333,431 um2
 Macros (4 x 1024x64, 4 x 256x32)            1,440,851 um2
-Core at 56%                                 6,722,523 um2
 Core, rows of 3.78 um and sites of 0.48 um  3069.6 x 2192.4 um
+Core area                                   6,729,791 um2
+Utilization at the floorplan                56.1%
 Die, with a 10 um margin                    3089.8 x 2215.1 um
 =========================================== ===================
 
@@ -112,44 +115,45 @@ tree that is faster than the slowest gets delay stages behind its root until
 its latest sink meets the latest sink of the slowest. The SRAM clock pins and
 the read-capture flops of a line hang on that line's region tree.
 
-The trunk as built in the routed database of run 9 is as follows. The common
-segment has three cells: ``clk_sym_entry`` just inside the edge at (1549.2,
-2201.8), ``clk_sym_common_1`` at (1552.1, 1464.8) and ``clk_sym_common_2`` at
-the split point (1933.7, 1105.7), with 1533 um of wire from the pin at
-(1545.1, 2214.7). The split net feeds the upper arm (``clk_sym_upper`` at
-(1932.7, 1653.8)), the lower arm (``clk_sym_lower`` at (1923.6, 561.3)) and the
-shared branch, in 2278 um of wire. Each arm feeds two line branches of two
-cells each, whose second cell drives the line's gate.
+The trunk as built in the routed database of run 10 (release 1.0) is as
+follows. The common segment has three cells: ``clk_sym_entry`` just inside the
+edge at (1545.4, 2201.8), ``clk_sym_common_1`` at (1552.6, 1464.8) and
+``clk_sym_common_2`` at the split point (1934.2, 1109.4), with 1534 um of wire
+from the pin at (1545.1, 2214.7). The split net feeds the upper arm
+(``clk_sym_upper`` at (1934.2, 1653.8)), the lower arm (``clk_sym_lower`` at
+(1934.2, 561.3)) and the shared branch, in 2242 um of wire. Each arm feeds two
+line branches of two cells each, whose second cell drives the line's gate.
 
 =========== ========================== ================== ========== ============
 Tap         Cell at the tap            Location (um)      Trunk      Delay stages
                                                           cells      behind the
                                                           from pin   root
 =========== ========================== ================== ========== ============
-line 0      ``u_line_gate0``           (1934.6, 1929.7)   6          1
-line 1      ``u_line_gate1``           (1934.6, 1381.6)   6          0
-line 2      ``u_line_gate2``           (1934.6, 833.5)    6          1
-line 3      ``u_line_gate3``           (1934.6, 285.4)    6          1
-shared      ``clk_sym_tap_shared``     (767.5, 1510.1)    4          1
+line 0      ``u_line_gate0``           (1936.1, 1929.7)   6          3
+line 1      ``u_line_gate1``           (1936.1, 1381.6)   6          0
+line 2      ``u_line_gate2``           (1936.1, 837.3)    6          2
+line 3      ``u_line_gate3``           (1937.5, 285.4)    6          3
+shared      ``clk_sym_tap_shared``     (799.7, 1340.0)    4          2
             (sg13g2_buf_4)
 =========== ========================== ================== ========== ============
 
 The shared branch is one sg13g2_buf_16 (``clk_sym_shared``) beside the shared
 tap, at the far end of the split net. The shared tap is reached through two
 cells fewer than the line taps, about 0.2 ns earlier, because the shared tree
-is slower than the line trees.
+is slower than the line trees. Line 1's tree is the slowest, and the others
+are delayed to it.
 
 ================================ ========= ===================== =============
-Figure                           Limit     Run 9 (measured)      Plan
+Figure                           Limit     Run 10 (measured)     Plan
 ================================ ========= ===================== =============
-Insertion delay, latest sink     2.7 ns    2.327 ns              2.31 ns
-Skew at flops and SRAM pins      0.6 ns    0.359 ns              0.46 ns
-Spread of regional gate outputs  0.15 ns   0.096 ns              0.13 ns
-Tap latency, line 0              none      0.863 / 0.968 ns      1.0 ns
-Tap latency, line 1              none      0.863 / 0.968 ns      1.0 ns
-Tap latency, line 2              none      0.847 / 0.949 ns      1.0 ns
-Tap latency, line 3              none      0.848 / 0.951 ns      1.0 ns
-Tap latency, shared              none      0.674 / 0.755 ns
+Insertion delay, latest sink     2.7 ns    2.430 ns              2.31 ns
+Skew at flops and SRAM pins      0.6 ns    0.460 ns              0.46 ns
+Spread of regional gate outputs  0.15 ns   0.095 ns              0.13 ns
+Tap latency, line 0              none      0.878 / 0.984 ns      1.0 ns
+Tap latency, line 1              none      0.877 / 0.983 ns      1.0 ns
+Tap latency, line 2              none      0.864 / 0.968 ns      1.0 ns
+Tap latency, line 3              none      0.863 / 0.967 ns      1.0 ns
+Tap latency, shared              none      0.682 / 0.763 ns
 clk_sym flops behind a gate      60%       79.1% (16,144 of      70%
                                            20,405)
 ================================ ========= ===================== =============
@@ -164,16 +168,16 @@ spread of the late arrivals at the sinks.
 ========= ====== ======= =========== =============== ========
 Clock     Sinks  Buffers Clock gates Insertion delay Skew
 ========= ====== ======= =========== =============== ========
-clk_pkt   1,311  205     0           0.842 ns        0.031 ns
-clk_mem   1,421  220     0           0.830 ns        0.045 ns
-clk_apb   96     29      5           0.776 ns        0.037 ns
+clk_pkt   1,311  199     0           0.943 ns        0.059 ns
+clk_mem   1,421  247     0           0.839 ns        0.040 ns
+clk_apb   96     32      5           0.833 ns        0.025 ns
 ========= ====== ======= =========== =============== ========
 
-Every figure of this section is from the routed database of run 9 after fill,
-at the slow corner with the 5% derates of the constraints and parasitics
-extracted with the platform's nominal rules. ``make clock-trunk`` writes them
-all to ``clock_trunk.txt`` in the build's layout folder, and fails when a
-limit is missed.
+Every figure of this section is from the routed database of run 10 after
+fill, at the slow corner with the 5% derates of the constraints and
+parasitics extracted with the platform's nominal rules. ``make clock-trunk``
+writes them all to ``clock_trunk.txt`` in the build's layout folder, and
+fails when a limit is missed.
 
 The enable of each regional gate is a flop in ``rtx_sched`` that is clocked
 at a leaf, later than the gate's own clock pin, so the enable path loses the
