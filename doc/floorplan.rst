@@ -11,7 +11,7 @@ every object by query (flow/floorplan.tcl, flow/pdn.tcl, flow/cts.tcl), and
 the sizes below are recomputed from the netlist at every run. Figures in this
 page are from run 10, the release run (runs/runs.rst), in the outline and the
 clock trunk, and from run 7 elsewhere. The two netlists differ by 0.4% of
-standard-cell area, and the outline, macros, regions and pins are the same.
+standard-cell area, and the outline, macros and pins are the same.
 
 Outline
 -------
