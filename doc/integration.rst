@@ -49,8 +49,13 @@ Interface rules
 ---------------
 
 - The switch must interleave the lines on the West port, sending at most 8
-  consecutive words of one line while another line has data, to reach the
-  full rate. A line whose input buffer is full holds ingress for every line.
+  consecutive words of one line while another line has data, and no more
+  than 3/8 word per ``clk_sym`` cycle of one line for long (0.34 with 16-word
+  DTUs and 64-byte packets), to reach the full rate. A line whose input
+  buffer is full holds ingress for every line.
+- Replays are guaranteed at three 256-word DTUs per line in four downstream
+  periods. A far end that asks one line for more in one acknowledgement can
+  see the last replay after its next acknowledgement.
 - Ack words must arrive at most one per ``clk_sym`` cycle. An ack word names
   at most 32 SIDs.
 - The DTU length and the ack window size set the protection. The window
@@ -97,6 +102,13 @@ runs at 25 MHz. The chains, their clocks and lengths are listed in the
 constraints (``constraints/scan_chains.tcl``). No chain mixes clocks, so shift
 needs no lockup latch between domains. Both pins must be low in function.
 
+The SRAM macros' BIST ports are tied off inside the block (``A_BIST_EN``
+and the BIST clock, enables, address and data at 0), and ``A_DLY`` is tied to
+1, as the macros' datasheet asks. The SRAMs are not reached by the scan
+chains and have no memory test port at the block's pins, so a memory test
+must run through the functional path (a line's staging through the framer and
+the mapper) or be added at the chip.
+
 Power
 -----
 
@@ -121,8 +133,9 @@ Views
 -----
 
 The views are written by ``make views`` into ``views/`` of the build folder,
-from the routed database after fill. The views described here are from the
-routed database of run 9. Each corner's Liberty and SPEF views are written in
+from the routed database after fill. The views described here were built from
+the routed database of run 10, the release run (commit 385a626, built from a
+clean checkout). Each corner's Liberty and SPEF views are written in
 a session of their own, with only that corner's libraries loaded, because with
 several corners loaded the fast view gets the slow corner's clock-to-output.
 
@@ -170,6 +183,14 @@ table is read in. The port delays still count from the mean clock arrival at
 the block's registers, which ``at_mean_arrival`` finds once the clock tree is
 built. The constraints source it from the sign-off command's SDC helper, so
 the chip must provide that procedure or replace the port delays.
+
+On the views of run 10 the check read an abstract of 880 signal pins and 102
+supply straps, Liberty views of 880 pins with 331 setup, 327 hold and 1018
+clock-to-output arcs at each corner (the closest clock-to-output arc,
+``sym_data[213]`` from ``clk_sym``, is 1.334, 2.000 and 3.191 ns at the fast,
+typical and slow corners), SPEF views of 142,740 nets with 1961.5, 1767.1 and
+1572.7 pF in all, mode constraints of 251 lines each, and a netlist of 880
+ports and 397,342 instances.
 
 ``make views`` ends with a check of the views, which ``make check-views``
 also runs alone. It fails when a view is missing or empty, or when one of the
