@@ -310,8 +310,9 @@ Coverage and mutants
 
 The twelve runs reach 98.0% of the RTL's lines and 95.9% of its branches, and
 catch 26 of the 30 mutants drawn over all modules and 17 of the 20 drawn in
-control logic (sign-off command, bench of commit 1250709). Seven mutants
-survived. Each was studied on a copy of the RTL with the mutant applied by
+control logic (sign-off command on the RTL of c0008c5, in continuous
+integration at commit 385a626 and in run 10; the bench of commit 1250709 gave
+the same on the RTL of aba3461). The same seven mutants survived. Each was studied on a copy of the RTL with the mutant applied by
 hand. Only the first can be seen at the ports, and the run ``axi_errors`` was
 added for it. With the mutant every line's ``AXI_ERRORS`` reads 4096 less than
 the errors given (146 against 4242 on line 0), and the run fails. It passes on
