@@ -34,7 +34,7 @@ The standard cells are about twice the area that the first plan estimated,
 because the flop-based buffers hold 23,233 flops instead of 13,000, so the
 core is 6.73 mm2 rather than 4.45 mm2. The planned size is now about 108,000
 logic cells, the frozen netlist's, with a ceiling of 216,000, and the outline
-is a limit: a die of at most 6,850,000 um2 (this die is 6,844,216 um2). The
+is a limit: a die of at most 6,850,000 um2 (this die is 6,844,066 um2). The
 outline stays fixed; utilization may rise with repair.
 
 Macros

@@ -1,26 +1,26 @@
 name,figure,value
 dtu_tx,bench_ack_to_read_ps,132640
-dtu_tx,bench_gate_reopenings_line1,33
-dtu_tx,bench_oversubscribed_drops,83
+dtu_tx,bench_gate_reopenings_line1,32
+dtu_tx,bench_oversubscribed_drops,99
 dtu_tx,bench_oversubscribed_other_words_per_kcycle,750
 dtu_tx,bench_packets65_words_per_kcycle,1000
 dtu_tx,bench_quiet_ack_to_read_ps,132010
-dtu_tx,bench_replay_cycles,2898
-dtu_tx,bench_replay_words_per_kcycle,883
+dtu_tx,bench_replay_cycles,2956
+dtu_tx,bench_replay_words_per_kcycle,866
 dtu_tx,bench_short_dtus_expired_bound_line0,206
 dtu_tx,bench_short_dtus_words_per_kcycle,1000
 dtu_tx,bench_single_packet_cycles,2417
-dtu_tx,bench_sym_words_per_kcycle,998
-dtu_tx,cell_area_um2,2.51763e+06
+dtu_tx,bench_sym_words_per_kcycle,1000
+dtu_tx,cell_area_um2,2.5206e+06
 dtu_tx,core_area_um2,6.72979e+06
 dtu_tx,die_area_um2,6.84407e+06
 dtu_tx,excepted_endpoints,49786
 dtu_tx,exceptions,20
-dtu_tx,hold_slack_ns,0.051012
+dtu_tx,hold_slack_ns,0.134327
 dtu_tx,max_delays_ns,84.935
 dtu_tx,period_ns,9.435
-dtu_tx,power_mw,150.628
-dtu_tx,setup_slack_ns,0.477121
-dtu_tx,synth_cells,117320
+dtu_tx,power_mw,145.892
+dtu_tx,setup_slack_ns,0.568075
+dtu_tx,synth_cells,118149
 dtu_tx,timed_endpoints,141440
-dtu_tx,wire_length_um,9.92723e+06
+dtu_tx,wire_length_um,1.04319e+07
