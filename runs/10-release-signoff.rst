@@ -8,7 +8,18 @@ sign-off run. The RTL is that of commit c0008c5 (run 9). The netlist has
 107,895 logic cells against the ceiling of 216,000, and the floorplan is the
 fixed outline at 56.1%.
 
-The first sign-off command of that clone was stopped by the kernel's
+An attempt before this one, from a clean clone of commit 6c969b6, failed the
+sign-off command's design check after the build, because design.json then
+listed fourteen bench runs:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 3 s
+           fail bench/runs: 14 runs (at most 12)
+
+It was stopped there. Commit 385a626 took ``unleaved`` and ``axi_errors`` out of
+that list (they run in ``make bench`` and in continuous integration), and a new
+clean clone of 385a626 was built. The first sign-off command of that clone was stopped by the kernel's
 out-of-memory killer after 50 minutes, with every check passed so far, because
 the kit's extra DRC rules ran beside it on a first clone of the same layout
 (below). Those were stopped, and ``make signoff`` was started again in the
