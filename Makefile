@@ -124,7 +124,18 @@ $(LAYOUT)/final.sum: $(LAYOUT)/9_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
 $(LAYOUT)/final.odb: $(LAYOUT)/final.sum
 	$(call layout,flow/finish.tcl,$(LAYOUT)/final.log,IN_DB=$(LAYOUT)/9_eco.odb OUT_DB=$@)
 
-finish: $(LAYOUT)/final.odb
+# Activ and metal fill in the GDS alone; the DEF and the parasitics have none
+$(LAYOUT)/unfilled.gds: $(LAYOUT)/final.odb ;
+
+$(LAYOUT)/fill.sum: $(LAYOUT)/unfilled.gds flow/fill.py FORCE
+	$(inputs)
+
+$(LAYOUT)/final.gds: $(LAYOUT)/fill.sum
+	$(PYTHON_EXE) flow/fill.py $(LAYOUT)/unfilled.gds $@.new $(THREADS) > $(LAYOUT)/fill.log 2>&1 || { tail -5 $(LAYOUT)/fill.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $(LAYOUT)/fill.log
+
+finish: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 
 # trunk figures against the specification's targets and the other trees, from
 # the routed layout after fill unless CLOCK_DB names another
@@ -224,20 +235,23 @@ power-sources: signoff/power_sources.toml
 
 # the whole sign-off from the RTL to GDS, the project's own checks and the
 # sign-off command; a failing check is reported and the rest still run.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv
-signoff: $(LAYOUT)/final.odb signoff/power_sources.toml
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv. SIGNOFF_THREADS bounds the
+# checks that the sign-off command runs at once (each DRC part holds up to
+# 6 GB), apart from the flow's thread count, which the layout depends on.
+SIGNOFF_THREADS ?= $(THREADS)
+signoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds signoff/power_sources.toml
 	@status=0; \
 	for check in check-floorplan clock-trunk scan-shift four-state; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/dtu_tx.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dtu_tx.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-# the kit's extra and density rules on the release layout, outside the whole
-# sign-off
+# the kit's density rules, with its main deck, on the release layout, outside
+# the whole sign-off (TopMetal2 over the block is the chip's)
 .PHONY: drc-full
-drc-full: $(LAYOUT)/final.odb
-	signoff run signoff/dtu_tx_decks.toml -j $(THREADS) --only drc --out $(BUILD)/signoff/drc_full
+drc-full: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
+	signoff run signoff/dtu_tx_decks.toml -j $(SIGNOFF_THREADS) --only drc --out $(BUILD)/signoff/drc_full
 
 FORCE:
 
@@ -310,7 +324,7 @@ VIEW_VARIABLES := IN_DB=$(LAYOUT)/final.odb VIEWS=$(VIEWS) WORK_DIR=$(VIEW_WORK)
 
 # hand-off views of the routed block, with the Liberty and parasitics of each
 # corner written in a session of its own
-views: $(LAYOUT)/final.odb
+views: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
 	cp $(LAYOUT)/final.gds $(VIEWS)/dtu_tx.gds
 	cp $(LAYOUT)/final.v $(VIEWS)/dtu_tx.v

@@ -129,6 +129,62 @@ and 0.039% on ``VSS`` (0.47 mV), so nearly the whole 3% is left to the chip.
 A chip grid that crosses the block more sparsely needs its own analysis of
 the block's share.
 
+Fill and density
+----------------
+
+The block's GDS carries its own Activ fill and Metal1 to Metal5 fill, drawn
+by ``flow/fill.py`` as rectangles on the kit's filler data type in the
+block's top cell after the GDS is merged. The chip must not add Activ or
+Metal1 to Metal5 fill inside the block's outline. The fill keeps, with a
+margin over the kit's fill rules:
+
+========================================== ============== ============
+Distance or size                           Kept           Kit's rule
+========================================== ============== ============
+metal fill to the same layer's shapes      0.45 um        0.42 um
+metal fill to metal fill                   0.45 um        0.42 um
+metal fill width                           1.0 to 4.5 um  1 to 5 um
+Activ fill to Activ, to Activ fill         0.45 um        0.42 um
+Activ fill to GatPoly and Cont             1.15 um        1.1 um
+Activ fill to an NWell edge, either side   1.05 um        1.0 um
+Activ fill width                           1.0 to 4.0 um  1 to 5 um
+========================================== ============== ============
+
+Activ fill stays outside every cell of the block (standard cells, filler
+cells and macros), so it lies in the margin between the core and the die's
+edge and around the SRAMs. The SRAMs and 2 um around them take no fill on
+Activ and Metal1 to Metal4, which the SRAMs draw and block; they hold no
+Metal5 and their abstracts leave it open, so Metal5 fill goes over them as
+the router's wires may. Nothing is drawn within 1 um of the die's edge.
+
+Over the die, the fill brings each layer to the density below (figures
+printed by ``flow/fill.py`` in run 11; the kit's rules ask for 35% to 60% of
+each layer over the die, 35% to 55% of Activ, and at least 25% in every
+800 um window):
+
+========= ============ ======= ======= ==========
+Layer     Fill boxes   Drawn   Fill    Together
+========= ============ ======= ======= ==========
+Metal1    180,920      27.93%  17.93%  45.86%
+Metal2    307,699      14.99%  24.40%  39.39%
+Metal3    268,883      18.74%  21.52%  40.25%
+Metal4    247,514      17.80%  29.36%  47.15%
+Metal5    308,039      12.45%  40.34%  52.79%
+Activ     17,751       34.10%   1.59%  35.69%
+========= ============ ======= ======= ==========
+
+The sign-off command's judgement of the density rules is in the record of
+run 11.
+
+The database, the DEF, the SPEF views and the sign-off's parasitics hold no
+fill, so the timing figures and views leave out the coupling of the metal
+fill, which stands at least 0.45 um from every wire. TopMetal1 and TopMetal2
+carry no fill in the block: TopMetal1 between the block's straps and
+TopMetal2 are the chip's. The block alone has 19.6% TopMetal1 and no
+TopMetal2 against the kit's global minimum of 25% (rules TM1.c and TM2.c),
+so the chip's TopMetal1 and TopMetal2 fill over the block, 3 um from the
+block's straps (TM1Fil.c), is needed to meet them.
+
 Views
 -----
 

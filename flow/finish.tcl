@@ -11,7 +11,8 @@ write_db $::env(OUT_DB)
 write_def $final/final.def
 write_verilog $final/final.v
 
-# GDS from the DEF and the kit's cell and SRAM layouts; the technology file
+# GDS from the DEF and the kit's cell and SRAM layouts, before the fill that
+# flow/fill.py adds; the technology file
 # gets the LEF views of the layout with absolute paths, because KLayout reads
 # them from the DEF's folder and drops the vias with only a warning when they
 # are missing
@@ -32,5 +33,5 @@ set layouts [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 # the SRAM views list empty bit-cell placeholders, which have no layout of their own
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 puts [exec klayout -zz -rd design_name=dtu_tx -rd in_def=$final/final.def -rd tech_file=$final/klayout.lyt \
-  -rd layer_map= -rd in_files=[join $layouts " "] -rd seal_file= -rd out_file=$final/final.gds \
+  -rd layer_map= -rd in_files=[join $layouts " "] -rd seal_file= -rd out_file=$final/unfilled.gds \
   -r $::env(FLOW_HOME)/util/def2stream.py 2>@1]
