@@ -10,8 +10,10 @@ synth = "build/dtu_tx/synth/dtu_tx.v"
 def = "build/dtu_tx/layout/$stage.def"
 gds = "build/dtu_tx/layout/final.gds"
 
+# the kit's main and extra DRC rules; a release run (--release) leaves the
+# extra rules out, and the density rules run in dtu_tx_decks.toml
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"

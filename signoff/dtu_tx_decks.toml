@@ -1,5 +1,7 @@
-# the kit's extra DRC rules and its density rules, run once on the release
-# layout with make drc-full; the whole sign-off leaves both out
+# the kit's density rules, run once on the release layout with make
+# drc-full; the whole sign-off leaves them out, since TopMetal1 between the
+# block's straps and TopMetal2 are the chip's and stay under their global
+# density until the chip draws them. The main deck runs here again.
 include = ["signoff/dtu_tx.limits.toml", "signoff/power_sources.toml"]
 name = "dtu_tx"
 design = "design.json"
@@ -13,7 +15,7 @@ def = "build/dtu_tx/layout/$stage.def"
 gds = "build/dtu_tx/layout/final.gds"
 
 [decks]
-extra_rules = true
+extra_rules = false
 density = true
 
 [[macro]]
