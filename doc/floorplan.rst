@@ -9,8 +9,9 @@ form one column on the East edge. The descriptor SRAMs and the scheduler sit
 in the middle of the shared region to the West. The scripts that build it find
 every object by query (flow/floorplan.tcl, flow/pdn.tcl, flow/cts.tcl), and
 the sizes below are recomputed from the netlist at every run. Figures in this
-page are from run 10, the release run (runs/runs.rst), in the outline and the
-clock trunk, and from run 7 elsewhere. The two netlists differ by 0.4% of
+page are from run 10, release 1.0 (runs/runs.rst), in the outline and the
+clock trunk, and from run 7 elsewhere. Run 11, release 1.1, rebuilt the same
+routed database byte for byte and measured the same trunk figures. The two netlists differ by 0.4% of
 standard-cell area, and the outline, macros and pins are the same.
 
 Outline
@@ -115,7 +116,8 @@ tree that is faster than the slowest gets delay stages behind its root until
 its latest sink meets the latest sink of the slowest. The SRAM clock pins and
 the read-capture flops of a line hang on that line's region tree.
 
-The trunk as built in the routed database of run 10 (release 1.0) is as
+The trunk as built in the routed database of run 10 (release 1.0, and the
+same in run 11, release 1.1) is as
 follows. The common segment has three cells: ``clk_sym_entry`` just inside the
 edge at (1545.4, 2201.8), ``clk_sym_common_1`` at (1552.6, 1464.8) and
 ``clk_sym_common_2`` at the split point (1934.2, 1109.4), with 1534 um of wire
@@ -174,7 +176,7 @@ clk_apb   96     32      5           0.833 ns        0.025 ns
 ========= ====== ======= =========== =============== ========
 
 Every figure of this section is from the routed database of run 10 after
-fill, at the slow corner with the 5% derates of the constraints and
+the filler cells (and again, the same, from run 11), at the slow corner with the 5% derates of the constraints and
 parasitics extracted with the platform's nominal rules. ``make clock-trunk``
 writes them all to ``clock_trunk.txt`` in the build's layout folder, and
 fails when a limit is missed.

@@ -189,9 +189,11 @@ Views
 -----
 
 The views are written by ``make views`` into ``views/`` of the build folder,
-from the routed database after fill. The views described here were built from
-the routed database of run 10, the release run (commit 385a626, built from a
-clean checkout). Each corner's Liberty and SPEF views are written in
+from the routed database after the filler cells, with the GDS after the Activ
+and metal fill. The views described here were built by ``make views`` at commit
+a452aee, in a working tree whose routed DEF and filled GDS are byte-identical
+to those of run 11's clean checkout; run 10's views read the same except for
+the fill in the GDS. Each corner's Liberty and SPEF views are written in
 a session of their own, with only that corner's libraries loaded, because with
 several corners loaded the fast view gets the slow corner's clock-to-output.
 
@@ -240,7 +242,7 @@ the block's registers, which ``at_mean_arrival`` finds once the clock tree is
 built. The constraints source it from the sign-off command's SDC helper, so
 the chip must provide that procedure or replace the port delays.
 
-On the views of run 10 the check read an abstract of 880 signal pins and 102
+On the views of run 11 the check read an abstract of 880 signal pins and 102
 supply straps, Liberty views of 880 pins with 331 setup, 327 hold and 1018
 clock-to-output arcs at each corner (the closest clock-to-output arc,
 ``sym_data[213]`` from ``clk_sym``, is 1.334, 2.000 and 3.191 ns at the fast,
