@@ -13,25 +13,26 @@ they hold no Metal5 and their abstracts leave it open, so Metal5 fill goes
 over them as the router's wires may. Nothing is drawn within 1 um of the
 die's edge.
 
-Metal fill is made of squares and bars 2.0 to 4.5 um wide, placed in passes
+Metal fill is made of squares and bars 1.0 to 4.5 um wide, placed in passes
 from large to small in the space the earlier passes left; each pass lets the
-fill pattern find its own origin for each free polygon. Kept distances, each
-with a margin over the kit's fill rules (MFil, AFil):
+fill pattern find its own origin for each free polygon. Activ fill is made
+of squares 1.0 to 4.0 um wide in the same way. Kept distances, each with a
+margin over the kit's fill rules (MFil, AFil):
 
     metal fill to the layer's own shapes    0.45 um (rule 0.42)
-    metal fill to metal fill                0.65 um (rule 0.42; the kit's
-                                            default tables give 0.6)
-    metal fill width                        2.0 to 4.5 um (rules 1 and 5)
-    Activ fill to Activ                     0.45 um (rule 0.42)
-    Activ fill to GatPoly and Cont          1.15 um (rule 1.1)
-    Activ fill to an NWell edge, both sides 1.05 um (rule 1.0)
-    Activ fill to Activ fill                1.05 um (rule 1.0)
+    metal fill to metal fill                0.45 um (rule 0.42)
+    metal fill width                        1.0 to 4.5 um (rules 1 and 5)
+    Activ fill to Activ fill                0.45 um (rule 0.42)
+    Activ fill to Activ                     at least 0.45 um (rule 0.42)
+    Activ fill to GatPoly and Cont          at least 1.15 um (rule 1.1)
+    Activ fill to an NWell edge, both sides at least 1.05 um (rule 1.0)
     Activ fill width                        1.0 to 4.0 um (rules 1 and 5)
 
-Activ is a device layer, so its fill stays outside every cell instance of
-the block (standard cells, filler cells and macros), 1.15 um from each
-cell's outline. The global density of each layer before and after is
-printed; the kit's density rules, run by the sign-off command, judge it.
+The Activ keep-outs grow by half the fill gap, since the fill footprint
+must lie inside the free space (see fill()). Activ is a device layer, so its
+fill stays outside every cell instance of the block (standard cells, filler
+cells and macros). The global density of each layer is printed; the kit's
+density rules judge it.
 """
 
 import multiprocessing
