@@ -48,6 +48,14 @@ def um(value):
     return int(round(value * DBU_PER_UM))
 
 
+GRID = 5                    # the kit's manufacturing grid, in database units
+
+
+def snap(value):
+    """The grid point nearest to value."""
+    return int(round(value / GRID)) * GRID
+
+
 EDGE_MARGIN = um(1.0)       # from the die edge
 TILE = um(40.0)             # the free space is cut into tiles this size
 TILES = None
@@ -160,7 +168,16 @@ def fill_tile(job):
                      number, METAL_PASSES, METAL_GAP)
     if any(not polygon.is_box() for polygon in boxes.each()):
         raise RuntimeError(f"fill: {name} fill is not made of boxes")
-    result = [(b.left, b.bottom, b.right, b.top) for b in (p.bbox() for p in boxes.each())]
+    # the pattern's origin is free to the database unit; each box is moved,
+    # not resized, to the kit's 5 nm grid, which shortens a distance by at
+    # most one grid step against the 0.03 um margin kept over each rule
+    result = []
+    for box in (polygon.bbox() for polygon in boxes.each()):
+        dx = snap(box.left) - box.left
+        dy = snap(box.bottom) - box.bottom
+        result.append((box.left + dx, box.bottom + dy, box.right + dx, box.top + dy))
+        if (box.width() % GRID) or (box.height() % GRID):
+            raise RuntimeError(f"fill: {name} box {box} is not a whole number of grid steps")
     return name, number, result, (own & db.Region(tile)).area(), boxes.area()
 
 
