@@ -138,11 +138,11 @@ came:
    PASS  rtl          6 of 6 items passed, 7906 s
    PASS  mutants      2 of 2 items passed, 8083 s
 
-The drc check, with the kit's main deck in tiles and its extra rules in six
-parts, began about 13:05. When this record was written, at 15:05, it was
-still running: the tiled main deck and extra parts 0, 4 and 5 were running,
-and part 3 had not started. The run therefore has no verdict, and commit
-a452aee is not signed off.
+The drc check, with the kit's main deck and its extra rules in six parts,
+began about 13:05. When this record was last updated, at 15:50, extra parts
+0 and 3 were still running, so the run has no verdict, and commit a452aee is
+not signed off. The steps that had ended already make the check fail, as
+below.
 
 Of the drc check's steps, these had ended when this record was written, read
 from their report files in the run's drc folder:
@@ -155,7 +155,31 @@ wells (NWell and nBuLay tables,     14:14      258, all NW.b1
 with connectivity)
 front end                           14:43      none
 extra rules, part 2 (3 rules)       14:43      none
+extra rules, part 4 (4 rules)       15:09      none
+main deck, back end (tiled)         15:16      M2.b 2576; off-grid fill on Activ
+                                               55,524, Metal1 339,348, Metal2
+                                               367,616, Metal3 389,168, Metal4
+                                               489,280, Metal5 866,436
+extra rules, part 5 (90 rules)      15:25      none
 =================================== ========== ==================================
+
+The off-grid markers are the fill's. ``flow/fill.py`` of commit a452aee lets
+the fill pattern take its origin on the 1 nm database grid, and the kit's
+manufacturing grid is 5 nm. The development runs of the fill tables before
+the commit had not shown it, since the off-grid rules run outside those
+tables. ``flow/fill.py`` now moves each box to the
+5 nm grid (by at most 2 nm in x and y, keeping its size). On the same
+unfilled GDS it drew the same boxes and densities, and a scratch count of
+fill coordinates off the 5 nm grid, not kept in the repository, read
+626,843 of 1,330,806 boxes on a452aee's fill and none on the new one. That
+fill has not been through the sign-off command or the kit's fill tables.
+
+The 2576 M2.b markers ("Min. Metal2 space or notch: 0.21 um") lie between
+y = 1107.515 and 1107.565 um, at the seam where the staging SRAMs of lines 2
+and 1 abut: the two macros' own Metal2 comes 0.05 um apart across it. The
+fill keeps 2 um from every SRAM on Metal2, so the fill does not take part.
+The same layout passed the main deck in run 10 with no marker; why this run
+reads the seam differently was not found.
 
 The 258 NW.b1 markers ("Min. PWell width between NWell regions (different
 net) is 1.8 um") are each a PWell strip 1.66 um wide, and all of them reach
