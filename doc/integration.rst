@@ -173,8 +173,11 @@ Metal5    308,039      12.45%  40.34%  52.79%
 Activ     17,751       34.10%   1.59%  35.69%
 ========= ============ ======= ======= ==========
 
-The sign-off command's judgement of the density rules is in the record of
-run 11.
+The kit's density rules, read on run 11's GDS with the kit's own runner,
+leave only the TopMetal1 and TopMetal2 minimums below (record of run 11).
+Every fill box sits on the kit's 5 nm grid since the commit after run 11;
+run 11's fill was off it, and the new fill has not been judged by the
+sign-off command.
 
 The database, the DEF, the SPEF views and the sign-off's parasitics hold no
 fill, so the timing figures and views leave out the coupling of the metal
