@@ -139,10 +139,9 @@ came:
    PASS  mutants      2 of 2 items passed, 8083 s
 
 The drc check, with the kit's main deck and its extra rules in six parts,
-began about 13:05. When this record was last updated, at 15:50, extra parts
-0 and 3 were still running, so the run has no verdict, and commit a452aee is
-not signed off. The steps that had ended already make the check fail, as
-below.
+began about 13:05. The run was stopped at 15:58, with extra parts 0 and 3
+still running, so it has no verdict, and commit a452aee is not signed off.
+The steps that had ended already make the check fail, as below.
 
 Of the drc check's steps, these had ended when this record was written, read
 from their report files in the run's drc folder:
