@@ -150,6 +150,9 @@ Activ fill to an NWell edge, either side   1.05 um        1.0 um
 Activ fill width                           1.0 to 4.0 um  1 to 5 um
 ========================================== ============== ============
 
+Each box is then moved by at most 2 nm in x and y onto the kit's 5 nm grid,
+which can take up to 4 nm off a distance in the table.
+
 Activ fill stays outside every cell of the block (standard cells, filler
 cells and macros), so it lies in the margin between the core and the die's
 edge and around the SRAMs. The SRAMs and 2 um around them take no fill on

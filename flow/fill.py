@@ -17,7 +17,9 @@ Metal fill is made of squares and bars 1.0 to 4.5 um wide, placed in passes
 from large to small in the space the earlier passes left; each pass lets the
 fill pattern find its own origin for each free polygon. Activ fill is made
 of squares 1.0 to 4.0 um wide in the same way. Kept distances, each with a
-margin over the kit's fill rules (MFil, AFil):
+margin over the kit's fill rules (MFil, AFil), before each box moves by at
+most 2 nm in x and y onto the kit's 5 nm grid, which can take up to 4 nm off
+a distance:
 
     metal fill to the layer's own shapes    0.45 um (rule 0.42)
     metal fill to metal fill                0.45 um (rule 0.42)
@@ -85,7 +87,6 @@ TRANS = 26
 ACTIV_KEEP = 0.45
 POLY_KEEP = 1.15
 NWELL_KEEP = 1.05
-CELL_KEEP = 0.0
 ACTIV_GAP = 0.45
 ACTIV_PASSES = [(4.0, 4.0), (2.0, 2.0), (1.0, 1.0)]
 
@@ -159,7 +160,7 @@ def fill_tile(job):
         cells = db.Region()
         for inst in TOP.each_overlapping_inst(window):
             cells.insert(inst.bbox())
-        keep += cells.sized(um(CELL_KEEP))
+        keep += cells
         boxes = fill(area - keep, ACTIV, ACTIV_PASSES, ACTIV_GAP)
     else:
         number = METALS[name]
