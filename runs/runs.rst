@@ -12,7 +12,9 @@ testbench alone and has no row here. Run 10 is release 1.0, built from a
 clean checkout and judged by the whole sign-off run with ``--record``. Run 11
 rebuilt run 10's routed database byte for byte at commit a452aee, added the
 Activ and metal fill to its GDS, and ran the whole sign-off with the kit's
-extra DRC rules; its DRC had not ended when its record was written.
+extra DRC rules; it was stopped before its DRC ended, and the DRC steps
+that had ended already fail (off-grid fill, and M2.b and NW.b1 at the seam
+of two abutted staging SRAMs), so it has no verdict.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
