@@ -188,6 +188,14 @@ check-floorplan-fails: $(LAYOUT)/6_place.odb
 	@grep -q 'FAULT: settings' $(LAYOUT)/check_floorplan_bad.log || { echo "no settings fault reported"; exit 1; }
 	@grep 'FAULT' $(LAYOUT)/check_floorplan_bad.log
 	@echo "bad settings refused as expected"
+	$(call layout,tests/cases/abut_staging.tcl,$(LAYOUT)/abut_staging.log,IN_DB=$(LAYOUT)/3_pdn.odb \
+	  OUT_DB=$(LAYOUT)/abut_staging.odb)
+	@if $(call layout_status,flow/check_floorplan.tcl,$(LAYOUT)/check_floorplan_abut.log,STAGE=floorplan \
+	    CHECK_DB=$(LAYOUT)/abut_staging.odb SETTINGS=flow/settings.tcl); then \
+	  echo "the check passed abutted staging SRAMs"; exit 1; fi
+	@grep -q 'FAULT: macros u_line' $(LAYOUT)/check_floorplan_abut.log || { echo "no macro gap fault reported"; exit 1; }
+	@grep 'FAULT' $(LAYOUT)/check_floorplan_abut.log
+	@echo "abutted staging SRAMs refused as expected"
 
 ci-flow: $(LAYOUT)/6_place.odb
 	$(call layout,flow/check_flow.tcl,$(LAYOUT)/check_flow.log,IN_DB=$(LAYOUT)/6_place.odb)

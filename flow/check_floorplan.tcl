@@ -16,6 +16,9 @@ set target_utilization 56.0
 set utilization_margin 2.0
 set target_aspect 1.4
 set least_halo 5.0
+# the kit's SRAMs draw Metal2 and NWell up to their edges, so no two macros
+# may abut: each pair keeps at least two halos apart
+set least_macro_gap [expr {2 * $least_halo}]
 set capture_reach 50.0
 set least_captured [expr {4 * 64 + 4 * 32}]
 set top_signal_layer 5
@@ -94,6 +97,23 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_line([0-3])\.} [$inst getName] -> line]} { dict set staging $line $inst }
   } elseif {$master eq $desc_master} {
     lappend descriptors $inst
+  }
+}
+
+# spacing between macros: the gap between the outlines of every pair
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set least_gap [expr {round($least_macro_gap * $dbu)}]
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    set gap_x [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
+    set gap_y [expr {max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$gap < $least_gap} {
+      fault [format "macros %s and %s are %.2f um apart, under %.1f um" [[lindex $macros $i] getName] \
+        [[lindex $macros $j] getName] [expr {double($gap) / $dbu}] $least_macro_gap]
+    }
   }
 }
 

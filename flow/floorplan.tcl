@@ -74,7 +74,7 @@ if {[dict size $staging] != 4} { error "found [dict size $staging] staging SRAMs
 set staging_master_obj [[ord::get_db] findMaster $staging_master]
 set sram_width [microns [$staging_master_obj getWidth]]
 set sram_height [microns [$staging_master_obj getHeight]]
-set channel [expr {($core_height - 4 * $sram_height) / 2.0}]
+set channel [expr {($core_height - 4 * $sram_height - $staging_gap) / 2.0}]
 if {$channel < 4 * $macro_halo} {
   error [format "staging channels of %.1f um are too narrow for the core height of %.1f um" $channel $core_height]
 }
@@ -93,7 +93,8 @@ dict for {line place} $staging_y {
   place_macro -macro_name [[dict get $staging $line] getName] -location [list $column_left [snap $y 0.005]] \
     -orientation $orient
 }
-puts [format "floorplan: staging column at x %.2f, channels %.1f um" $column_left $channel]
+puts [format "floorplan: staging column at x %.2f, channels %.1f um, gap %.1f um between lines 1 and 2" \
+  $column_left $channel $staging_gap]
 
 # descriptor stack in the middle of the shared region, pins toward the
 # scheduler band between its two halves

@@ -5,6 +5,10 @@ set core_margin 10.0
 set macro_halo 10.0
 set line_utilization 0.55
 set desc_channel 40.0
+# between the staging SRAMs of lines 1 and 2, which stand back to back: the
+# macros' own Metal2 and NWell reach their top edges, so they cannot abut;
+# two halos keep cells out of the gap
+set staging_gap 20.0
 set scheduler_band 150.0
 
 # macros
