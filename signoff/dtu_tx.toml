@@ -10,10 +10,12 @@ synth = "build/dtu_tx/synth/dtu_tx.v"
 def = "build/dtu_tx/layout/$stage.def"
 gds = "build/dtu_tx/layout/final.gds"
 
-# the kit's main and extra DRC rules; a release run (--release) leaves the
-# extra rules out, and the density rules run in dtu_tx_decks.toml
+# the kit's main DRC rules, as a release run (--release) of over 10,000
+# cells takes them; the extra rules ran over 2.8 hours in one part alone
+# inside a whole run, so they run with the density rules in
+# dtu_tx_decks.toml (make drc-full)
 [decks]
-extra_rules = true
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -1,7 +1,8 @@
-# the kit's density rules, run once on the release layout with make
-# drc-full; the whole sign-off leaves them out, since TopMetal1 between the
-# block's straps and TopMetal2 are the chip's and stay under their global
-# density until the chip draws them. The main deck runs here again.
+# the kit's extra rules and density rules, run once on the release layout
+# with make drc-full; the whole sign-off leaves both out: the extra rules for
+# their run time, the density rules since TopMetal1 between the block's
+# straps and TopMetal2 are the chip's and stay under their global density
+# until the chip draws them. The main deck runs here again.
 include = ["signoff/dtu_tx.limits.toml", "signoff/power_sources.toml"]
 name = "dtu_tx"
 design = "design.json"
@@ -15,7 +16,7 @@ def = "build/dtu_tx/layout/$stage.def"
 gds = "build/dtu_tx/layout/final.gds"
 
 [decks]
-extra_rules = false
+extra_rules = true
 density = true
 
 [[macro]]
