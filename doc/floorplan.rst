@@ -43,12 +43,16 @@ Macros
 
 The four staging SRAMs (784.48 x 336.46 um) stand in one column against the
 East edge of the core, line 0 at the top. Lines 0 and 1 face each other with
-their pin edges across one channel, and lines 2 and 3 across the other. Each
-channel is (2192.4 - 4 x 336.46) / 2 = 423.3 um high. It holds both lines'
-read-capture flops, the hold delay cells on the SRAM inputs and the mapper
-lanes that run to the East pins. The 64 read-capture flops of each SRAM are
-fixed in the first rows under its pins, because the read access of about 7.4
-ns at the slow corner leaves little of the 9.435 ns period for wire.
+their pin edges across one channel, and lines 2 and 3 across the other. Lines
+1 and 2 stand back to back with a gap of 20 um, two halos, between them: the
+kit's SRAMs draw Metal2 and NWell up to their top edges, and the floorplan of
+runs 10 and 11, which abutted the two, broke M2.b and NW.b1 along the seam in
+run 11. Each channel is (2192.4 - 4 x 336.46 - 20) / 2 = 413.3 um high. The
+floorplan check refuses any two macros closer than 10 um. Each channel holds
+both lines' read-capture flops, the hold delay cells on the SRAM inputs and
+the mapper lanes that run to the East pins. The 64 read-capture flops of each
+SRAM are fixed in the first rows under its pins, because the read access of
+about 7.4 ns at the slow corner leaves little of the 9.435 ns period for wire.
 
 The four descriptor SRAMs (702.83 x 136.97 um) are stacked in the middle of
 the shared region in two pairs, the upper pair with pins down and the lower
@@ -63,7 +67,7 @@ Line regions
 
 Each line region is the band of its staging SRAM, its half of the channel, and
 the logic block West of the SRAM, sized so that the line's cells fill it to
-55%. The regions span x from 1248.1 to 3079.7 um and hold about 20,100 cells
+55%. The regions span x from 1230.3 to 3079.7 um and hold about 20,200 cells
 each. Cells created by repair inside a region join it before legalization, so
 no cell is pushed out of its region. The regions are removed before the clock
 tree, so that clock buffers can sit at their sinks.
