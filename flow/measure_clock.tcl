@@ -219,8 +219,9 @@ foreach tap [concat $lines shared] {
 }
 
 # trees of the other clocks: buffers, clock gates and the arrivals at the sinks
+# an antenna diode that repair put on a clock net is no sink
 proc tree_of {net} {
-  set found [dict create buffers 0 gates 0 sinks {}]
+  set found [dict create buffers 0 gates 0 diodes 0 sinks {}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -232,24 +233,29 @@ proc tree_of {net} {
     } elseif {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
       dict incr found gates
       set below [tree_of [[$inst findITerm GCLK] getNet]]
-    } else {
+    } elseif {[string match sg13g2_antenna* $master]} {
+      dict incr found diodes
+      continue
+    } elseif {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK"} {
       dict lappend found sinks [$inst getName]/$pin
       continue
+    } else {
+      error "[$net getName] reaches [$inst getName]/$pin ($master), which is neither a clock pin nor a clock cell"
     }
-    foreach key {buffers gates} { dict incr found $key [dict get $below $key] }
+    foreach key {buffers gates diodes} { dict incr found $key [dict get $below $key] }
     dict lappend found sinks {*}[dict get $below sinks]
   }
   return $found
 }
 set trees [list "" "other clock trees: skew is the spread of late arrivals at the sinks" \
-  [format "  %-8s %6s %8s %6s %14s %10s" clock sinks buffers gates "insertion (ns)" "skew (ns)"]]
+  [format "  %-8s %6s %8s %6s %6s %14s %10s" clock sinks buffers gates diodes "insertion (ns)" "skew (ns)"]]
 foreach clock {clk_pkt clk_mem clk_apb} {
   set tree [tree_of [[$block findBTerm $clock] getNet]]
   set arrivals [lmap pin [dict get $tree sinks] { late $pin }]
   if {![llength $arrivals]} { error "$clock reaches no clock pin" }
   set latest [tcl::mathfunc::max {*}$arrivals]
-  lappend trees [format "  %-8s %6d %8d %6d %14.3f %10.3f" $clock [llength $arrivals] [dict get $tree buffers] \
-    [dict get $tree gates] $latest [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]]
+  lappend trees [format "  %-8s %6d %8d %6d %6d %14.3f %10.3f" $clock [llength $arrivals] [dict get $tree buffers] \
+    [dict get $tree gates] [dict get $tree diodes] $latest [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]]
 }
 
 # table
