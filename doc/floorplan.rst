@@ -9,10 +9,11 @@ form one column on the East edge. The descriptor SRAMs and the scheduler sit
 in the middle of the shared region to the West. The scripts that build it find
 every object by query (flow/floorplan.tcl, flow/pdn.tcl, flow/cts.tcl), and
 the sizes below are recomputed from the netlist at every run. Figures in this
-page are from run 10, release 1.0 (runs/runs.rst), in the outline and the
-clock trunk, and from run 7 elsewhere. Run 11, release 1.1, rebuilt the same
-routed database byte for byte and measured the same trunk figures. The two netlists differ by 0.4% of
-standard-cell area, and the outline, macros and pins are the same.
+page are from run 12, release 1.1 (runs/runs.rst), in the outline, the
+macros and the clock trunk, and from run 7 elsewhere. The netlists of runs 7
+and 12 differ by 0.4% of standard-cell area, and the outline and pins are
+the same; run 12's floorplan parts the staging SRAMs of lines 1 and 2
+(Macros, below).
 
 Outline
 -------
@@ -21,7 +22,7 @@ The core is sized for 56% starting utilization, counted as standard cells
 after the scan swap plus macros over the core area, at 1.4:1 width to height.
 
 =========================================== ===================
-Item                                        Run 10
+Item                                        Run 12
 =========================================== ===================
 Standard cells after the scan swap          2,333,431 um2
 Macros (4 x 1024x64, 4 x 256x32)            1,440,851 um2
@@ -120,14 +121,13 @@ tree that is faster than the slowest gets delay stages behind its root until
 its latest sink meets the latest sink of the slowest. The SRAM clock pins and
 the read-capture flops of a line hang on that line's region tree.
 
-The trunk as built in the routed database of run 10 (release 1.0, and the
-same in run 11, release 1.1) is as
+The trunk as built in the routed database of run 12 (release 1.1) is as
 follows. The common segment has three cells: ``clk_sym_entry`` just inside the
-edge at (1545.4, 2201.8), ``clk_sym_common_1`` at (1552.6, 1464.8) and
-``clk_sym_common_2`` at the split point (1934.2, 1109.4), with 1534 um of wire
+edge at (1545.4, 2201.8), ``clk_sym_common_1`` at (1547.8, 1468.5) and
+``clk_sym_common_2`` at the split point (1914.0, 1109.4), with 1512 um of wire
 from the pin at (1545.1, 2214.7). The split net feeds the upper arm
-(``clk_sym_upper`` at (1934.2, 1653.8)), the lower arm (``clk_sym_lower`` at
-(1934.2, 561.3)) and the shared branch, in 2242 um of wire. Each arm feeds two
+(``clk_sym_upper`` at (1914.0, 1661.3)), the lower arm (``clk_sym_lower`` at
+(1914.0, 557.5)) and the shared branch, in 2261 um of wire. Each arm feeds two
 line branches of two cells each, whose second cell drives the line's gate.
 
 =========== ========================== ================== ========== ============
@@ -135,31 +135,31 @@ Tap         Cell at the tap            Location (um)      Trunk      Delay stage
                                                           cells      behind the
                                                           from pin   root
 =========== ========================== ================== ========== ============
-line 0      ``u_line_gate0``           (1936.1, 1929.7)   6          3
-line 1      ``u_line_gate1``           (1936.1, 1381.6)   6          0
-line 2      ``u_line_gate2``           (1936.1, 837.3)    6          2
-line 3      ``u_line_gate3``           (1937.5, 285.4)    6          3
-shared      ``clk_sym_tap_shared``     (799.7, 1340.0)    4          2
+line 0      ``u_line_gate0``           (1915.9, 1933.5)   6          2
+line 1      ``u_line_gate1``           (1916.4, 1385.4)   6          3
+line 2      ``u_line_gate2``           (1915.0, 833.5)    6          2
+line 3      ``u_line_gate3``           (1915.9, 285.4)    6          2
+shared      ``clk_sym_tap_shared``     (789.6, 1343.8)    4          0
             (sg13g2_buf_4)
 =========== ========================== ================== ========== ============
 
 The shared branch is one sg13g2_buf_16 (``clk_sym_shared``) beside the shared
 tap, at the far end of the split net. The shared tap is reached through two
 cells fewer than the line taps, about 0.2 ns earlier, because the shared tree
-is slower than the line trees. Line 1's tree is the slowest, and the others
-are delayed to it.
+is slower than the line trees. In run 12 the shared tree is the slowest
+even so, and the line trees are delayed to it by two or three stages.
 
 ================================ ========= ===================== =============
-Figure                           Limit     Run 10 (measured)     Plan
+Figure                           Limit     Run 12 (measured)     Plan
 ================================ ========= ===================== =============
-Insertion delay, latest sink     2.7 ns    2.430 ns              2.31 ns
-Skew at flops and SRAM pins      0.6 ns    0.460 ns              0.46 ns
-Spread of regional gate outputs  0.15 ns   0.095 ns              0.13 ns
-Tap latency, line 0              none      0.878 / 0.984 ns      1.0 ns
-Tap latency, line 1              none      0.877 / 0.983 ns      1.0 ns
-Tap latency, line 2              none      0.864 / 0.968 ns      1.0 ns
-Tap latency, line 3              none      0.863 / 0.967 ns      1.0 ns
-Tap latency, shared              none      0.682 / 0.763 ns
+Insertion delay, latest sink     2.7 ns    2.357 ns              2.31 ns
+Skew at flops and SRAM pins      0.6 ns    0.503 ns              0.46 ns
+Spread of regional gate outputs  0.15 ns   0.085 ns              0.13 ns
+Tap latency, line 0              none      0.875 / 0.980 ns      1.0 ns
+Tap latency, line 1              none      0.876 / 0.982 ns      1.0 ns
+Tap latency, line 2              none      0.867 / 0.972 ns      1.0 ns
+Tap latency, line 3              none      0.868 / 0.973 ns      1.0 ns
+Tap latency, shared              none      0.680 / 0.762 ns
 clk_sym flops behind a gate      60%       79.1% (16,144 of      70%
                                            20,405)
 ================================ ========= ===================== =============
@@ -171,16 +171,22 @@ arrivals, less the credit of the last trunk pin that the two paths share.
 The other clocks have plain trees from their pins. Their skew below is the
 spread of the late arrivals at the sinks.
 
-========= ====== ======= =========== =============== ========
-Clock     Sinks  Buffers Clock gates Insertion delay Skew
-========= ====== ======= =========== =============== ========
-clk_pkt   1,311  199     0           0.943 ns        0.059 ns
-clk_mem   1,421  247     0           0.839 ns        0.040 ns
-clk_apb   96     32      5           0.833 ns        0.025 ns
-========= ====== ======= =========== =============== ========
+========= ====== ======= =========== ====== =============== ========
+Clock     Sinks  Buffers Clock gates Diodes Insertion delay Skew
+========= ====== ======= =========== ====== =============== ========
+clk_pkt   1,311  203     0           0      0.734 ns        0.024 ns
+clk_mem   1,421  248     0           1      0.953 ns        0.062 ns
+clk_apb   96     22      5           0      0.668 ns        0.055 ns
+========= ====== ======= =========== ====== =============== ========
 
-Every figure of this section is from the routed database of run 10 after
-the filler cells (and again, the same, from run 11), at the slow corner with the 5% derates of the constraints and
+An antenna diode that the router's antenna repair put on the ``clk_mem``
+root net is counted apart and is no sink. The report of the release run
+itself, made before that change, counted its pin as a sink at 0.053 ns and
+read 1,422 sinks and 0.900 ns of ``clk_mem`` skew; the figures above are
+``make clock-trunk`` of the corrected report on the same routed database.
+
+Every figure of this section is from the routed database of run 12 after
+the filler cells, at the slow corner with the 5% derates of the constraints and
 parasitics extracted with the platform's nominal rules. ``make clock-trunk``
 writes them all to ``clock_trunk.txt`` in the build's layout folder, and
 fails when a limit is missed.

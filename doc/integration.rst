@@ -161,26 +161,26 @@ Metal5 and their abstracts leave it open, so Metal5 fill goes over them as
 the router's wires may. Nothing is drawn within 1 um of the die's edge.
 
 Over the die, the fill brings each layer to the density below (figures
-printed by ``flow/fill.py`` in run 11; the kit's rules ask for 35% to 60% of
+printed by ``flow/fill.py`` in run 12, release 1.1; the kit's rules ask for 35% to 60% of
 each layer over the die, 35% to 55% of Activ, and at least 25% in every
 800 um window):
 
 ========= ============ ======= ======= ==========
 Layer     Fill boxes   Drawn   Fill    Together
 ========= ============ ======= ======= ==========
-Metal1    180,920      27.93%  17.93%  45.86%
-Metal2    307,699      14.99%  24.40%  39.39%
-Metal3    268,883      18.74%  21.52%  40.25%
-Metal4    247,514      17.80%  29.36%  47.15%
-Metal5    308,039      12.45%  40.34%  52.79%
-Activ     17,751       34.10%   1.59%  35.69%
+Metal1    181,010      27.82%  18.08%  45.90%
+Metal2    308,134      14.93%  24.69%  39.62%
+Metal3    259,300      19.09%  21.07%  40.16%
+Metal4    245,777      17.89%  29.04%  46.93%
+Metal5    295,051      13.18%  38.97%  52.15%
+Activ     19,003       33.95%   1.75%  35.70%
 ========= ============ ======= ======= ==========
 
-The kit's density rules, read on run 11's GDS with the kit's own runner,
-leave only the TopMetal1 and TopMetal2 minimums below (record of run 11).
-Every fill box sits on the kit's 5 nm grid since the commit after run 11;
-run 11's fill was off it, and the new fill has not been judged by the
-sign-off command.
+The kit's density rules, read by the sign-off command's drc check in
+``make drc-full`` on run 12's GDS, leave only the TopMetal1 and TopMetal2
+minimums below (record of run 12); the kit's own runner gave the same two on
+run 11's GDS. Every fill box sits on the kit's 5 nm grid, which run 12's
+main deck checks (record of run 12).
 
 The database, the DEF, the SPEF views and the sign-off's parasitics hold no
 fill, so the timing figures and views leave out the coupling of the metal
@@ -196,10 +196,10 @@ Views
 
 The views are written by ``make views`` into ``views/`` of the build folder,
 from the routed database after the filler cells, with the GDS after the Activ
-and metal fill. The views described here were built by ``make views`` at commit
-a452aee, in a working tree whose routed DEF and filled GDS are byte-identical
-to those of run 11's clean checkout; run 10's views read the same except for
-the fill in the GDS. Each corner's Liberty and SPEF views are written in
+and metal fill. The views described here were built by ``make views`` from
+the design files of release 1.1, in a working tree whose routed DEF and
+filled GDS are byte-identical to those of run 12's clean checkout. Each
+corner's Liberty and SPEF views are written in
 a session of their own, with only that corner's libraries loaded, because with
 several corners loaded the fast view gets the slow corner's clock-to-output.
 
@@ -248,13 +248,13 @@ the block's registers, which ``at_mean_arrival`` finds once the clock tree is
 built. The constraints source it from the sign-off command's SDC helper, so
 the chip must provide that procedure or replace the port delays.
 
-On the views of run 11 the check read an abstract of 880 signal pins and 102
+On the views of run 12 the check read an abstract of 880 signal pins and 102
 supply straps, Liberty views of 880 pins with 331 setup, 327 hold and 1018
 clock-to-output arcs at each corner (the closest clock-to-output arc,
-``sym_data[213]`` from ``clk_sym``, is 1.334, 2.000 and 3.191 ns at the fast,
-typical and slow corners), SPEF views of 142,740 nets with 1961.5, 1767.1 and
-1572.7 pF in all, mode constraints of 251 lines each, and a netlist of 880
-ports and 397,342 instances.
+``sym_data[165]`` from ``clk_sym``, is 1.342, 2.011 and 3.195 ns at the fast,
+typical and slow corners), SPEF views of 142,987 nets with 2065.0, 1860.4 and
+1655.7 pF in all, mode constraints of 251 lines each, and a netlist of 880
+ports and 398,633 instances.
 
 ``make views`` ends with a check of the views, which ``make check-views``
 also runs alone. It fails when a view is missing or empty, or when one of the

@@ -1,5 +1,5 @@
-Run 11: Activ and metal fill, release 1.1 from a clean checkout
-================================================================
+Run 11: Activ and metal fill, whole sign-off with the extra rules (stopped)
+===========================================================================
 
 Release 1.0 (run 10) drew no Activ or metal fill, and the kit's density rules
 gave 137 markers in 13 rules on its layout. Its extra DRC rules had not

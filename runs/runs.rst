@@ -14,7 +14,11 @@ rebuilt run 10's routed database byte for byte at commit a452aee, added the
 Activ and metal fill to its GDS, and ran the whole sign-off with the kit's
 extra DRC rules; it was stopped before its DRC ended, and the DRC steps
 that had ended already fail (off-grid fill, and M2.b and NW.b1 at the seam
-of two abutted staging SRAMs), so it has no verdict.
+of two abutted staging SRAMs), so it has no verdict. Run 12 is release 1.1:
+the fill on the 5 nm grid and 20 um between the staging SRAMs of lines 1 and
+2, built from a clean checkout and judged by the whole sign-off run with
+``--record`` and the kit's main deck. Slacks of runs 10 to 12 are the
+sign-off command's.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -29,6 +33,7 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 8   1250709   whole, recorded   +0.477    0         +0.051    0        0     117,328   58.8%
 10  385a626   whole, recorded   +0.568    0         +0.134    0        0     118,157   59.3%
 11  a452aee   whole, with fill  +0.568    0         +0.134    0        0     118,157   59.3%
+12  8728a05   whole, recorded   +0.667    0         +0.138    0        0     118,157   59.1%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.

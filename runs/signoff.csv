@@ -11,16 +11,16 @@ dtu_tx,bench_short_dtus_expired_bound_line0,206
 dtu_tx,bench_short_dtus_words_per_kcycle,1000
 dtu_tx,bench_single_packet_cycles,2417
 dtu_tx,bench_sym_words_per_kcycle,1000
-dtu_tx,cell_area_um2,2.5206e+06
+dtu_tx,cell_area_um2,2.50712e+06
 dtu_tx,core_area_um2,6.72979e+06
 dtu_tx,die_area_um2,6.84407e+06
 dtu_tx,excepted_endpoints,49786
 dtu_tx,exceptions,20
-dtu_tx,hold_slack_ns,0.134327
+dtu_tx,hold_slack_ns,0.138044
 dtu_tx,max_delays_ns,84.935
 dtu_tx,period_ns,9.435
-dtu_tx,power_mw,145.892
-dtu_tx,setup_slack_ns,0.568075
+dtu_tx,power_mw,146.679
+dtu_tx,setup_slack_ns,0.667315
 dtu_tx,synth_cells,118149
 dtu_tx,timed_endpoints,141440
-dtu_tx,wire_length_um,1.04319e+07
+dtu_tx,wire_length_um,1.08121e+07
