@@ -261,6 +261,14 @@ signoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds signoff/power_sources.toml
 drc-full: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 	signoff run signoff/dtu_tx_decks.toml -j $(SIGNOFF_THREADS) --only drc --out $(BUILD)/signoff/drc_full
 
+# the kit's Metal2 to Metal5 and NWell rules across the gap between the
+# staging SRAMs of lines 1 and 2, with the macros' own shapes, which the
+# sign-off command's main deck reads as black boxes
+.PHONY: seam-drc
+seam-drc: $(LAYOUT)/final.gds $(LAYOUT)/final.def
+	rm -rf $(LAYOUT)/seam_drc
+	$(PYTHON_EXE) flow/seam_drc.py $(LAYOUT)/final.gds $(LAYOUT)/final.def $(LAYOUT)/seam_drc
+
 FORCE:
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
