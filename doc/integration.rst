@@ -124,8 +124,9 @@ them from the routed DEF into ``signoff/power_sources.toml``, which the
 sign-off file includes and which is committed with the script.
 ``make power-sources`` writes the file again whenever the content of the
 routed DEF or of the script changes, and ``make signoff`` runs it ahead of the
-sign-off command. At the workload's 150.6 mW the drop is 0.035% on ``VDD``
-and 0.039% on ``VSS`` (0.47 mV), so nearly the whole 3% is left to the chip.
+sign-off command. At the workload's 146.7 mW the drop in run 12 is 0.029%
+on ``VDD`` (0.342 mV) and 0.030% on ``VSS`` (0.364 mV), so nearly the whole
+3% is left to the chip.
 A chip grid that crosses the block more sparsely needs its own analysis of
 the block's share.
 

@@ -146,3 +146,28 @@ At 18:08, with extra parts 0, 4 and 5 running and the main-deck steps not yet
 started, the memory available fell to 2 GB, and a watchdog written for the
 purpose stopped the attempt so as to keep the release run alive. It has no
 verdict.
+
+The seam between the staging SRAMs
+----------------------------------
+
+The whole run reads the kit's SRAMs as black boxes, so it does not show what
+happens to the macros' own shapes at the new gap. ``make seam-drc``
+(commit a8ef561) clips the GDS hierarchically to the SRAM column and 40 um on
+either side of the gap between the staging SRAMs of lines 1 and 2, keeping
+the macros' own shapes, and runs the kit's own DRC runner (flat, tables
+``metaln`` and ``nwell``) on the clip. Markers within 2 um of the clip's
+edge, where the clip cuts shapes, do not count.
+
+============================ ========== ======================================
+GDS                          Gap        Result
+============================ ========== ======================================
+Run 11 (commit a452aee)      0.000 um   fails: 1288 M2.b markers; 2 at the
+                                        clip's edge not counted
+Run 12 (release 1.1)         20.000 um  passes; 2 markers (M2.a) at the clip's
+                                        edge not counted
+============================ ========== ======================================
+
+The clip does not reproduce run 11's NW.b1 markers, because the well rules
+judge nets by connectivity that the clip cuts, so the check stands in for
+M2.b only. For NW.b1 the two macros' NWell now stand 20 um apart, against
+the rule's 1.8 um.
