@@ -5,6 +5,10 @@
 # until the chip draws them. The main deck runs here again.
 include = ["signoff/dtu_tx.limits.toml", "signoff/power_sources.toml"]
 name = "dtu_tx"
+# part 0 of the extra rules (179 front-end rules, one KLayout process) had
+# not ended after 180 minutes, the time-out at a patience of 3, on run 12's
+# layout; 8 gives it 480 minutes
+patience = 8
 design = "design.json"
 
 [vars]
