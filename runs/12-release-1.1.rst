@@ -171,3 +171,49 @@ The clip does not reproduce run 11's NW.b1 markers, because the well rules
 judge nets by connectivity that the clip cuts, so the check stands in for
 M2.b only. For NW.b1 the two macros' NWell now stand 20 um apart, against
 the rule's 1.8 um.
+
+A second attempt, ``make drc-full SIGNOFF_THREADS=4``, started at 18:46,
+when the release run's own drc check had ended, so that at most four steps
+ran at once. Its steps began at 19:06 and ended as below (markers read from
+each step's report file in the run's drc folder):
+
+=================================== ========== ========================================
+Step                                Ended      Markers
+=================================== ========== ========================================
+density rules                       19:48      TM1.c (TopMetal1 19.611%), TM2.c
+                                               (TopMetal2 0%), against a global 25%
+extra rules, part 1 (LU.a)          19:35      none
+extra rules, part 2 (LU.d)          20:33      none
+extra rules, part 3 (LU.d1)         20:41      none
+extra rules, part 4 (LU.c, LU.c1)   20:57      none
+wells (NWell and nBuLay tables)     21:00      none
+extra rules, part 5 (88 rules)      21:09      none
+front end                           21:21      none
+main deck, back end (tiled)         21:36      none
+extra rules, part 0 (179 rules)     22:06      not ended: stopped by the
+                                               command's time-out
+=================================== ========== ========================================
+
+Part 0 holds the kit's extra front-end rules (NWell, pWell block, nBuLay,
+Activ, Activ fill, thick gate oxide, GatPoly, GatPoly fill, pSD and the rest
+of the front-end tables), which the sign-off command runs as one KLayout
+process. At 22:06, after 180 minutes, the sign-off command stopped it at its
+time-out (its default patience of 3 triples each tool's time-out), and the
+attempt ended with:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 12016 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc_full/drc/extra0.log
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+   SIGNOFF FAIL dtu_tx (not signed off): 0 passed; failed: drc; not run: ...
+
+The kit's extra front-end rules are therefore not judged on release 1.1's
+layout; run 11's part 0 had not ended after 2.8 hours either. Commit
+7891f18 gives ``make drc-full`` a patience of 8 (480 minutes), and the run
+must be repeated on the machine alone. The note shows that this run, too,
+read the kit's SRAMs as black boxes.
+
+TM1.c and TM2.c are the chip's: TopMetal1 between the block's straps and
+TopMetal2 over the block are the chip's to draw and fill (integration notes,
+"Fill and density"). They stay listed and are not waived.
