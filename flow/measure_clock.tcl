@@ -36,6 +36,11 @@ proc arrival {pin property} {
   if {![string is double -strict $value]} { error "no clock arrival at $pin" }
   return $value
 }
+# a clock sink: a macro's pin, a pin that the library calls a clock, or CLK
+proc is_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$master isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}
+}
 proc driver_pin {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { error "[$net getName] has no driver" }
@@ -82,7 +87,7 @@ proc walk {net path tap} {
         dict set taps $next_tap [list $name/CLK $name/GCLK [concat $path [list [driver_pin $net]]]]
       }
       walk [[$inst findITerm GCLK] getNet] $path $next_tap
-    } elseif {[$master isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK"} {
+    } elseif {[is_clock_pin $iterm]} {
       if {$tap eq ""} { error "clock pin $name/$pin hangs on the trunk above the taps" }
       lappend sinks [list $name/$pin $tap [$master isBlock]]
     } else {
@@ -236,7 +241,7 @@ proc tree_of {net} {
     } elseif {[string match sg13g2_antenna* $master]} {
       dict incr found diodes
       continue
-    } elseif {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK"} {
+    } elseif {[is_clock_pin $iterm]} {
       dict lappend found sinks [$inst getName]/$pin
       continue
     } else {
