@@ -5,8 +5,9 @@ so it does not look at the macros' own Metal2 and NWell where two of them
 stand close. This script clips the GDS to a window across the gap between
 the staging SRAMs of lines 1 and 2 (both macros' edges and the gap, clipped
 hierarchically, so the macros' own shapes are kept), runs the kit's own DRC
-runner on its ``metaln`` (Metal2 to Metal5) and ``nwell`` tables in that window, and fails on
-any marker, on a missing report and on a runner that fails.
+runner on its ``metaln`` (Metal2 to Metal5) and ``nwell`` tables in that
+window, and fails on any marker, on a missing report and on a runner that
+fails.
 
     seam_drc.py GDS DEF WORK_DIR
 
@@ -27,11 +28,13 @@ MARGIN = 40.0
 EDGE = 2.0
 
 
-def macro_boxes(def_path):
-    """Return {name: (x0, y0, x1, y1)} in um of the two staging SRAMs."""
+def macro_locations(def_path):
+    """Return the DEF's distance unit and {name: (master, x, y)} of the two
+    staging SRAMs, x and y being the lower-left corner of the placed outline
+    in DEF units."""
     units = None
     found = {}
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(def_path) as handle:
         for line in handle:
             if units is None and line.startswith("UNITS DISTANCE MICRONS"):
@@ -49,21 +52,21 @@ def main():
         sys.exit(__doc__)
     gds, def_path, work = sys.argv[1:]
     os.makedirs(work, exist_ok=True)
-    units, found = macro_boxes(def_path)
+    units, found = macro_locations(def_path)
 
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
-    # the staging SRAMs as placed in the GDS, from the top down: lines 0 to 3
-    master = found[MACROS[0]][0]
-    placed = sorted((inst.dbbox() for inst in top.each_inst() if inst.cell.name == master),
-                    key=lambda box: -box.bottom)
-    if len(placed) != 4:
-        sys.exit(f"seam_drc: the GDS places {len(placed)} {master}, expected 4")
-    boxes = {MACROS[0]: placed[1], MACROS[1]: placed[2]}
-    for name, (_, x, y) in found.items():
-        if abs(boxes[name].left - x / units) > 1.0:
-            sys.exit(f"seam_drc: {name} is at x {x / units} in the DEF and {boxes[name].left} in the GDS")
+    # each macro's instance in the GDS is the one placed where the DEF puts
+    # it; the GDS outline reaches up to 0.225 um beyond the LEF outline
+    boxes = {}
+    for name, (master, x, y) in found.items():
+        at = db.DPoint(x / units, y / units)
+        matches = [inst.dbbox() for inst in top.each_inst()
+                   if inst.cell.name == master and inst.dbbox().p1.distance(at) <= 1.0]
+        if len(matches) != 1:
+            sys.exit(f"seam_drc: {len(matches)} instances of {master} in the GDS at {at}, where the DEF places {name}")
+        boxes[name] = matches[0]
     upper, lower = boxes[MACROS[0]], boxes[MACROS[1]]
     gap = upper.bottom - lower.top
     window = db.DBox(min(upper.left, lower.left) - 5.0, lower.top - MARGIN,
