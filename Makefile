@@ -199,7 +199,7 @@ check-floorplan-fails: $(LAYOUT)/6_place.odb
 
 ci-flow: $(LAYOUT)/6_place.odb
 	$(call layout,flow/check_flow.tcl,$(LAYOUT)/check_flow.log,IN_DB=$(LAYOUT)/6_place.odb)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails extra-rules-fails
 	@echo "flow checks clean"
 
 equivalence: $(LAYOUT)/6_place.odb
@@ -268,6 +268,21 @@ drc-full: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 seam-drc: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	rm -rf $(LAYOUT)/seam_drc
 	$(PYTHON_EXE) flow/seam_drc.py $(LAYOUT)/final.gds $(LAYOUT)/final.def $(LAYOUT)/seam_drc
+
+# the kit's extra rules (its maximal deck, unchanged) in KLayout's
+# hierarchical mode with $(THREADS) threads, where make drc-full's flat run
+# of the same deck's front-end part does not end within its time-out
+.PHONY: extra-rules extra-rules-fails
+extra-rules: $(LAYOUT)/final.gds
+	rm -rf $(LAYOUT)/extra_rules
+	$(PYTHON_EXE) flow/extra_rules.py $(LAYOUT)/final.gds dtu_tx $(LAYOUT)/extra_rules $(THREADS)
+
+# an NWell 0.3 um wide must give an NW.a marker and fail
+extra-rules-fails:
+	rm -rf $(BUILD)/extra_rules_bad && mkdir -p $(BUILD)/extra_rules_bad
+	$(PYTHON_EXE) tests/narrow_nwell.py $(BUILD)/extra_rules_bad/bad.gds
+	! $(PYTHON_EXE) flow/extra_rules.py $(BUILD)/extra_rules_bad/bad.gds bad $(BUILD)/extra_rules_bad/run 2
+	grep -q 'NW.a' $(BUILD)/extra_rules_bad/run/extra.lyrdb
 
 FORCE:
 
