@@ -269,20 +269,23 @@ seam-drc: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	rm -rf $(LAYOUT)/seam_drc
 	$(PYTHON_EXE) flow/seam_drc.py $(LAYOUT)/final.gds $(LAYOUT)/final.def $(LAYOUT)/seam_drc
 
-# the kit's extra rules (its maximal deck, unchanged) in KLayout's
-# hierarchical mode with $(THREADS) threads, where make drc-full's flat run
-# of the same deck's front-end part does not end within its time-out
+# the kit's extra rules (its maximal deck, unchanged) on 6 x 4 tiles of the
+# final GDS, $(THREADS) at once, where make drc-full's flat run of the same
+# deck's front-end part does not end within its time-out
 .PHONY: extra-rules extra-rules-fails
 extra-rules: $(LAYOUT)/final.gds
 	rm -rf $(LAYOUT)/extra_rules
-	$(PYTHON_EXE) flow/extra_rules.py $(LAYOUT)/final.gds dtu_tx $(LAYOUT)/extra_rules $(THREADS)
+	$(PYTHON_EXE) flow/extra_rules.py $(LAYOUT)/final.gds dtu_tx $(LAYOUT)/extra_rules $(THREADS) 6 4
 
-# an NWell 0.3 um wide must give an NW.a marker and fail
+# an NWell 0.3 um wide, across the corner of 2 x 2 tiles, must give one NW.a
+# marker (counted once) and fail
 extra-rules-fails:
 	rm -rf $(BUILD)/extra_rules_bad && mkdir -p $(BUILD)/extra_rules_bad
 	$(PYTHON_EXE) tests/narrow_nwell.py $(BUILD)/extra_rules_bad/bad.gds
-	! $(PYTHON_EXE) flow/extra_rules.py $(BUILD)/extra_rules_bad/bad.gds bad $(BUILD)/extra_rules_bad/run 2
-	grep -q 'NW.a' $(BUILD)/extra_rules_bad/run/extra.lyrdb
+	! $(PYTHON_EXE) flow/extra_rules.py $(BUILD)/extra_rules_bad/bad.gds bad $(BUILD)/extra_rules_bad/run 2 2 2 > $(BUILD)/extra_rules_bad/run.log
+	cat $(BUILD)/extra_rules_bad/run.log
+	grep -q '^extra_rules: NW.a 1 markers$$' $(BUILD)/extra_rules_bad/run.log
+	grep -q '^EXTRA RULES FAIL: 1 markers$$' $(BUILD)/extra_rules_bad/run.log
 
 FORCE:
 

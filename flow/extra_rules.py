@@ -1,72 +1,160 @@
-"""The kit's extra DRC rules on a GDS, in KLayout's hierarchical mode.
+"""The kit's extra DRC rules on a GDS, run tile by tile in parallel.
 
-The sign-off command runs the kit's extra rules (its maximal deck) in flat
-mode with one thread a part; on this block's layout its front-end part has
-not ended within its time-out. This script runs the same deck of the kit,
-unchanged, in deep (hierarchical) mode with several threads, and fails on any
-marker, on a missing or unreadable report, and on a KLayout run that fails.
-It stands in for the sign-off command's result only where that did not end;
-see the README.
+The sign-off command runs the kit's extra rules (the kit's maximal deck) in
+flat mode, one KLayout process for the front-end part; on this block's
+layout that part has not ended within the command's time-out. This script
+runs the same deck of the kit, unchanged and whole (front-end, back-end and
+latch-up rules), in flat mode on tiles of the layout, several at once:
 
-    extra_rules.py GDS TOPCELL WORK_DIR THREADS
+- the die is cut into NX x NY inner boxes that cover it without overlap;
+- each tile is the GDS clipped hierarchically (the macros' and cells' own
+  shapes kept) to its inner box enlarged by HALO on every side, HALO being
+  larger than the longest reach of any rule in the deck (20 um, LU.a);
+- a marker counts for the tile whose inner box holds the centre of its
+  bounding box, so each real marker counts once, while the clip's own
+  markers (shapes cut at the window's edge, within 20 um of it) lie outside
+  the inner box and are counted apart, not as markers.
+
+It fails on any counted marker, on a tile without a report or whose report
+names no rule, on a marker without coordinates, and on a KLayout run that
+fails.
+
+    extra_rules.py GDS TOPCELL WORK_DIR PROCESSES [NX NY]
 """
+import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 import time
 import xml.etree.ElementTree as ET
+from math import inf
+
+import klayout.db as db
 
 DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
+HALO = 50.0
+EPS = 1e-6
+POINT = re.compile(r"(-?[\d.]+(?:e-?\d+)?),(-?[\d.]+(?:e-?\d+)?)")
+
+
+def cut_tiles(gds, topcell, work, nx, ny):
+    """Write one clipped GDS for each tile; return [(name, path, inner)]."""
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell(topcell)
+    if top is None:
+        sys.exit(f"extra_rules: no cell {topcell} in {gds}")
+    die = top.dbbox()
+    tiles = []
+    for row in range(ny):
+        for column in range(nx):
+            inner = db.DBox(die.left + die.width() * column / nx, die.bottom + die.height() * row / ny,
+                            die.left + die.width() * (column + 1) / nx, die.bottom + die.height() * (row + 1) / ny)
+            window = inner.enlarged(HALO, HALO)
+            name = f"tile_{row}_{column}"
+            clip_index = layout.clip(top.cell_index(), window.to_itype(layout.dbu))
+            clip = layout.cell(clip_index)
+            clip.name = name
+            path = os.path.join(work, f"{name}.gds")
+            options = db.SaveLayoutOptions()
+            options.select_cell(clip_index)
+            layout.write(path, options)
+            layout.prune_cell(clip_index, -1)
+            tiles.append((name, path, inner))
+    return die, tiles
+
+
+def run_tile(deck, name, path, work):
+    """Run the kit's deck on one tile; return (name, exit code, minutes)."""
+    report = os.path.join(work, f"{name}.lyrdb")
+    command = ["klayout", "-b", "-r", deck,
+               "-rd", f"input={path}", "-rd", f"topcell={name}", "-rd", f"report={report}",
+               "-rd", "run_mode=flat", "-rd", "threads=1",
+               "-rd", f"log={os.path.join(work, name + '.log')}", "-rd", "no_recommended=false"]
+    start = time.time()
+    with open(os.path.join(work, f"{name}.out"), "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
+    return name, result.returncode, (time.time() - start) / 60
+
+
+def read_markers(report):
+    """Return (rules named in the report, [(rule, centre)]) of one tile."""
+    try:
+        root = ET.parse(report).getroot()
+    except (OSError, ET.ParseError) as error:
+        sys.exit(f"extra_rules: unreadable report {report}: {error}")
+    rules = {category.findtext("name", "").strip("'")
+             for category in root.iter("category") if category.findtext("name")}
+    markers = []
+    for item in root.iter("item"):
+        rule = item.findtext("category", "").strip("'")
+        points = [(float(x), float(y)) for value in item.iter("value")
+                  for x, y in POINT.findall(value.text or "")]
+        if not rule or not points:
+            sys.exit(f"extra_rules: a marker without rule or coordinates in {report}")
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        markers.append((rule, db.DPoint((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)))
+    return rules, markers
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 7):
         sys.exit(__doc__)
-    gds, topcell, work, threads = sys.argv[1:]
-    work = os.path.abspath(work)
+    gds, topcell, work, processes = sys.argv[1:5]
+    nx, ny = (int(sys.argv[5]), int(sys.argv[6])) if len(sys.argv) == 7 else (1, 1)
     if not os.path.isfile(gds):
         sys.exit(f"extra_rules: no GDS {gds}")
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     deck = os.path.join(os.environ["PDK_ROOT"], DECK)
-    report = os.path.join(work, "extra.lyrdb")
-    log = os.path.join(work, "extra.log")
-    if os.path.exists(report):
-        os.remove(report)
-    command = ["klayout", "-b", "-r", deck,
-               "-rd", f"input={os.path.abspath(gds)}", "-rd", f"topcell={topcell}",
-               "-rd", f"report={report}", "-rd", "run_mode=deep",
-               "-rd", f"threads={int(threads)}", "-rd", f"log={log}",
-               "-rd", "no_recommended=false"]
     start = time.time()
-    with open(os.path.join(work, "klayout.out"), "w") as out:
-        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
-    minutes = (time.time() - start) / 60
-    print(f"extra_rules: the kit's maximal deck, deep mode, {threads} threads: "
-          f"exit {result.returncode} after {minutes:.1f} minutes")
-    if result.returncode != 0:
-        sys.exit(f"extra_rules: KLayout failed (exit {result.returncode}); see {work}/klayout.out")
-    if not os.path.isfile(report):
-        sys.exit(f"extra_rules: KLayout wrote no report {report}")
-    try:
-        root = ET.parse(report).getroot()
-    except ET.ParseError as error:
-        sys.exit(f"extra_rules: unreadable report {report}: {error}")
-    rules = [category.findtext("name", "").strip("'")
-             for category in root.iter("category") if category.findtext("name")]
+    die, tiles = cut_tiles(gds, topcell, work, nx, ny)
+    print(f"extra_rules: die {die}, {nx} x {ny} tiles with a {HALO} um halo, "
+          f"cut in {(time.time() - start) / 60:.1f} minutes")
+
+    failed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=int(processes)) as pool:
+        jobs = [pool.submit(run_tile, deck, name, path, work) for name, path, _ in tiles]
+        for job in concurrent.futures.as_completed(jobs):
+            name, code, minutes = job.result()
+            print(f"extra_rules: {name} exit {code} after {minutes:.1f} minutes", flush=True)
+            if code != 0:
+                failed.append(name)
+    if failed:
+        sys.exit(f"extra_rules: KLayout failed on {', '.join(sorted(failed))}; see their .out files in {work}")
+
     counts = {}
-    for item in root.iter("item"):
-        rule = item.findtext("category", "").strip("'")
-        if not rule:
-            sys.exit(f"extra_rules: a marker without a rule in {report}")
-        counts[rule] = counts.get(rule, 0) + 1
-    print(f"extra_rules: {len(rules)} rules in the report")
+    outside = 0
+    all_rules = None
+    for name, _, inner in tiles:
+        report = os.path.join(work, f"{name}.lyrdb")
+        if not os.path.isfile(report):
+            sys.exit(f"extra_rules: no report {report}")
+        rules, markers = read_markers(report)
+        if not rules:
+            sys.exit(f"extra_rules: the report of {name} names no rule: the deck did not run")
+        all_rules = rules if all_rules is None else all_rules & rules
+        for rule, centre in markers:
+            # half-open inner boxes; the outer tiles reach to infinity
+            left = -inf if inner.left <= die.left + EPS else inner.left
+            right = inf if inner.right >= die.right - EPS else inner.right
+            bottom = -inf if inner.bottom <= die.bottom + EPS else inner.bottom
+            top = inf if inner.top >= die.top - EPS else inner.top
+            inside = left <= centre.x < right and bottom <= centre.y < top
+            if inside:
+                counts[rule] = counts.get(rule, 0) + 1
+            else:
+                outside += 1
+    print(f"extra_rules: {len(all_rules)} rules in every tile's report; {outside} markers of the "
+          f"halos (the clip's own or counted in the neighbouring tile), not counted")
+    print(f"extra_rules: {(time.time() - start) / 60:.1f} minutes in all")
     for rule, count in sorted(counts.items()):
         print(f"extra_rules: {rule} {count} markers")
     if counts:
         print(f"EXTRA RULES FAIL: {sum(counts.values())} markers")
         sys.exit(1)
-    if not rules:
-        sys.exit(f"extra_rules: the report names no rule: the deck did not run")
     print("EXTRA RULES PASS: no marker")
 
 
