@@ -20,6 +20,9 @@ names no rule, on a marker without coordinates, and on a KLayout run that
 fails.
 
     extra_rules.py GDS TOPCELL WORK_DIR PROCESSES [NX NY]
+    extra_rules.py --recount GDS TOPCELL WORK_DIR NX NY
+
+--recount counts the reports of an earlier run again, with no KLayout run.
 """
 import concurrent.futures
 import os
@@ -38,30 +41,38 @@ EPS = 1e-6
 POINT = re.compile(r"(-?[\d.]+(?:e-?\d+)?),(-?[\d.]+(?:e-?\d+)?)")
 
 
-def cut_tiles(gds, topcell, work, nx, ny):
-    """Write one clipped GDS for each tile; return [(name, path, inner)]."""
+def read_top(gds, topcell):
     layout = db.Layout()
     layout.read(gds)
     top = layout.cell(topcell)
     if top is None:
         sys.exit(f"extra_rules: no cell {topcell} in {gds}")
+    return layout, top
+
+
+def tile_boxes(die, nx, ny):
+    """Return [(name, inner box)] of NX x NY tiles covering the die."""
+    return [(f"tile_{row}_{column}",
+             db.DBox(die.left + die.width() * column / nx, die.bottom + die.height() * row / ny,
+                     die.left + die.width() * (column + 1) / nx, die.bottom + die.height() * (row + 1) / ny))
+            for row in range(ny) for column in range(nx)]
+
+
+def cut_tiles(layout, top, work, nx, ny):
+    """Write one clipped GDS for each tile; return [(name, path, inner)]."""
     die = top.dbbox()
     tiles = []
-    for row in range(ny):
-        for column in range(nx):
-            inner = db.DBox(die.left + die.width() * column / nx, die.bottom + die.height() * row / ny,
-                            die.left + die.width() * (column + 1) / nx, die.bottom + die.height() * (row + 1) / ny)
-            window = inner.enlarged(HALO, HALO)
-            name = f"tile_{row}_{column}"
-            clip_index = layout.clip(top.cell_index(), window.to_itype(layout.dbu))
-            clip = layout.cell(clip_index)
-            clip.name = name
-            path = os.path.join(work, f"{name}.gds")
-            options = db.SaveLayoutOptions()
-            options.select_cell(clip_index)
-            layout.write(path, options)
-            layout.prune_cell(clip_index, -1)
-            tiles.append((name, path, inner))
+    for name, inner in tile_boxes(die, nx, ny):
+        window = inner.enlarged(HALO, HALO)
+        clip_index = layout.clip(top.cell_index(), window.to_itype(layout.dbu))
+        clip = layout.cell(clip_index)
+        clip.name = name
+        path = os.path.join(work, f"{name}.gds")
+        options = db.SaveLayoutOptions()
+        options.select_cell(clip_index)
+        layout.write(path, options)
+        layout.prune_cell(clip_index, -1)
+        tiles.append((name, path, inner))
     return die, tiles
 
 
@@ -100,6 +111,12 @@ def read_markers(report):
 
 
 def main():
+    if len(sys.argv) == 7 and sys.argv[1] == "--recount":
+        gds, topcell, work = sys.argv[2:5]
+        nx, ny = int(sys.argv[5]), int(sys.argv[6])
+        _, top = read_top(gds, topcell)
+        count(top.dbbox(), tile_boxes(top.dbbox(), nx, ny), os.path.abspath(work), time.time())
+        return
     if len(sys.argv) not in (5, 7):
         sys.exit(__doc__)
     gds, topcell, work, processes = sys.argv[1:5]
@@ -110,7 +127,8 @@ def main():
     os.makedirs(work, exist_ok=True)
     deck = os.path.join(os.environ["PDK_ROOT"], DECK)
     start = time.time()
-    die, tiles = cut_tiles(gds, topcell, work, nx, ny)
+    layout, top = read_top(gds, topcell)
+    die, tiles = cut_tiles(layout, top, work, nx, ny)
     print(f"extra_rules: die {die}, {nx} x {ny} tiles with a {HALO} um halo, "
           f"cut in {(time.time() - start) / 60:.1f} minutes")
 
@@ -125,10 +143,17 @@ def main():
     if failed:
         sys.exit(f"extra_rules: KLayout failed on {', '.join(sorted(failed))}; see their .out files in {work}")
 
+    count(die, [(name, inner) for name, _, inner in tiles], work, start)
+
+
+def count(die, tiles, work, start):
+    """Count the markers of each tile's report inside its inner box; exit 1
+    on any."""
     counts = {}
     outside = 0
+    reach = 0.0
     all_rules = None
-    for name, _, inner in tiles:
+    for name, inner in tiles:
         report = os.path.join(work, f"{name}.lyrdb")
         if not os.path.isfile(report):
             sys.exit(f"extra_rules: no report {report}")
@@ -136,22 +161,24 @@ def main():
         if not rules:
             sys.exit(f"extra_rules: the report of {name} names no rule: the deck did not run")
         all_rules = rules if all_rules is None else all_rules & rules
+        window = inner.enlarged(HALO, HALO)
+        # half-open inner boxes; the outer tiles reach to infinity
+        left = -inf if inner.left <= die.left + EPS else inner.left
+        right = inf if inner.right >= die.right - EPS else inner.right
+        bottom = -inf if inner.bottom <= die.bottom + EPS else inner.bottom
+        top = inf if inner.top >= die.top - EPS else inner.top
         for rule, centre in markers:
-            # half-open inner boxes; the outer tiles reach to infinity
-            left = -inf if inner.left <= die.left + EPS else inner.left
-            right = inf if inner.right >= die.right - EPS else inner.right
-            bottom = -inf if inner.bottom <= die.bottom + EPS else inner.bottom
-            top = inf if inner.top >= die.top - EPS else inner.top
-            inside = left <= centre.x < right and bottom <= centre.y < top
-            if inside:
+            if left <= centre.x < right and bottom <= centre.y < top:
                 counts[rule] = counts.get(rule, 0) + 1
             else:
                 outside += 1
-    print(f"extra_rules: {len(all_rules)} rules in every tile's report; {outside} markers of the "
-          f"halos (the clip's own or counted in the neighbouring tile), not counted")
+                reach = max(reach, min(centre.x - window.left, window.right - centre.x,
+                                       centre.y - window.bottom, window.top - centre.y))
+    print(f"extra_rules: {len(all_rules)} rules in every tile's report; {outside} markers in the "
+          f"halos, the farthest {reach:.2f} um inside its window's edge, not counted")
     print(f"extra_rules: {(time.time() - start) / 60:.1f} minutes in all")
-    for rule, count in sorted(counts.items()):
-        print(f"extra_rules: {rule} {count} markers")
+    for rule, number in sorted(counts.items()):
+        print(f"extra_rules: {rule} {number} markers")
     if counts:
         print(f"EXTRA RULES FAIL: {sum(counts.values())} markers")
         sys.exit(1)
