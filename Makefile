@@ -270,8 +270,8 @@ seam-drc: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	$(PYTHON_EXE) flow/seam_drc.py $(LAYOUT)/final.gds $(LAYOUT)/final.def $(LAYOUT)/seam_drc
 
 # the kit's extra rules (its maximal deck, unchanged) on 6 x 4 tiles of the
-# final GDS, $(THREADS) at once, where make drc-full's flat run of the same
-# deck's front-end part does not end within its time-out
+# final GDS, $(THREADS) at once, with the SRAMs' own shapes, which the
+# sign-off command's drc check reads as black boxes
 .PHONY: extra-rules extra-rules-fails
 extra-rules: $(LAYOUT)/final.gds
 	rm -rf $(LAYOUT)/extra_rules

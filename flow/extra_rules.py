@@ -1,10 +1,11 @@
 """The kit's extra DRC rules on a GDS, run tile by tile in parallel.
 
 The sign-off command runs the kit's extra rules (the kit's maximal deck) in
-flat mode, one KLayout process for the front-end part; on this block's
-layout that part has not ended within the command's time-out. This script
-runs the same deck of the kit, unchanged and whole (front-end, back-end and
-latch-up rules), in flat mode on tiles of the layout, several at once:
+flat mode, one KLayout process for the front-end part, which took 205
+minutes on this block's layout, and reads the kit's SRAMs as black boxes.
+This script runs the same deck of the kit, unchanged and whole (front-end,
+back-end and latch-up rules), in flat mode on tiles of the layout, several
+at once, with the SRAMs' own shapes:
 
 - the die is cut into NX x NY inner boxes that cover it without overlap;
 - each tile is the GDS clipped hierarchically (the macros' and cells' own
