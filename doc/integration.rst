@@ -183,6 +183,14 @@ minimums below (record of run 12); the kit's own runner gave the same two on
 run 11's GDS. Every fill box sits on the kit's 5 nm grid, which run 12's
 main deck checks (record of run 12).
 
+The kit's extra rules (its maximal deck) find no marker on this layout: the
+sign-off command's drc check with the extra and density rules (``make
+drc-full``) left only TM1.c and TM2.c, reading the SRAMs as black boxes, and
+the project's own run of the same extra rules on 6 x 4 tiles of the GDS
+(``make extra-rules``), which reads the SRAMs' own shapes, found none (record
+of run 13). The chip's own DRC, which reads the block in place, judges the
+rules across its edge.
+
 The database, the DEF, the SPEF views and the sign-off's parasitics hold no
 fill, so the timing figures and views leave out the coupling of the metal
 fill, which stands at least 0.45 um from every wire. TopMetal1 and TopMetal2

@@ -18,7 +18,9 @@ of two abutted staging SRAMs), so it has no verdict. Run 12 is release 1.1:
 the fill on the 5 nm grid and 20 um between the staging SRAMs of lines 1 and
 2, built from a clean checkout and judged by the whole sign-off run with
 ``--record`` and the kit's main deck. Slacks of runs 10 to 12 are the
-sign-off command's.
+sign-off command's. Run 13 judged run 12's layout with the kit's extra rules
+twice, by ``make drc-full`` and by ``make extra-rules`` on tiles; it built
+nothing and has no row.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
