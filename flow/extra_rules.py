@@ -10,11 +10,13 @@ at once, with the SRAMs' own shapes:
 - the die is cut into NX x NY inner boxes that cover it without overlap;
 - each tile is the GDS clipped hierarchically (the macros' and cells' own
   shapes kept) to its inner box enlarged by HALO on every side, HALO being
-  larger than the longest reach of any rule in the deck (20 um, LU.a);
+  larger than the longest reach of any rule in the deck on layers this block
+  draws (Slt.c, a metal width of 30 um; LU.a, 20 um); the pad, passivation,
+  MIM and LBE rules reach up to 150 um, on layers the block does not draw;
 - a marker counts for the tile whose inner box holds the centre of its
   bounding box, so each real marker counts once, while the clip's own
-  markers (shapes cut at the window's edge, within 20 um of it) lie outside
-  the inner box and are counted apart, not as markers.
+  markers (shapes cut at the window's edge, near it) lie outside the inner
+  box and are counted apart, not as markers.
 
 It fails on any counted marker, on a tile without a report or whose report
 names no rule, on a marker without coordinates, and on a KLayout run that
