@@ -15,10 +15,11 @@ layout of release 1.1; nothing was rebuilt.
 ``make drc-full`` with a patience of 8
 --------------------------------------
 
-``make drc-full THREADS=8 SIGNOFF_THREADS=6`` started at 22:35, alone on the
-machine; ``make extra-rules`` (below) ran beside it from 22:59 to 01:21,
-and continuous integration from 01:30 to 02:13. Its steps began at 22:51 and ended as below (markers
-read from each step's report file in the run's drc folder):
+``make drc-full THREADS=8 SIGNOFF_THREADS=6`` started at 22:35;
+``make extra-rules`` (below) ran beside it from 22:59 to 01:21, and
+continuous integration from 01:30 to 02:13. Its steps began at 22:51 and
+ended as below (markers read from each step's report file in the run's drc
+folder):
 
 =================================== ========== ========================================
 Step                                Ended      Markers
@@ -31,7 +32,7 @@ extra rules, part 2                 23:47      none
 front end                           00:10      none
 main deck, back end (tiled)         00:21      none
 extra rules, part 4                 00:45      none
-extra rules, part 5 (88 rules)      00:57      none
+extra rules, part 5 (back end)      00:57      none
 extra rules, part 3                 01:18      none
 extra rules, part 0 (front end)     02:16      none
 =================================== ========== ========================================
