@@ -10,12 +10,18 @@ BENCH_RUNS    := workload oversubscribed gates packets65 replay_request common_l
 
 # the sign-off command takes at most 12 runs, so the last two of BENCH_RUNS
 # run here as well, beside random start states that once failed; each entry
-# is run:argument,argument
+# is run:argument,argument or run:argument,argument:FIGURE=LEAST, which also
+# fails the case when the run's FIGURE line is missing or below LEAST
 BENCH_STARTS  := unleaved:+verilator+seed+1 \
                  axi_errors:+verilator+seed+1 \
                  oversubscribed:+verilator+rand+reset+2,+verilator+seed+11 \
                  oversubscribed:+verilator+rand+reset+2,+verilator+seed+41 \
-                 oversubscribed:+verilator+rand+reset+2,+verilator+seed+54
+                 oversubscribed:+verilator+rand+reset+2,+verilator+seed+54 \
+                 oversubscribed:+verilator+rand+reset+2,+verilator+seed+21 \
+                 oversubscribed:+verilator+rand+reset+2,+verilator+seed+62 \
+                 oversubscribed:+verilator+rand+reset+2,+verilator+seed+70 \
+                 workload:+verilator+rand+reset+2,+verilator+seed+47:sym_words_per_kcycle=1000 \
+                 workload:+verilator+rand+reset+2,+verilator+seed+99:sym_words_per_kcycle=1000
 BENCH_PERIOD  := 9.435
 BENCH_THREADS ?= 4
 
@@ -50,8 +56,9 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) rtl/files.f tb/bench.mk
 
 # A run passes when its last line of its own is BENCH PASS, with no failure,
 # assertion or crash. Verilator's closing report lines start with "- ".
-# $(call bench_case,LABEL,ARGUMENTS) runs one case in the shell variables
-# named and sets failed=1 when it does not pass.
+# $(call bench_case,LABEL,ARGUMENTS,GOAL) runs one case in the shell variables
+# named and sets failed=1 when it does not pass; GOAL, when not empty, is a
+# shell word FIGURE=LEAST that the run's FIGURE line must reach.
 define bench_case
 log=$(BENCH_BUILD)/$(1).log; \
 start=$$(date +%s%N); \
@@ -64,6 +71,11 @@ if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
 else \
   verdict=FAIL; failed=1; \
 fi; \
+goal=$(3); \
+if [ -n "$$goal" ]; then \
+  got=$$(sed -n "s/^FIGURE $${goal%%=*} \(-\{0,1\}[0-9]\{1,\}\)$$/\1/p" $$log | tail -n 1); \
+  if [ -z "$$got" ] || [ "$$got" -lt "$${goal#*=}" ]; then verdict=FAIL; failed=1; fi; \
+fi; \
 printf '%-16s %-5s %6d ms  %s\n' $(1) $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"
 endef
 
@@ -71,9 +83,11 @@ endef
 define bench_starts
 for entry in $(BENCH_STARTS); do \
   run=$${entry%%:*}; \
-  arguments="+test=$$run $$(echo $${entry#*:} | tr ',' ' ')"; \
-  label=$$(echo $$entry | sed 's/+verilator+//g; s/[^a-z0-9]\{1,\}/_/g'); \
-  $(call bench_case,$$label,$$arguments); \
+  rest=$${entry#*:}; \
+  case "$$rest" in *:*) figure_goal=$${rest#*:}; rest=$${rest%%:*};; *) figure_goal="";; esac; \
+  arguments="+test=$$run $$(echo $$rest | tr ',' ' ')"; \
+  label=$$(echo $$run:$$rest | sed 's/+verilator+//g; s/[^a-z0-9]\{1,\}/_/g'); \
+  $(call bench_case,$$label,$$arguments,"$$figure_goal"); \
 done
 endef
 
