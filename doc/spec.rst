@@ -29,7 +29,9 @@ domain. Every crossing uses ``sync_bit``, a handshake built on it, or
 ``cdc_fifo`` (Gray-coded pointers, two-flop synchronizers).
 
 A symbol period is 2208 ``clk_sym`` cycles (211.968 MHz / 2 / 48 kHz). The block
-does not count this itself. It follows ``rx_sym_start``. One 64-bit word per
+follows ``rx_sym_start`` and generates no symbol timing of its own. It counts
+the cycles between two ``rx_sym_start`` pulses only to expect the next one,
+which admission uses (see "Admission before a symbol"). One 64-bit word per
 ``clk_sym`` cycle is 6.783 Gb/s.
 
 Units
@@ -75,18 +77,89 @@ cannot take a packet of the maximum size. The line can take one when the free
 space of its new-DTU ring, less the words held in its framer input buffer and
 packer and the padding still to be written, is at least 200 words (1522 bytes
 and the two-byte trailer in 191 words, plus DTU headers), or up to 205 words
-for DTUs shorter than 26 words, which need more headers. Ring words are taken
-one at a time as they are written (the header's word when the DTU opens), not
-reserved for a whole DTU, so an admitted packet never waits for room that
-only a later symbol frees. Every word of a dropped packet is discarded, through
-its last word. A packet longer than 1522 bytes is cut there: the rest of its
-words are discarded and the framer closes it as aborted.
+for DTUs shorter than 26 words, which need more headers. Between two symbols
+of the line the words that its next symbol reads first count as free space as
+well, under the rule of "Admission before a symbol". Ring words are taken one
+at a time as they are written (the header's word when the DTU opens), not
+reserved for a whole DTU. A packet longer than 1522 bytes is cut there: the
+rest of its words are discarded and the framer closes it as aborted.
+
+Every word of a dropped packet is discarded at the head of the ingress FIFO,
+up to two a cycle, through its last word. The block cannot make the switch
+send those words sooner, so a dropped packet leaves the West stream at the
+rate that the switch gives its line, and no word of that line reaches the
+framer until it has passed. A line offered *r* words per cycle is without
+input for *P* / *r* cycles while a packet of *P* words is dropped: 695 cycles
+for a 191-word packet at *r* = 0.275, which is a line of 552 words a symbol
+offered 1.1 times that, or 0.31 of a symbol period.
 
 The switch may interleave lines word by word. A line whose input buffer is full
 holds the head of the FIFO, which stops ingress for every line. Sustained full
 rate therefore needs the switch to interleave lines, so that no line receives
 more than 3/8 word per cycle for long (see "Write budget"). This is an interface rule
 (doc/interface.rst) and a known limit (doc/design_review.rst).
+
+Admission before a symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of a period a line that is offered more than its rate holds a full
+ring, because its lane reads nothing between its symbols. Its next symbol is
+about to free up to 552 words, but a packet that arrives then finds less than
+200 words of room. Were it dropped, the line would have no input for up to
+695 cycles of that symbol. That period would then bring 607 - 191 = 416 words
+against the 552 that the lane sends, and the following symbol would start
+with about 430 words in the ring, of which only whole DTUs can be sent. With
+256-word DTUs its last DTU is then whole too late, and the lane sends idle
+words at the end of that symbol.
+
+Between two symbols of a line (the mapper has no word left to send in the
+current one), the line therefore also takes a packet when both of these hold:
+
+- The free space, counted as above, plus *N* is at least 200 words, where *N*
+  is the number of words that the line's next symbol reads from whole DTUs of
+  the new-DTU ring: the smaller of the whole unsent words in that ring and the
+  words of the next symbol. *N* is 0 when the next period has no symbol for
+  the line, while a replay is waiting or in progress (replay words are read
+  first and free no ring word), and while a symbol is being sent.
+- The words that the packet can bring before that symbol's reads begin fit in
+  the free space now. The block takes the length of the last period, counted
+  from ``rx_sym_start`` to ``rx_sym_start``, as the time of the next start,
+  and a line receives at most 3/8 word per cycle (see "Write budget"). With
+  *t* cycles to the expected start, the free space *F* must satisfy 8 *F* >=
+  3 *t*. Before the first whole period after a reset, and once the expected
+  start has passed, *t* is taken as unknown and no packet is admitted on *N*.
+
+From the first read slot after ``rx_sym_start`` on, the mapper reads one word
+of the new-DTU ring in every read slot, half a word per cycle, and the framer
+writes at most one word in every write slot, which is no faster. The room of
+the *N* words therefore appears at least as fast as the packet can be written.
+An admitted packet waits for ring room in two cases: when ``rx_sym_start``
+comes later than expected, for at most that delay, and when a replay becomes
+whole in the replay ring between the decision and the start, since the mapper
+sends it first. The second can hold the packet's words, and with them the
+ingress FIFO head, for up to 512 cycles (a 256-word replay). It is a known
+limit (design review, case F4).
+
+A packet is dropped between symbols only when *H* > 567 + *N*, where *H* is the
+ring's words counted as above, or when 8 *F* < 3 *t*. Take a next symbol of
+*W* words. If *N* < *W*, *N* is all the whole unsent words of the ring, and
+*H* - *N* is the open DTU (at most 255 words), the input buffer and packer (at
+most 19) and the read words not yet freed (a few), far less than 567. In the
+first case *N* is therefore *W*: the ring already holds whole DTUs for every
+word of the next symbol, and that symbol sends no idle word however long the
+dropped packet lasts.
+
+A lane can still send idle words in three cases. In the second case above the
+start is more than 8 *F* / 3 cycles away, and a dropped packet that lasts
+longer than that leaves the line without input in the first cycles of the
+symbol. A packet dropped while a symbol is being sent (*N* is 0 then) leaves
+the line without input for up to 695 cycles. The framer then pads its open
+DTU (see "Symbol plan and mapper") under the room rule of a close, so the rest
+of that symbol and the next one depend on the line's input after the drop.
+And a symbol of more than 567 words cannot be held whole in the ring under the
+admission limit, so its last DTUs must be written while it is sent (lane 3 of
+the testbench's workload run, 708 words a symbol, sent idle words at two of 99
+random starts, see the verification document, "Start states").
 
 Framing
 ~~~~~~~
