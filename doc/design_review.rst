@@ -137,3 +137,49 @@ E11  low      The replay rate depends on the memory's      Stated in the specifi
 The slot arithmetic (1104 write slots a period, 3/8 and 1/8 word per cycle
 under the refused-three rule, 828 and 276 words a period), the figures of the
 readback-first case and the admission reserve were worked through and hold.
+
+Fourth review
+-------------
+
+The admission before a symbol (specification, "Admission before a symbol")
+was reviewed before the RTL was committed, working from the requirements and
+the changed sections alone, with the RTL read only to see whether a case can
+happen. The cases F1 to F7 came out of it, and the specification and the RTL
+were changed for F1, F2, F4, F5, F6 and F7 before the commit.
+
+==== ======== ============================================ ============================================ ================================
+ID   Severity Failing case                                 Outcome                                      Covered by
+==== ======== ============================================ ============================================ ================================
+F1   medium   rx_sym_start late, early or missing. A       Early pulses fixed in the RTL: a start is    none (the bench's pulses are
+              packet admitted on a period's length waits   expected only after two periods of one       regular)
+              for ring room, and holds the ingress head    length. A late or missing pulse is a stated
+              for every line, until the start comes: about limit, with the interface rule of one pulse
+              2150 cycles when one pulse is missing.       every 2208 cycles.
+F2   low      8F >= 3t leaves out a burst of one input     Fixed in the specification and the RTL: the  none
+              buffer above 3/8 word per cycle, which then  free space is counted 16 words short.
+              waits in the buffer and holds the head for
+              40 to 50 cycles.
+F3   medium   An allocation word between the decision and  Stated limit: the rule is judged for the     none
+              the start can make the next symbol shorter   allocation in force at the decision.
+              than the counted reads, and a packet then
+              waits for the line's next symbol with the
+              head held.
+F4   high     A replay marked, picked or read back after   Fixed in the RTL: N is 0 while any replay of bench ``workload`` (NACKs at 40
+              or around the decision is sent first. Seven  the line is under way (marked, picked or on  per mille), not aimed at it
+              NACKed 64-word DTUs can take 896 cycles and  its way to the lane). An acknowledgement
+              hold the head, not the 512 cycles first      after the decision remains, a stated limit.
+              stated.
+F5   medium   The guarantee leaves out the cases where N   Fixed in the specification: both are in its  none
+              is 0 between symbols, a replay under way or  list of cases where a lane can still idle.
+              no expected start, in which a drop can still
+              cost idle words.
+F6   medium   A line disabled or put in low power at the   Fixed in the specification: that period's    none (the RTL was read)
+              next start: whether the counted reads come   symbol is still sent, because the mapper's
+              is not stated.                               words keep the gate open, and the packet is
+                                                           cut at the boundary.
+F7   low      Stale figures: the ring can now fill beyond  Fixed in the specification.                  none
+              567 words before a symbol, the limit is 562
+              for DTUs under 26 words, a closed DTU with
+              its header pending was left out, and the
+              idle figure did not name its RTL.
+==== ======== ============================================ ============================================ ================================

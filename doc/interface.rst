@@ -82,6 +82,11 @@ Port                     Dir   Width  Function
 
 An allocation word takes effect for DTUs opened after it and symbols that start
 after it. Ack words may arrive in any cycle, at most one per cycle.
+``rx_sym_start`` comes every 2208 ``clk_sym`` cycles, in periods without a
+downstream symbol too. A pulse that comes late, or not at all, after two
+periods of one length can hold a packet admitted before a symbol, and with it
+the West port for every line, until it comes (specification, "Admission
+before a symbol").
 
 East: symbol lanes (clk_sym)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

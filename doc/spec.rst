@@ -30,8 +30,9 @@ domain. Every crossing uses ``sync_bit``, a handshake built on it, or
 
 A symbol period is 2208 ``clk_sym`` cycles (211.968 MHz / 2 / 48 kHz). The block
 follows ``rx_sym_start`` and generates no symbol timing of its own. It counts
-the cycles between two ``rx_sym_start`` pulses only to expect the next one,
-which admission uses (see "Admission before a symbol"). One 64-bit word per
+the cycles between two ``rx_sym_start`` pulses (up to 4094, a longer period
+counts as unknown, and ``rst_sym_n`` clears the count) only to expect the next
+one, which admission uses (see "Admission before a symbol"). One 64-bit word per
 ``clk_sym`` cycle is 6.783 Gb/s.
 
 Units
@@ -119,47 +120,69 @@ current one), the line therefore also takes a packet when both of these hold:
   is the number of words that the line's next symbol reads from whole DTUs of
   the new-DTU ring: the smaller of the whole unsent words in that ring and the
   words of the next symbol. *N* is 0 when the next period has no symbol for
-  the line, while a replay is waiting or in progress (replay words are read
-  first and free no ring word), and while a symbol is being sent.
+  the line, and while any replay of the line is under way (a DTU marked for
+  resend, picked, read back, whole in the replay ring or being sent), because
+  replays are sent first and free no word of the new-DTU ring.
 - The words that the packet can bring before that symbol's reads begin fit in
-  the free space now. The block takes the length of the last period, counted
-  from ``rx_sym_start`` to ``rx_sym_start``, as the time of the next start,
-  and a line receives at most 3/8 word per cycle (see "Write budget"). With
-  *t* cycles to the expected start, the free space *F* must satisfy 8 *F* >=
-  3 *t*. Before the first whole period after a reset, and once the expected
-  start has passed, *t* is taken as unknown and no packet is admitted on *N*.
+  the free space now. A line receives at most 3/8 word per cycle beyond what
+  its 16-word input buffer covers (see "Write budget"). With *t* cycles to the
+  expected start, the free space *F* must satisfy 8 (*F* - 16) >= 3 *t*. The
+  block expects the next start one period after the last, once the last two
+  periods, counted in ``clk_sym`` cycles from ``rx_sym_start`` to
+  ``rx_sym_start``, were of one length. Until then (after ``rst_sym_n``,
+  from the third pulse on), after a period of another length, and once the
+  expected start has passed, no packet is admitted on *N*.
 
 From the first read slot after ``rx_sym_start`` on, the mapper reads one word
 of the new-DTU ring in every read slot, half a word per cycle, and the framer
 writes at most one word in every write slot, which is no faster. The room of
 the *N* words therefore appears at least as fast as the packet can be written.
-An admitted packet waits for ring room in two cases: when ``rx_sym_start``
-comes later than expected, for at most that delay, and when a replay becomes
-whole in the replay ring between the decision and the start, since the mapper
-sends it first. The second can hold the packet's words, and with them the
-ingress FIFO head, for up to 512 cycles (a 256-word replay). It is a known
-limit (design review, case F4).
+An admitted packet waits for ring room, and while it waits its line's full
+input buffer holds the ingress FIFO head and stops every line, in these
+cases, which are known limits (design review, cases F1, F3, F4 and F6):
 
-A packet is dropped between symbols only when *H* > 567 + *N*, where *H* is the
-ring's words counted as above, or when 8 *F* < 3 *t*. Take a next symbol of
-*W* words. If *N* < *W*, *N* is all the whole unsent words of the ring, and
-*H* - *N* is the open DTU (at most 255 words), the input buffer and packer (at
-most 19) and the read words not yet freed (a few), far less than 567. In the
-first case *N* is therefore *W*: the ring already holds whole DTUs for every
-word of the next symbol, and that symbol sends no idle word however long the
-dropped packet lasts.
+- ``rx_sym_start`` comes later than one period after the last, or not at all.
+  The wait lasts until it comes. The interface rule is that the pulses come
+  every 2208 cycles, in periods without a downstream symbol too.
+- An acknowledgement marks a DTU of the line for resend after the decision.
+  The replay is sent first, and the wait lasts until the counted words are
+  read, in the line's next symbol at the latest.
+- An allocation word between the decision and the start makes the next
+  symbol shorter than the counted reads. The counted words are then read in
+  the line's next symbol. The rule is judged for the allocation in force at
+  the decision.
+- The line is disabled or put in low power at that start. The symbol of that
+  period is still sent, since the gate stays open while the mapper has words
+  to send, and the packet is cut at the boundary as the specification says
+  ("Disable and low power").
 
-A lane can still send idle words in three cases. In the second case above the
-start is more than 8 *F* / 3 cycles away, and a dropped packet that lasts
-longer than that leaves the line without input in the first cycles of the
-symbol. A packet dropped while a symbol is being sent (*N* is 0 then) leaves
-the line without input for up to 695 cycles. The framer then pads its open
-DTU (see "Symbol plan and mapper") under the room rule of a close, so the rest
-of that symbol and the next one depend on the line's input after the drop.
-And a symbol of more than 567 words cannot be held whole in the ring under the
-admission limit, so its last DTUs must be written while it is sent (lane 3 of
-the testbench's workload run, 708 words a symbol, sent idle words at two of 99
-random starts, see the verification document, "Start states").
+A packet is dropped between symbols only when *H* > 567 + *N* (562 + *N* for
+DTUs shorter than 26 words), where *H* is the ring's words counted as above,
+or when the second condition fails. Take a next symbol of *W* words, with no
+replay under way and the start expected. If *N* < *W*, *N* is all the whole
+unsent words of the new-DTU ring, and *H* - *N* is the open DTU (at most 255
+words), a closed DTU whose header is still to be written (at most 256), the
+input buffer and packer (at most 19) and read words not yet freed (a few). In
+the first case *N* is therefore *W*: the ring already holds whole DTUs for
+every word of the next symbol, and that symbol sends no idle word however long
+the dropped packet lasts.
+
+A lane can still send idle words in these cases:
+
+- The start is more than 8 (*F* - 16) / 3 cycles away, at most 488 cycles
+  for *F* below 200, and the dropped packet lasts longer than that.
+- *N* is 0 because a replay is under way or the start is not expected (the
+  first periods after ``rst_sym_n``, a period of another length), and the
+  packet is dropped on the room rule alone.
+- A packet is dropped while a symbol is being sent (*N* is 0 then), which
+  leaves the line without input for up to 695 cycles. The framer then pads its
+  open DTU (see "Symbol plan and mapper") under the room rule of a close, so
+  the rest of that symbol and the next one depend on the line's input after
+  the drop.
+- A symbol of more words than the ring holds whole at its start must have its
+  last DTUs written while it is sent, and a drop during it can leave them late
+  (lane 3 of the testbench's workload run, 708 words a symbol, see the
+  verification document, "Start states").
 
 Framing
 ~~~~~~~
@@ -264,7 +287,9 @@ sent 41 idle words in one period of that run).
 With the framer first, a line's framer writes at least 3/8 word per cycle
 whatever its readback does. A line that receives at most 3/8 word per
 cycle therefore never fills its input buffer because of a replay, and never
-holds the ingress head for that reason. The framer's floor counts written
+holds the ingress head for that reason, apart from a packet admitted before
+a symbol when an acknowledgement asks for a replay after the decision (see
+"Admission before a symbol"). The framer's floor counts written
 words, and every input word costs a little more than one: a header in each DTU
 of L words (L / (L - 1)), and a two-byte trailer for each packet. For DTUs of
 256 words and packets of 1522 bytes the factor is 1.005, for DTUs of 16 words
