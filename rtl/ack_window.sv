@@ -34,7 +34,8 @@ module ack_window
   input  logic                        sent_replay,
   input  logic                        up_event,
 
-  output logic [15:0]                 cnt_expired
+  output logic [15:0]                 cnt_expired,
+  output logic                        replay_wait
 );
 
   localparam int SPAN = 2 * ACK_WINDOW;
@@ -53,6 +54,15 @@ module ack_window
   logic                 empty;
 
   assign full  = (win_count == FULL);
+
+  // a replay is marked, picked or on its way to the lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_wait <= 1'b0;
+    end else begin
+      replay_wait <= |(resend | pending);
+    end
+  end
   assign empty = (win_count == '0);
 
   function automatic logic [SLOT_BITS-1:0] slot_inc(input logic [SLOT_BITS-1:0] slot);

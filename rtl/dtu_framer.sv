@@ -22,9 +22,11 @@ module dtu_framer
   // symbol plan
   input  logic [8:0]       dtu_words,
   input  logic [23:0]      sym_count,
+  input  logic [11:0]      start_due,
   input  logic             close_req,
   input  logic [10:0]      close_room,
   input  logic             lane_short,
+  input  logic [10:0]      next_room,
   output logic             open_dtu,
 
   // staging writes
@@ -709,6 +711,16 @@ module dtu_framer
   assign short_half = 8'((9'd26 - dtu_words) >> 1);
   assign room_limit = (dtu_words < 9'd26) ? 11'(ROOM_LIMIT) - {3'd0, short_half} : 11'(ROOM_LIMIT);
 
+  // room before the next symbol: the words a packet can bring before the
+  // expected start, a burst of one input buffer and then 3/8 word per cycle,
+  // must fit now, and that symbol's first reads free the rest
+  logic [11:0] room_now;
+  logic        next_admit;
+  assign room_now = (held_words + pad_reserved + 11'(FRAMER_BUFFER_WORDS) >= 11'(NEW_RING_WORDS - 1)) ? 12'd0
+                  : 12'(11'(NEW_RING_WORDS - 1) - held_words - pad_reserved - 11'(FRAMER_BUFFER_WORDS));
+  assign next_admit = (next_room != 11'd0) && (held_words + pad_reserved <= room_limit + next_room)
+                      && ({room_now, 3'b000} >= 15'(start_due) * 15'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_room <= 1'b0;
@@ -717,10 +729,15 @@ module dtu_framer
       line_room <= 1'b0;
       pad_room <= 1'b0;
     end else begin
-      line_room <= (held_words + pad_reserved <= room_limit);
+      line_room <= (held_words + pad_reserved <= room_limit) || next_admit;
       pad_room <= (held_words + pad_words <= room_limit);
     end
   end
+
+  // a packet is refused only when neither the ring nor the first reads of
+  // the next symbol give it room
+  a_room_before_symbol: assert property (@(posedge clk) disable iff (!rst_n || flush)
+    next_admit |=> line_room);
 
   // the ingress never sends an abort together with words
   assert property (@(posedge clk) !(ing_abort && (ing_wr != 2'b00)));

@@ -122,6 +122,7 @@ module dtu_tx
   logic [LINES-1:0]             down_next;
   logic [LINES-1:0][10:0]       sym_words;
   logic [LINES-1:0][10:0]       next_words;
+  logic [11:0]                  start_due;
   logic [LINES-1:0][8:0]        dtu_words;
   logic [23:0]                  sym_count;
 
@@ -234,7 +235,7 @@ module dtu_tx
     .clk(clk_sym), .rst_n(sym_rst_n),
     .rx_alloc_valid, .rx_alloc_line, .rx_alloc_data_words, .rx_alloc_rmc_words, .rx_alloc_dtu_words,
     .rx_sym_start, .rx_sym_rmc, .rx_sym_down, .rx_tdd_up,
-    .sym_begin, .up_start, .down_now, .down_next, .sym_words, .next_words, .dtu_words, .sym_count
+    .sym_begin, .up_start, .down_now, .down_next, .sym_words, .next_words, .dtu_words, .sym_count, .start_due
   );
 
   ingress u_ingress (
@@ -294,7 +295,7 @@ module dtu_tx
     .clk(line_clk[0]), .rst_n(sym_rst_n), .flush(line_flush[0]),
     .ing_wr(ing_wr[0]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[0]), .ing_stop(ing_stop[0]), .ing_discard(ing_discard[0]),
     .line_space(line_space[0]), .line_room(line_room[0]), .line_busy(line_busy[0]),
-    .sym_begin(sym_begin & gate_en[0]), .sym_words(sym_words[0]), .next_words(next_words[0]),
+    .sym_begin(sym_begin & gate_en[0]), .sym_words(sym_words[0]), .next_words(next_words[0]), .start_due,
     .dtu_words(dtu_words[0]), .sym_count, .up_event(up_event[0]),
     .dec_valid(dec_valid[0]), .dec_ack, .dec_nack,
     .head_sid(head_sid[0]), .head_slot(head_slot[0]), .win_count(win_count[0]),
@@ -317,7 +318,7 @@ module dtu_tx
     .clk(line_clk[1]), .rst_n(sym_rst_n), .flush(line_flush[1]),
     .ing_wr(ing_wr[1]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[1]), .ing_stop(ing_stop[1]), .ing_discard(ing_discard[1]),
     .line_space(line_space[1]), .line_room(line_room[1]), .line_busy(line_busy[1]),
-    .sym_begin(sym_begin & gate_en[1]), .sym_words(sym_words[1]), .next_words(next_words[1]),
+    .sym_begin(sym_begin & gate_en[1]), .sym_words(sym_words[1]), .next_words(next_words[1]), .start_due,
     .dtu_words(dtu_words[1]), .sym_count, .up_event(up_event[1]),
     .dec_valid(dec_valid[1]), .dec_ack, .dec_nack,
     .head_sid(head_sid[1]), .head_slot(head_slot[1]), .win_count(win_count[1]),
@@ -340,7 +341,7 @@ module dtu_tx
     .clk(line_clk[2]), .rst_n(sym_rst_n), .flush(line_flush[2]),
     .ing_wr(ing_wr[2]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[2]), .ing_stop(ing_stop[2]), .ing_discard(ing_discard[2]),
     .line_space(line_space[2]), .line_room(line_room[2]), .line_busy(line_busy[2]),
-    .sym_begin(sym_begin & gate_en[2]), .sym_words(sym_words[2]), .next_words(next_words[2]),
+    .sym_begin(sym_begin & gate_en[2]), .sym_words(sym_words[2]), .next_words(next_words[2]), .start_due,
     .dtu_words(dtu_words[2]), .sym_count, .up_event(up_event[2]),
     .dec_valid(dec_valid[2]), .dec_ack, .dec_nack,
     .head_sid(head_sid[2]), .head_slot(head_slot[2]), .win_count(win_count[2]),
@@ -363,7 +364,7 @@ module dtu_tx
     .clk(line_clk[3]), .rst_n(sym_rst_n), .flush(line_flush[3]),
     .ing_wr(ing_wr[3]), .ing_data, .ing_bytes, .ing_last, .ing_abort(ing_abort[3]), .ing_stop(ing_stop[3]), .ing_discard(ing_discard[3]),
     .line_space(line_space[3]), .line_room(line_room[3]), .line_busy(line_busy[3]),
-    .sym_begin(sym_begin & gate_en[3]), .sym_words(sym_words[3]), .next_words(next_words[3]),
+    .sym_begin(sym_begin & gate_en[3]), .sym_words(sym_words[3]), .next_words(next_words[3]), .start_due,
     .dtu_words(dtu_words[3]), .sym_count, .up_event(up_event[3]),
     .dec_valid(dec_valid[3]), .dec_ack, .dec_nack,
     .head_sid(head_sid[3]), .head_slot(head_slot[3]), .win_count(win_count[3]),

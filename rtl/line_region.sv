@@ -26,6 +26,7 @@ module line_region
   input  logic                        sym_begin,
   input  logic [10:0]                 sym_words,
   input  logic [10:0]                 next_words,
+  input  logic [11:0]                 start_due,
   input  logic [8:0]                  dtu_words,
   input  logic [23:0]                 sym_count,
   input  logic                        up_event,
@@ -97,6 +98,8 @@ module line_region
   logic        close_req;
   logic        lane_short;
   logic [10:0] close_room;
+  logic [10:0] next_room;
+  logic        replay_wait;
   logic        framer_busy;
 
   // mapper reads
@@ -125,7 +128,7 @@ module line_region
     .clk, .rst_n, .flush,
     .ing_wr, .ing_data, .ing_bytes, .ing_last, .ing_abort, .ing_stop, .ing_discard,
     .line_space, .line_room, .framer_busy,
-    .dtu_words, .sym_count, .close_req, .close_room, .lane_short, .open_dtu,
+    .dtu_words, .sym_count, .start_due, .close_req, .close_room, .lane_short, .next_room, .open_dtu,
     .fw_req, .fw_addr, .fw_data, .fw_grant, .new_rd_ptr,
     .new_done, .new_done_words, .alloc_valid, .alloc_sid,
     .desc_req, .desc_sid, .desc_len, .desc_ack,
@@ -147,7 +150,7 @@ module line_region
     .rd_slot, .rd_req, .rd_addr, .rd_data_valid, .rd_data,
     .new_done, .new_done_words, .replay_done, .replay_done_words,
     .new_rd_ptr, .replay_rd_ptr,
-    .open_dtu, .close_req, .close_room, .lane_short,
+    .open_dtu, .close_req, .close_room, .lane_short, .next_room, .replay_wait,
     .sent_valid, .sent_sid, .sent_replay,
     .sym_valid, .sym_start, .sym_idle, .sym_data, .mapper_busy
   );
@@ -162,7 +165,7 @@ module line_region
     .wr_done_valid, .wr_done_sid,
     .sent_valid, .sent_sid, .sent_replay,
     .up_event,
-    .cnt_expired
+    .cnt_expired, .replay_wait
   );
 
 endmodule

@@ -30,6 +30,8 @@ module sym_mapper
   output logic        close_req,
   output logic [10:0] close_room,
   output logic        lane_short,
+  output logic [10:0] next_room,
+  input  logic        replay_wait,
 
   // dtu start events
   output logic        sent_valid,
@@ -264,6 +266,19 @@ module sym_mapper
                    && (queued_words < 12'(sym_words) + 12'(next_words));
       close_room <= new_read_words;
       lane_short <= !sym_begin && (queued_words < 12'(words_left) + 12'(next_words));
+    end
+  end
+
+  // new-ring words that the next symbol reads first, between symbols and
+  // with no replay under way, since replays go first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_room <= '0;
+    end else if (flush || sym_begin || (words_left != 11'd0) || replay_wait || (replay_avail != 9'd0)
+                 || (dtu_active && dtu_replay)) begin
+      next_room <= '0;
+    end else begin
+      next_room <= ({1'b0, new_avail} < next_words) ? {1'b0, new_avail} : next_words;
     end
   end
 

@@ -21,7 +21,8 @@ module sym_timer
   output logic [LINES-1:0][10:0] sym_words,
   output logic [LINES-1:0][10:0] next_words,
   output logic [LINES-1:0][8:0]  dtu_words,
-  output logic [23:0]            sym_count
+  output logic [23:0]            sym_count,
+  output logic [11:0]            start_due
 );
 
   localparam logic [10:0] WORDS_CAP = 11'(SYMBOL_WORDS_MAX);
@@ -158,6 +159,30 @@ module sym_timer
           end
         end
       end
+    end
+  end
+
+  // expected cycles to the next rx_sym_start, once the last two periods were
+  // of one length; all ones otherwise, and once the start is overdue
+  logic [11:0] phase;
+  logic [11:0] period;
+  logic [11:0] period_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '1;
+      period <= '0;
+      period_before <= '0;
+      start_due <= '1;
+    end else begin
+      if (start_q) begin
+        phase <= 12'd1;
+        period <= (phase == '1) ? 12'd0 : phase;
+        period_before <= period;
+      end else if (phase != '1) begin
+        phase <= phase + 12'd1;
+      end
+      start_due <= (period == 12'd0 || period != period_before || start_q || phase >= period) ? '1 : period - phase;
     end
   end
 
