@@ -100,27 +100,23 @@ set_output_delay {*}$outside -max 10.0 $apb_out
 set_output_delay {*}$outside -min 0.0 $apb_out
 
 # resets
-# each reset input is asynchronous and reaches only its reset synchronizer,
-# so it is bounded to one period of its domain and has no hold check
+# each reset input is asynchronous and bounded to one period of its domain.
+# in func it reaches only its reset synchronizer, and in shift the test
+# bypass takes it to every reset pin of its domain. no input delay is given,
+# so these ports have no hold check to except
+# rst_sym_n, which in shift also reaches its clk_mem synchronizer
 set_max_delay $sym_period -from [get_ports rst_sym_n]
-# asynchronous assertion of rst_sym_n has no hold requirement
-set_false_path -hold -from [get_ports rst_sym_n]
-# rst_pkt_n is asynchronous, bounded to one clk_pkt period
+# rst_pkt_n bounded to one clk_pkt period
 set_max_delay $pkt_period -from [get_ports rst_pkt_n]
-# asynchronous assertion of rst_pkt_n has no hold requirement
-set_false_path -hold -from [get_ports rst_pkt_n]
-# rst_mem_n is asynchronous, bounded to one clk_mem period
+# rst_mem_n bounded to one clk_mem period
 set_max_delay $mem_period -from [get_ports rst_mem_n]
-# asynchronous assertion of rst_mem_n has no hold requirement
-set_false_path -hold -from [get_ports rst_mem_n]
-# rst_apb_n is asynchronous, bounded to one clk_apb period
+# rst_apb_n bounded to one clk_apb period
 set_max_delay $apb_period -from [get_ports rst_apb_n]
-# asynchronous assertion of rst_apb_n has no hold requirement
-set_false_path -hold -from [get_ports rst_apb_n]
 
 # clock crossings
 # the four clocks are asynchronous, and every crossing goes through a
-# synchronizer, a Gray-coded FIFO pointer or data held by a handshake; each
+# synchronizer, a Gray-coded FIFO pointer or data held by a handshake, or is
+# the reset of an alive flag that another domain's reset clears at once; each
 # crossing is bounded to the shortest period of the mode so that the bits of a
 # pointer or a held word arrive within one capture clock
 set crossing [expr {min($sym_period, $pkt_period, $mem_period, $apb_period)}]
