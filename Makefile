@@ -4,6 +4,8 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include tb/robustness.mk
+include flow/abstract.mk
+include flow/exception_reach.mk
 
 BUILD ?= build/dtu_tx
 FILE_LIST ?= rtl/files.f
@@ -247,12 +249,17 @@ power-sources: signoff/power_sources.toml
 # checks that the sign-off command runs at once (each DRC part holds up to
 # 6 GB), apart from the flow's thread count, which the layout depends on.
 SIGNOFF_THREADS ?= $(THREADS)
+# release 1.2 is a functional ECO of release 1.1, so its sign-off file adds
+# a [frozen] table against that release's routed DEF, which abstract-release
+# builds from the release commit
+SIGNOFF_CONFIG ?= signoff/dtu_tx_eco.toml
 signoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds signoff/power_sources.toml
 	@status=0; \
+	$(MAKE) --no-print-directory abstract-release || status=1; \
 	for check in check-floorplan clock-trunk scan-shift four-state; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/dtu_tx.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # the kit's density rules, with its main deck, on the release layout, outside
