@@ -6,6 +6,7 @@ include tb/bench.mk
 include tb/robustness.mk
 include flow/abstract.mk
 include flow/exception_reach.mk
+include flow/fill_timing.mk
 
 BUILD ?= build/dtu_tx
 FILE_LIST ?= rtl/files.f
