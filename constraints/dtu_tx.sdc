@@ -120,19 +120,27 @@ set_max_delay $apb_period -from [get_ports rst_apb_n]
 # crossing is bounded to the shortest period of the mode so that the bits of a
 # pointer or a held word arrive within one capture clock
 set crossing [expr {min($sym_period, $pkt_period, $mem_period, $apb_period)}]
-# clk_sym launches into synchronizers of the other three domains
+# clk_sym launches into synchronizers of the other three domains, and its
+# synchronized reset clears their alive flags
 set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks {clk_pkt clk_mem clk_apb}]
-# clk_pkt launches Gray pointers and FIFO words read in clk_sym
+# clk_pkt launches Gray pointers and FIFO words read in clk_sym, and its
+# synchronized reset clears the alive flags there
 set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks {clk_sym clk_mem clk_apb}]
-# clk_mem launches pointers, responses and readback words read in clk_sym
+# clk_mem launches pointers, responses and readback words read in clk_sym,
+# and its synchronized reset clears the alive flags there
 set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks {clk_sym clk_pkt clk_apb}]
-# clk_apb launches configuration held by a handshake
+# clk_apb launches configuration held by a handshake, and its synchronized
+# reset clears the alive flag in clk_sym
 set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks {clk_sym clk_pkt clk_mem}]
-# no hold check across asynchronous clocks out of clk_sym
+# no hold check across asynchronous clocks out of clk_sym, the alive flags'
+# resets included
 set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks {clk_pkt clk_mem clk_apb}]
-# no hold check across asynchronous clocks out of clk_pkt
+# no hold check across asynchronous clocks out of clk_pkt, the alive flags'
+# resets included
 set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks {clk_sym clk_mem clk_apb}]
-# no hold check across asynchronous clocks out of clk_mem
+# no hold check across asynchronous clocks out of clk_mem, the alive flags'
+# resets included
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks {clk_sym clk_pkt clk_apb}]
-# no hold check across asynchronous clocks out of clk_apb
+# no hold check across asynchronous clocks out of clk_apb, the alive flags'
+# resets included
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks {clk_sym clk_pkt clk_mem}]
