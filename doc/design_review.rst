@@ -100,11 +100,13 @@ E1   high     A pad of up to 255 words takes 510 cycles or Open. A line that adm
               behind the pad and holds the ingress head.   against 2 without it, so it was not
               A close at ``rx_sym_start`` can do the same. adopted. The limit is stated in the
                                                            specification.
-E2   high     Five 256-word replays of one line after one  Open. The specification states the           far end of the bench, which
-              acknowledgement need 10,240 cycles at the    guaranteed rate, three 256-word replays per  fails a run on a late replay;
-              readback's floor, more than four downstream  line in four downstream periods. The bench's ``make robustness``
-              periods.                                     far end asks for more at some random starts,
-                                                           and those runs fail.
+E2   high     Five 256-word replays of one line after one  Open. The specification states the rate that far end of the bench, which
+              acknowledgement need 10,240 cycles at the    holds with margin, two 256-word replays per  fails a run on a late replay;
+              readback's floor, more than four downstream  line in four downstream periods. Three       ``make robustness``
+              periods.                                     missed at two of 99 random starts once
+                                                           packets were admitted before a symbol
+                                                           (release 1.2), and the bench's far end asks
+                                                           for more at some starts.
 E3   high     A line region whose gate closes while its    Does not hold. The gate also stays open      bench ``gates``
               framer holds input words cannot frame, and   while the framer, staging or mapper has work
               its full input buffer holds the ingress      in progress. The list of the specification

@@ -309,13 +309,19 @@ acknowledgement asks for must all start before the next one (verification
 document, "Far end"). Five 256-word replays of one line after one
 acknowledgement take at least 5 x 2048 = 10,240 cycles at the readback's floor,
 more than the four downstream periods (8,832 cycles) of the testbench's frame,
-and even four can miss it when the framer asks in every slot. The guaranteed
-rate is therefore three replays of 256-word DTUs per line in a frame of four
-downstream periods. The testbench's far end asks for more at some random
-starts, and the last replay then misses the next acknowledgement (runs/
-records how often). The rate also depends on the memory's round trip, since a
-line has one 8-beat burst in flight and the next is issued only when the
-readback buffer is empty.
+and even four can miss it when the framer asks in every slot. Three take
+6,144 cycles at the floor, but one long replay at a time, each sent only once
+it is whole, comes to about one a period, and the frame then has no room for
+the memory's round trip (a line has one 8-beat burst in flight, and the next
+is issued only when the readback buffer is empty) or for a cut in the line's
+symbol words. With the admission before a symbol the framer asks in more
+write slots, and at two of 99 random starts of the testbench's workload run
+three replays asked by one acknowledgement (256-word DTUs on a 300-word line,
+242-word DTUs on a line just cut to 200 words) went out in the fourth period
+after it, after the next acknowledgement (verification document, "Start
+states"). The rate that holds with margin is two replays of 256-word DTUs per
+line in a frame of four downstream periods (4,096 cycles at the floor against
+8,832). The testbench's far end asks for more at some random starts.
 
 Symbol plan and mapper
 ~~~~~~~~~~~~~~~~~~~~~~
