@@ -44,7 +44,7 @@ $(SYNTH)/dtu_tx.v: $(SYNTH)/inputs.sum
 synth: $(SYNTH)/dtu_tx.v
 
 # floorplan, scan swap and power grid
-$(LAYOUT)/1_floorplan.sum: $(SYNTH)/dtu_tx.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT)/1_floorplan.sum: $(SYNTH)/dtu_tx.v flow/floorplan.tcl flow/release_pins.tcl $(FLOW_COMMON) FORCE
 	$(inputs)
 
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.sum

@@ -6,7 +6,7 @@ RELEASE_LEF = $(RELEASE_DIR)/dtu_tx.lef
 ABSTRACT_BAD = $(abspath $(BUILD))/abstract_bad
 ABSTRACT_PIN := pkt_data[3]
 
-.PHONY: abstract-release abstract-compare abstract-compare-fails macro-compare macro-compare-fails
+.PHONY: abstract-release abstract-compare abstract-compare-fails macro-compare macro-compare-fails release-pins
 
 # The release tree is built by its own Makefile in a folder of its own. The
 # variables of this make (MAKEFLAGS and BUILD in the environment) are taken
@@ -59,3 +59,9 @@ macro-compare-fails:
 	if [ $$status -ne 1 ]; then echo "the comparison ended with status $$status on a moved macro, not 1"; exit 1; fi
 	@grep -q '^macro u_line2.u_staging.u_sram.u_macro: ' $(ABSTRACT_BAD)/macros.log || { echo "moved macro not named"; exit 1; }
 	@echo "moved macro refused as expected"
+
+# the pin places of the release, which the floorplan takes when they are
+# frozen (flow/settings.tcl); the file is committed
+release-pins: abstract-release
+	$(PYTHON_EXE) flow/pins_from_def.py $(RELEASE_DIR)/final.def flow/release_pins.tcl \
+	  "the routed DEF of release 1.1 (commit $(RELEASE_COMMIT), make abstract-release)"

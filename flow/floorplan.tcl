@@ -30,10 +30,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core from the starting utilization at 1.4:1, width over height
+# core from the starting utilization at 1.4:1, width over height, unless
+# the outline is frozen
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
 set core_width [snap [expr {$core_height * $core_aspect}] $site_width]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -105,6 +109,10 @@ foreach line {0 1 2 3} {
   set line_width [expr {max($line_width, $need / $band)}]
 }
 set line_width [snap [expr {max($line_width, 40.0)}] $site_width]
+if {[info exists frozen_line_width]} {
+  puts [format "floorplan: line regions %.2f um wide, frozen; the netlist's area asks for %.2f um" $frozen_line_width $line_width]
+  set line_width $frozen_line_width
+}
 set line_left [expr {$column_left - $macro_halo - $line_width}]
 
 set descriptors {}
@@ -202,6 +210,10 @@ foreach line {0 1 2 3} {
   for {set bit [expr {64 * $line}]} {$bit < 64 * ($line + 1)} {incr bit} { lappend lane "sym_data\[$bit\]" }
   set_io_pin_constraint -pin_names $lane -region [format "right:%.2f-%.2f" [expr {$low + 2}] [expr {$high - 2}]]
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+if {[info exists frozen_pins]} {
+  source [file join [file dirname [info script]] $frozen_pins]
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 write_db $::env(OUT_DB)

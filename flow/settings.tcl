@@ -2,6 +2,12 @@
 set core_utilization 0.56
 set core_aspect 1.4
 set core_margin 10.0
+# the outline, the line regions' width and the pin places were fixed with
+# release 1.1, whose abstract the chip holds: a later netlist is placed in
+# them, not sized anew
+set frozen_core {3069.60 2192.40}
+set frozen_line_width 1052.64
+set frozen_pins release_pins.tcl
 set macro_halo 10.0
 set line_utilization 0.55
 set desc_channel 40.0
