@@ -7,6 +7,7 @@ include tb/robustness.mk
 include flow/abstract.mk
 include flow/exception_reach.mk
 include flow/fill_timing.mk
+include tests/mutants/mutants.mk
 
 BUILD ?= build/dtu_tx
 FILE_LIST ?= rtl/files.f
