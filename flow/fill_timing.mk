@@ -1,5 +1,5 @@
 .PHONY: fill-timing fill-timing-fails
-FILL_TIMING := $(BUILD)/fill_timing
+FILL_TIMING = $(BUILD)/fill_timing
 FILL_RUNS := func:slow func:typical func:fast shift:slow shift:typical shift:fast
 FILL_PATHS ?= 50
 # the constraints of the layout measured, where it is not the working tree's
@@ -34,7 +34,7 @@ fill-timing:
 # refused, 0.05 pF more on each net of the worst setup path must turn that
 # slack negative, and a fill box that no wire comes near must be refused,
 # since the extraction must see the fill
-FILL_BAD := $(BUILD)/fill_timing_bad
+FILL_BAD = $(BUILD)/fill_timing_bad
 fill-timing-fails:
 	@$(call FILL_INPUTS,$(LAYOUT)/final.odb $(LAYOUT)/final.gds $(LAYOUT)/unfilled.gds)
 	rm -rf $(FILL_BAD) && mkdir -p $(FILL_BAD)/load $(FILL_BAD)/far
