@@ -544,8 +544,13 @@ are out of reset.
 Reset alone    Effect
 ============== =============================================================
 ``rst_pkt_n``  ``pkt_ready`` low. The ingress FIFO is flushed. A packet that
-               was open on any line is closed by the framer as aborted.
-               ``pkt_ready`` also falls at once when ``rst_sym_n`` is asserted.
+               was open on any line is closed by the framer as aborted
+               (trailer bit 15), and the framer pads the DTU that holds the
+               end of that trailer at once, without the room rule of a close
+               request. Only bytes of the line's next packet that have
+               already reached the packer, at most 8, can come between the
+               trailer and the padding. ``pkt_ready`` also falls at once
+               when ``rst_sym_n`` is asserted.
 ``rst_sym_n``  All line state, windows, queues, SIDs and symbol timing are
                cleared. The clk_sym sides of every FIFO are flushed and the
                other sides flush through their synchronizers. The clk_mem side

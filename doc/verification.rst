@@ -336,23 +336,34 @@ line 1's staging SRAM clocked on the falling     under the fixed slot table ever
 edge                                             every write before it, gives the same data
                                                  half a cycle earlier, which a simulation
                                                  without delays cannot see
-line 3's reserved padding words, bit 3 stuck     the admission room is up to 8 words stricter,
-at 1                                             and only while the framer pads (about 30
-                                                 cycles); the bench judges admission only by
-                                                 the gaps in each stream, because it does not
-                                                 know the ring's fill to a word
+line 3's reserved padding words, bit 3 stuck     caught by ``reset_pkt``. Line 3 has 189-word
+at 1                                             DTUs and no symbol until after the reset, so
+                                                 its ring holds two closed DTUs and a third
+                                                 that the cut packet leaves open. While that
+                                                 DTU is padded the ring holds 3 x 189 = 567
+                                                 words, the limit, and the line's next packet
+                                                 must be delivered. The mutant drops it. Other
+                                                 decisions are judged only by the gaps in each
+                                                 stream, because the ports do not show the
+                                                 ring's fill to a word
 ``hold_last`` of the ingress input register      it is loaded before any valid word and never
 without reset                                    read while the register is empty
-``chunk_abort`` of line 1 held at 0 after a      the abort of a ``rst_pkt_n`` changes only
-load                                             how the open DTU is closed, which the
-                                                 specification leaves open; the trailer's
-                                                 abort bit does not come from this flop
-the payload store's burst push held off          a ``rst_mem_n`` during a half-pushed burst of
-                                                 line 1, 2 or 3 then marks line 0's open DTU
-                                                 damaged instead of that line's; the ports
-                                                 cannot time the reset against a push, and
-                                                 the bench sends no NACK for a DTU written
-                                                 across that reset
+``chunk_abort`` of line 1 held at 0 after a      caught by ``reset_pkt``. Every line has a
+load                                             packet open at the reset, and the DTU that
+                                                 holds the end of each cut packet's trailer
+                                                 must be padded after at most 8 more bytes.
+                                                 With the mutant, line 1's DTU goes on with
+                                                 the next packet
+the payload store's burst push held off          caught by ``reset_mem``. Lines 0, 2 and 3
+                                                 stop with their DTUs open and no symbol, and
+                                                 W stops after the first beat of a burst of
+                                                 line 1, so that the next burst of line 1 is
+                                                 half pushed when the reset comes. The far end
+                                                 then loses line 0's open DTU, whose bursts
+                                                 were all answered, and the DTU of line 1
+                                                 whose burst was cut. Line 0's must be
+                                                 replayed once and line 1's never read. With
+                                                 the mutant, line 0's is not replayed
 ================================================ ===========================================
 
 Start states

@@ -277,6 +277,86 @@ module dtu_tx_tb;
     .apb_pslverr (apb_pslverr)
   );
 
+  // payload of every new dtu, for the close of a packet cut by rst_pkt_n
+  typedef struct {
+    int sid;
+    int start;
+    int bytes;
+    int capacity;
+  } dtu_span_t;
+
+  bit           keep_stream;
+  int           kept_dtus[LINES];
+  byte unsigned stream_bytes[LINES][$];
+  dtu_span_t    stream_dtus[LINES][$];
+
+  initial begin
+    keep_stream = 0;
+    for (int k = 0; k < LINES; k++)
+      kept_dtus[k] = 0;
+  end
+
+  // the lane monitor keeps a finished dtu until the next one starts, at
+  // least two cycles later
+  always @(negedge clk_sym)
+    if (keep_stream)
+      for (int k = 0; k < LINES; k++)
+        if (lines[k].new_dtus != kept_dtus[k]) begin
+          dtu_span_t span;
+          bit [63:0] header;
+          kept_dtus[k] = lines[k].new_dtus;
+          header = u_lanes.dtu_words[k][0];
+          span.sid = int'(header[63:56]);
+          span.start = stream_bytes[k].size();
+          span.bytes = int'(header[47:37]);
+          span.capacity = 8 * int'(header[55:48]);
+          for (int b = 0; b < span.bytes; b++)
+            stream_bytes[k].push_back(byte'(u_lanes.dtu_words[k][1 + b / 8] >> (8 * (b % 8))));
+          stream_dtus[k].push_back(span);
+        end
+
+  // write bursts of each line at the AXI port: accepted on AW and not yet
+  // answered, the open dtu's sid and whether its payload has been written,
+  // and the time of the last response
+  int      bursts_open[LINES];
+  int      open_sid[LINES];
+  bit      open_written[LINES];
+  realtime last_response[LINES];
+  int      w_beats;
+
+  initial begin
+    w_beats = 0;
+    for (int k = 0; k < LINES; k++) begin
+      bursts_open[k] = 0;
+      open_sid[k] = 0;
+      open_written[k] = 0;
+      last_response[k] = 0;
+    end
+  end
+
+  always @(posedge clk_mem)
+    if (!rst_mem_n) begin
+      for (int k = 0; k < LINES; k++)
+        bursts_open[k] = 0;
+      w_beats = 0;
+    end else begin
+      if (axi_awvalid && axi_awready) begin
+        int line;
+        int sid;
+        line = int'(axi_awaddr[20:19]);
+        sid = int'(axi_awaddr[18:11]);
+        bursts_open[line]++;
+        open_written[line] = axi_awaddr[10:3] != 0;
+        open_sid[line] = axi_awaddr[10:3] != 0 ? sid : (sid + 1) % 256;
+      end
+      if (axi_wvalid && axi_wready)
+        w_beats = axi_wlast ? 0 : w_beats + 1;
+      if (axi_bvalid && axi_bready) begin
+        bursts_open[int'(axi_bid) & 3]--;
+        last_response[int'(axi_bid) & 3] = $realtime;
+      end
+    end
+
   // run settings
   string       test;
   real         period_sym;
@@ -1313,21 +1393,144 @@ module dtu_tx_tb;
     sym_cycles(1000 + $urandom_range(50));
   endtask
 
+  // a line's packet is open at the port and its first word is past the head
+  // of the ingress FIFO
+  function automatic bit packet_open(int line);
+    return u_source.busy[line] && u_source.position[line] >= 8 * 24;
+  endfunction
+
+  // a packet cut by rst_pkt_n ends in a dtu that is padded right after its
+  // trailer, but for one word of the line's next packet that may have
+  // reached the packer first
+  localparam int ABORT_SLACK = 8;
+
+  task automatic check_abort_closes();
+    for (int k = 0; k < LINES; k++) begin
+      int position;
+      int cut;
+      position = 0;
+      cut = 0;
+      for (int seq = 0; seq < lines[k].packet_state.size() && lines[k].packet_state[seq] != 0; seq++) begin
+        int length;
+        int trailer_end;
+        bit found;
+        if (lines[k].packet_state[seq] == 1)
+          position += lines[k].packet_bytes[seq] + 2;
+        if (lines[k].packet_state[seq] != 2)
+          continue;
+        length = 0;
+        while (position + length < stream_bytes[k].size()
+               && stream_bytes[k][position + length] == packet_byte(k, seq, length))
+          length++;
+        trailer_end = position + length + 2;
+        position = trailer_end;
+        cut++;
+        found = 0;
+        foreach (stream_dtus[k][d]) begin
+          dtu_span_t span;
+          int after;
+          span = stream_dtus[k][d];
+          if (trailer_end <= span.start || trailer_end > span.start + span.bytes)
+            continue;
+          found = 1;
+          after = span.start + span.bytes - trailer_end;
+          $display("NOTE line %0d: packet %0d cut after %0d bytes, trailer ends %0d bytes into sid %0d, %0d bytes follow, %0d of padding",
+                   k, seq, length, trailer_end - span.start, span.sid, after, span.capacity - span.bytes);
+          checks++;
+          if (trailer_end - span.start < span.capacity && after > ABORT_SLACK)
+            fail($sformatf("line %0d sid %0d: %0d bytes follow the trailer of packet %0d, cut by rst_pkt_n, before the padding",
+                           k, span.sid, after, seq));
+        end
+        if (!found)
+          fail($sformatf("line %0d: no dtu holds the trailer of packet %0d, cut by rst_pkt_n", k, seq));
+      end
+      if (cut != 1)
+        fail($sformatf("line %0d: %0d packets cut by rst_pkt_n, one was open", k, cut));
+    end
+  endtask
+
+  // Line 3 has no symbol until after the reset, so that its ring holds two
+  // closed dtus of 189 words and a third that the cut packet leaves open.
+  // That dtu is padded after the abort, and the ring then holds 3 x 189 =
+  // 567 words, the admission limit, while the line's next packet comes.
+  // HELD_WORDS leaves about 20 words of padding to write at that decision.
+  localparam int LIMIT_DTU_WORDS = 189;
+  localparam int HELD_WORDS = 157;
+
   task automatic run_reset_pkt();
-    reset_traffic_setup();
+    int waited;
+    int next_packet;
+    int accepted;
+    keep_stream = 1;
+    line_words = '{300, 500, 700, 708};
+    line_rmc = '{300, 500, 700, 708};
+    line_length[3] = LIMIT_DTU_WORDS;
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].nack_enable = 1;
+      lines[k].nack_permille = 50;
+    end
+
+    // below the lines' rates over a frame, so that every packet is admitted
+    set_rates(0.7);
+    u_south.line_on[3] = 0;
+    u_source.fixed_bytes[3] = 1522;
+    u_source.packets_left[3] = 2;
+    bring_up(8'h0f, 2);
+    while (u_source.packets_left[3] != 0 || u_source.busy[3])
+      @(posedge clk_pkt);
+    u_source.split_line = 3;
+    u_source.split_words = HELD_WORDS;
+    u_source.split_hold = 1;
+    u_source.packets_left[3] = 1;
+    wait_period(8);
+    sym_cycles(1000 + $urandom_range(50));
+
+    // every line has a packet open, line 3 the held one
+    waited = 0;
+    while (!(packet_open(0) && packet_open(1) && packet_open(2) && u_source.split_waiting())
+           && waited < 5000) begin
+      @(posedge clk_pkt);
+      waited++;
+    end
+    if (!u_source.split_waiting())
+      fail("line 3 has no held packet for the clk_pkt reset");
+    for (int k = 0; k < 3; k++)
+      if (!packet_open(k))
+        fail($sformatf("line %0d has no packet open for the clk_pkt reset", k));
     #($urandom_range(7000) / 1000.0);
     rst_pkt_n = 0;
     $display("NOTE rst_pkt_n asserted at %0.3f ns", $realtime);
     for (int k = 0; k < LINES; k++)
       lines[k].aborts_allowed++;
+
+    // only line 3 sends until its next packet has been decided
+    for (int k = 0; k < 3; k++)
+      u_source.packets_left[k] = 0;
+    u_source.split_hold = 0;
+    u_source.fixed_bytes[3] = 0;
+    u_source.packets_left[3] = -1;
+    next_packet = lines[3].packet_bytes.size();
+    accepted = u_source.line_accepted[3];
     #(40.0 + $urandom_range(7000) / 1000.0);
     rst_pkt_n = 1;
+    waited = 0;
+    while (u_source.line_accepted[3] < accepted + 24 && waited < 5000) begin
+      @(posedge clk_pkt);
+      waited++;
+    end
+    for (int k = 0; k < 3; k++)
+      u_source.packets_left[k] = -1;
+    u_south.line_on[3] = 1;
     for (int k = 0; k < LINES; k++)
       counter_mode[k][DROP_PKTS] = AT_MOST;
     sym_cycles(20);
     wait_config_in_force();
     wait_period(16);
     finish_traffic();
+    check_abort_closes();
+    if (next_packet >= lines[3].packet_state.size() || lines[3].packet_state[next_packet] != 1)
+      fail($sformatf("line 3: packet %0d, offered with %0d words held while the cut dtu was padded, was not delivered",
+                     next_packet, 3 * LIMIT_DTU_WORDS));
   endtask
 
   task automatic run_reset_sym();
@@ -1380,9 +1583,25 @@ module dtu_tx_tb;
     finish_traffic();
   endtask
 
+  function automatic bit sent_new(int line, int sid);
+    return lines[line].original_length[sid] != 0;
+  endfunction
+
+  // The reset comes while a payload burst of line 1 is half pushed into the
+  // clk_mem crossing and line 0 has written part of its open dtu, with every
+  // response of that line back. Lines 0, 2 and 3 stop, with no symbol to ask
+  // for a close, so that only line 1 writes. W then stops after the first
+  // beat of a burst of line 1, which leaves three of its four entries in the
+  // data FIFO of eight. The next burst and the first entry of a third fill it.
   task automatic run_reset_mem();
     realtime asserted;
     realtime released;
+    int whole_sid;
+    int cut_sid;
+    bit stalled;
+    bit held_whole;
+    bit held_cut;
+    ack_word_t word;
     line_words = '{300, 500, 700, 708};
     line_rmc = '{300, 500, 700, 708};
     for (int k = 0; k < LINES; k++) begin
@@ -1400,23 +1619,100 @@ module dtu_tx_tb;
     if (period_index >= 10)
       fail("replays still pending when the clk_mem reset was due");
     sym_cycles(200 + $urandom_range(50));
+
+    for (int k = 0; k < LINES; k++)
+      if (k != 1)
+        u_source.packets_left[k] = 0;
+    u_south.line_on = 4'b0010;
+
+    // A dropped packet pads the open dtu, so line 0 then takes one more. All
+    // is done before the acknowledgement of period 10 can ask for a read.
+    while (!(open_written[0] && bursts_open[0] == 0 && $realtime - last_response[0] > 1000.0
+             && !u_source.busy[0]) && period_index < 10) begin
+      if (!open_written[0] && !u_source.busy[0] && u_source.packets_left[0] == 0)
+        u_source.packets_left[0] = 1;
+      @(posedge clk_sym);
+    end
+    if (period_index >= 10) begin
+      fail("line 0 has no dtu partly written for the clk_mem reset");
+      return;
+    end
+    whole_sid = open_sid[0];
+
+    stalled = 0;
+    while (!stalled && period_index < 10) begin
+      @(negedge clk_mem);
+      if (axi_wvalid && axi_wready && w_beats == 0 && u_axi.write_queue.size() > 0
+          && u_axi.write_queue[0].length == 8 && u_axi.write_queue[0].address[20:19] == 1) begin
+        u_axi.ready_permille = 0;
+        cut_sid = int'(u_axi.write_queue[0].address[18:11]);
+        stalled = 1;
+      end
+    end
+    if (!stalled) begin
+      fail("no burst of line 1 to stop W in");
+      return;
+    end
+    sym_cycles(400);
+    if (period_index >= 10)
+      fail("the clk_mem reset came after period 9");
     #($urandom_range(7000) / 1000.0);
     asserted = $realtime;
     rst_mem_n = 0;
-    $display("NOTE rst_mem_n asserted at %0.3f ns", $realtime);
+    $display("NOTE rst_mem_n asserted at %0.3f ns, W stopped in a burst of line 1 sid %0d, line 0 sid %0d open",
+             $realtime, cut_sid, whole_sid);
     #(45.0 + $urandom_range(7000) / 1000.0);
     rst_mem_n = 1;
     released = $realtime;
+    u_axi.ready_permille = 1000;
     u_axi.disturbed_until = released + 3000.0;
     for (int k = 0; k < LINES; k++) begin
       lines[k].nack_block_from = asserted - 500.0;
       lines[k].nack_block_to = released + 500.0;
+      u_source.packets_left[k] = -1;
     end
+    u_south.line_on = 4'hf;
     counter_mode[0][AXI_ERRORS] = EQUAL;
     sym_cycles(20);
     wait_config_in_force();
-    wait_period(16);
+
+    // the far end loses both dtus: line 0's, whose written bursts were all
+    // answered, is replayed, and line 1's, whose write was cut, is never read
+    held_whole = 0;
+    held_cut = 0;
+    while (!(held_whole && held_cut) && period_index < 14) begin
+      @(negedge clk_sym);
+      if (!held_whole && sent_new(0, whole_sid))
+        held_whole = lines[0].withhold(whole_sid);
+      if (!held_cut && sent_new(1, cut_sid))
+        held_cut = lines[1].withhold(cut_sid);
+    end
+    if (!(held_whole && held_cut)) begin
+      fail($sformatf("line 0 sid %0d and line 1 sid %0d were not sent for the far end to lose",
+                     whole_sid, cut_sid));
+      return;
+    end
+    @(posedge rx_tdd_up);
+    sym_cycles(100);
+    u_south.send_ack(lines[0].single_ack(whole_sid, 0));
+    word.line = 1;
+    word.sid = cut_sid;
+    word.count = 1;
+    word.bitmap = 0;
+    u_south.send_ack(word);
+
+    // the unwritten dtu leaves the window once it is acknowledged
+    sym_cycles(SYMBOL_CYCLES);
+    word.bitmap = 1;
+    u_south.send_ack(word);
+    wait_period(period_index < 16 ? 16 : period_index + 1);
     finish_traffic();
+    if (lines[0].replay_count[whole_sid] != 1 || u_axi.header_reads[0][whole_sid] != 1)
+      fail($sformatf("line 0 sid %0d, open across the clk_mem reset with its bursts answered: %0d replays, %0d reads",
+                     whole_sid, lines[0].replay_count[whole_sid], u_axi.header_reads[0][whole_sid]));
+    if (u_axi.header_reads[1][cut_sid] != 0)
+      fail($sformatf("line 1 sid %0d, whose write the clk_mem reset cut, was read back %0d times",
+                     cut_sid, u_axi.header_reads[1][cut_sid]));
   endtask
 
   task automatic run_reset_apb();
