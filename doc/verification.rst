@@ -231,7 +231,12 @@ single_packet     R6                        one 64-byte packet on an idle line l
 short_dtus        R7                        16-word dtus fill the window: lanes stay full
                                             and ``EXPIRED`` is at least the model's bound
 reset_pkt         R8                        ``rst_pkt_n`` alone in mid-traffic, a first
-                                            word waiting at the port through the reset
+                                            word waiting at the port through the reset,
+                                            a packet open on every line: each line has one
+                                            cut packet, at most 8 bytes follow its trailer
+                                            before the padding, and line 3's next packet,
+                                            offered with 567 words held while the cut dtu
+                                            is padded, is delivered
 reset_sym         R8, R9                    ``rst_sym_n`` alone, with packets open in the
                                             block but none waiting at the port: ``STATUS``
                                             and counters read zero during and after the
@@ -243,7 +248,10 @@ reset_sym         R8, R9                    ``rst_sym_n`` alone, with packets op
                                             reset until 20 cycles after it, all errors
                                             and none counted
 reset_mem         R8                        ``rst_mem_n`` with the AXI slave's reset, while
-                                            no replay read is outstanding
+                                            no replay read is outstanding and a line-1
+                                            write burst is half pushed: line 0's dtu,
+                                            written before, is replayed once, and line 1's
+                                            cut dtu is never read back
 reset_apb         R8, R9                    ``rst_apb_n`` alone with a write waiting at the
                                             port, which must not complete in the reset,
                                             registers back to reset values, counters kept,
@@ -372,36 +380,68 @@ Start states
 The sign-off command runs every test from one start (``+verilator+seed+1``),
 and on the netlists also from three random starts and from all ones.
 ``make robustness`` runs ``workload`` and ``oversubscribed`` from that start
-and from the 38 random starts of tb/robustness_starts
-(``+verilator+rand+reset+2`` with ``+verilator+seed+N`` for N of 2, 3, 5, 7,
-11, 13, 17, 23 and 30 to 59), and writes a table of figure, idle words and
-verdict for each. It runs outside continuous integration, and exits with an
-error when any start misses. Its records are runs/robustness-aba3461.rst and
-runs/robustness.rst.
+and from 98 random starts (``+verilator+rand+reset+2`` with
+``+verilator+seed+N``): the 38 of tb/robustness_starts (N of 2, 3, 5, 7, 11,
+13, 17, 23 and 30 to 59) and the 60 of tb/robustness_starts_further (N of 4,
+6, 8 to 10, 12, 14 to 16, 18 to 22, 24 to 29 and 60 to 99). It also records
+``unleaved``'s figure at the sign-off start, and writes a table of figure, idle
+words and verdict for each. It runs outside continuous integration, and exits
+with an error when any start misses. Its records are runs/robustness-aba3461.rst
+and runs/robustness.rst (39 starts), and runs/robustness-release-1.1.rst and
+runs/robustness-release-1.2.rst (99 starts).
 
 ============================================ ================== ==================
-Over the 39 starts                           RTL of aba3461     RTL of c0008c5
+Over the 99 starts                           Release 1.1 RTL    Release 1.2 RTL
+                                             (c0008c5)          (d54fe32)
 ============================================ ================== ==================
-``workload`` figure 1000                     34                 38 (999 at seed 47)
-``workload`` run passes                      38                 37 (seeds 46 and
-                                                                54 fail)
-``oversubscribed`` passes                    36                 39
+``workload`` figure 1000                     97 (999 at seed    98 (999 at seed 90)
+                                             47, 998 at 99)
+``workload`` run passes                      97 (seeds 46 and   97 (seeds 75 and
+                                             54 fail)           76 fail)
+``oversubscribed`` passes                    96 (seeds 21, 62   99
+                                             and 70 fail)
+``unleaved`` figure, sign-off start          802                796
 ============================================ ================== ==================
 
-At seeds 46 and 54 a replay is sent after the next acknowledgement, because
-that acknowledgement asked one line for more than the three 256-word replays
-per four downstream periods that the specification guarantees ("Write
-budget"). At seed 47, and at 3 of 60 further starts of ``oversubscribed``
-(seeds 60 to 99: 21, 62 and 70 fail, and seed 99 gives a workload figure of
-998), a lane runs out of whole DTUs at the end of a symbol on a line that had
-dropped whole packets, with no ingress head held. Each is listed in
-signoff/pending. Run 9 in runs/ has the analysis and the variants that were
-compared.
+On release 1.1's RTL every miss came at the end of a symbol on a line that had
+dropped whole packets. In the oversubscribed starts (lane 2 at seed 21, lane 1
+at 62, lane 3 at 70) a packet was dropped 14 to 66 cycles before a symbol with
+the ring just above the admission limit, the line had no input for the next
+500 to 580 cycles, and the symbol after that, followed by a period with no
+symbol for the line, began with 280 to 285 words of whole DTUs and an open DTU
+that became whole 11 to 25 cycles too late. Release 1.2 admits such packets on
+the first reads of the next symbol (specification, "Admission before a
+symbol"). The misses that remain have these causes, read from traces of the
+changed RTL:
 
-The three starts of ``oversubscribed`` that failed on the RTL of aba3461 are
-fixed cases of the bench. ``make bench-starts`` runs them, ``make bench`` runs
-them after its runs, and continuous integration runs them after the sign-off
-command's checks, on a bench build of its own. Each is judged like a run.
+- Seed 90, lane 2 (648 words a symbol, 200-word DTUs): three packets were
+  dropped in the first cycles of a symbol of more words than the ring holds
+  whole, and the line's last DTU of that symbol became whole 11 cycles late
+  (2 idle words). This is the last case of the specification's list.
+- Seed 75, line 1: one acknowledgement marked three 242-word DTUs as the run
+  cut the line to 200 words a symbol. Two were sent in the next period and the
+  third in the fourth, after the next acknowledgement.
+- Seed 76, line 0 (300 words a symbol, 256-word DTUs): three replays asked by
+  one acknowledgement went out in the first, third and fourth periods after it,
+  the last after the next acknowledgement. With one long replay in the replay
+  ring at a time and the readback at its floor, about one replay a period is
+  sent, which the specification now states ("Write budget").
+
+Each stays listed in signoff/pending (workload-starts, replay-deadline-starts).
+
+The assertion ``a_room_before_symbol`` checks the new rule in every run. With
+the old rule put back in ``line_room`` and the assertion kept, ``oversubscribed``
+at seed 21 and ``workload`` at the sign-off start stop on it (``Assertion failed
+in dtu_tx_tb.dut.u_line0.u_framer.a_room_before_symbol``).
+
+The three starts of ``oversubscribed`` that failed on the RTL of aba3461, and
+the five starts that failed on release 1.1's RTL, are fixed cases of the
+bench. ``make bench-starts`` runs them, ``make bench`` runs them after its
+runs, and continuous integration runs them after the sign-off command's
+checks, on a bench build of its own. Each is judged like a run, and the two
+``workload`` cases also by a figure of at least 1000. All five of release
+1.1's fail on its RTL (``oversubscribed`` with 13, 2 and 11 idle words, the
+figure 999 and 998) and pass on release 1.2's.
 
 =========================================================== ============== ==============
 Start of ``oversubscribed``                                 RTL of aba3461 RTL of c0008c5
@@ -443,8 +483,13 @@ What is not checked
   must only be a prefix of the packet
 - a replay read outstanding at ``rst_mem_n``, which the specification finishes
   with zero words; the bench waits for replays to end before that reset
-- the replay of a dtu whose write ran across ``rst_mem_n``, which the
-  specification leaves unwritten; the far end never loses such a dtu
+- the replay of a dtu whose write ran across ``rst_mem_n`` on lines other than
+  1 (``reset_mem`` cuts a line-1 burst only)
+- the admission before a symbol decided to the cycle: the bench judges it by
+  the lanes' idle words and the assertion ``a_room_before_symbol``, since the
+  sign-off command allows the bench no reference inside the design, and it
+  sends ``rx_sym_start`` every 2208 cycles, never late, early or missing
+  (design review, cases F1 and F3)
 - packets longer than 1522 bytes, which the interface does not allow
 - the order of replays ahead of new dtus within a symbol, and the exact cycle
   of a close request
