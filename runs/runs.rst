@@ -17,10 +17,14 @@ that had ended already fail (off-grid fill, and M2.b and NW.b1 at the seam
 of two abutted staging SRAMs), so it has no verdict. Run 12 is release 1.1:
 the fill on the 5 nm grid and 20 um between the staging SRAMs of lines 1 and
 2, built from a clean checkout and judged by the whole sign-off run with
-``--record`` and the kit's main deck. Slacks of runs 10 to 12 are the
-sign-off command's. Run 13 judged run 12's layout with the kit's extra rules
+``--record`` and the kit's main deck. Slacks of runs 10 to 12 and 14 are
+the sign-off command's. Run 13 judged run 12's layout with the kit's extra rules
 twice, by ``make drc-full`` and by ``make extra-rules`` on tiles; it built
-nothing and has no row.
+nothing and has no row. Run 14 is release 1.2: admission before a symbol,
+implemented again on release 1.1's frozen floorplan and pins, built from a
+clean checkout and judged by the whole sign-off run with ``--record`` and the
+ECO sign-off file (its ``frozen`` check holds pins and outline to release
+1.1's).
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -36,6 +40,7 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 10  385a626   whole, recorded   +0.568    0         +0.134    0        0     118,157   59.3%
 11  a452aee   whole, with fill  +0.568    0         +0.134    0        0     118,157   59.3%
 12  8728a05   whole, recorded   +0.667    0         +0.138    0        0     118,157   59.1%
+14  4a1462f   whole, recorded   +0.794    0         +0.138    0        0     118,508   59.8%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.

@@ -24,3 +24,28 @@ dtu_tx,setup_slack_ns,0.667315
 dtu_tx,synth_cells,118149
 dtu_tx,timed_endpoints,141440
 dtu_tx,wire_length_um,1.08121e+07
+dtu_tx_eco,bench_ack_to_read_ps,132640
+dtu_tx_eco,bench_gate_reopenings_line1,31
+dtu_tx_eco,bench_oversubscribed_drops,91
+dtu_tx_eco,bench_oversubscribed_other_words_per_kcycle,750
+dtu_tx_eco,bench_packets65_words_per_kcycle,1000
+dtu_tx_eco,bench_quiet_ack_to_read_ps,132010
+dtu_tx_eco,bench_replay_cycles,2956
+dtu_tx_eco,bench_replay_words_per_kcycle,866
+dtu_tx_eco,bench_short_dtus_expired_bound_line0,206
+dtu_tx_eco,bench_short_dtus_words_per_kcycle,1000
+dtu_tx_eco,bench_single_packet_cycles,2417
+dtu_tx_eco,bench_sym_words_per_kcycle,1000
+dtu_tx_eco,cell_area_um2,2.55313e+06
+dtu_tx_eco,core_area_um2,6.72979e+06
+dtu_tx_eco,die_area_um2,6.84407e+06
+dtu_tx_eco,excepted_endpoints,26636
+dtu_tx_eco,exceptions,16
+dtu_tx_eco,hold_slack_ns,0.138366
+dtu_tx_eco,max_delays_ns,84.935
+dtu_tx_eco,period_ns,9.435
+dtu_tx_eco,power_mw,145.915
+dtu_tx_eco,setup_slack_ns,0.794464
+dtu_tx_eco,synth_cells,118508
+dtu_tx_eco,timed_endpoints,142054
+dtu_tx_eco,wire_length_um,1.01224e+07
