@@ -53,9 +53,16 @@ Interface rules
   than 3/8 word per ``clk_sym`` cycle of one line for long (0.34 with 16-word
   DTUs and 64-byte packets), to reach the full rate. A line whose input
   buffer is full holds ingress for every line.
-- Replays are guaranteed at three 256-word DTUs per line in four downstream
+- Replays are guaranteed at two 256-word DTUs per line in four downstream
   periods. A far end that asks one line for more in one acknowledgement can
   see the last replay after its next acknowledgement.
+- ``rx_sym_start`` must come every 2208 ``clk_sym`` cycles, in periods
+  without a downstream symbol too. A line admits a packet just before its
+  next symbol on the expectation that the pulse comes one period after the
+  last, once two periods had one length. A pulse that comes late, or not at
+  all, holds such a packet, and with it the West port for every line, until
+  it comes (interface reference, "South: acknowledgement, allocation and
+  timing").
 - Ack words must arrive at most one per ``clk_sym`` cycle. An ack word names
   at most 32 SIDs.
 - The DTU length and the ack window size set the protection. The window
@@ -124,9 +131,9 @@ them from the routed DEF into ``signoff/power_sources.toml``, which the
 sign-off file includes and which is committed with the script.
 ``make power-sources`` writes the file again whenever the content of the
 routed DEF or of the script changes, and ``make signoff`` runs it ahead of the
-sign-off command. At the workload's 146.7 mW the drop in run 12 is 0.029%
-on ``VDD`` (0.342 mV) and 0.030% on ``VSS`` (0.364 mV), so nearly the whole
-3% is left to the chip.
+sign-off command. At the workload's 145.9 mW the drop in run 14 (release
+1.2) is 0.039% on ``VDD`` (0.468 mV) and 0.030% on ``VSS`` (0.359 mV), so
+nearly the whole 3% is left to the chip.
 A chip grid that crosses the block more sparsely needs its own analysis of
 the block's share.
 
@@ -162,19 +169,19 @@ Metal5 and their abstracts leave it open, so Metal5 fill goes over them as
 the router's wires may. Nothing is drawn within 1 um of the die's edge.
 
 Over the die, the fill brings each layer to the density below (figures
-printed by ``flow/fill.py`` in run 12, release 1.1; the kit's rules ask for 35% to 60% of
+printed by ``flow/fill.py`` in run 14, release 1.2; the kit's rules ask for 35% to 60% of
 each layer over the die, 35% to 55% of Activ, and at least 25% in every
 800 um window):
 
 ========= ============ ======= ======= ==========
 Layer     Fill boxes   Drawn   Fill    Together
 ========= ============ ======= ======= ==========
-Metal1    181,010      27.82%  18.08%  45.90%
-Metal2    308,134      14.93%  24.69%  39.62%
-Metal3    259,300      19.09%  21.07%  40.16%
-Metal4    245,777      17.89%  29.04%  46.93%
-Metal5    295,051      13.18%  38.97%  52.15%
-Activ     19,003       33.95%   1.75%  35.70%
+Metal1    177,963      28.03%  17.79%  45.83%
+Metal2    306,896      15.01%  24.23%  39.24%
+Metal3    273,017      18.52%  21.80%  40.31%
+Metal4    243,251      17.97%  28.87%  46.84%
+Metal5    322,614      11.57%  41.56%  53.13%
+Activ     19,330       34.09%   1.74%  35.84%
 ========= ============ ======= ======= ==========
 
 The kit's density rules, read by the sign-off command's drc check in
@@ -193,7 +200,13 @@ rules across its edge.
 
 The database, the DEF, the SPEF views and the sign-off's parasitics hold no
 fill, so the timing figures and views leave out the coupling of the metal
-fill, which stands at least 0.45 um from every wire. TopMetal1 and TopMetal2
+fill, which stands at least 0.45 um from every wire. ``make fill-timing``
+measures it by putting the fill into a copy of the routed database before
+extraction. On release 1.2's layout it adds 5.7% to the total capacitance
+(10.0% if the fill were grounded) and costs at most 0.065 ns of setup slack
+in func at the slow corner (0.177 ns grounded) and 0.003 ns of hold slack,
+and every slack stays positive (record of run 14). A chip that times the
+block from the SPEF views should keep that margin. TopMetal1 and TopMetal2
 carry no fill in the block: TopMetal1 between the block's straps and
 TopMetal2 are the chip's. The block alone has 19.6% TopMetal1 and no
 TopMetal2 against the kit's global minimum of 25% (rules TM1.c and TM2.c),
@@ -205,9 +218,8 @@ Views
 
 The views are written by ``make views`` into ``views/`` of the build folder,
 from the routed database after the filler cells, with the GDS after the Activ
-and metal fill. The views described here were built by ``make views`` from
-the design files of release 1.1, in a working tree whose routed DEF and
-filled GDS are byte-identical to those of run 12's clean checkout. Each
+and metal fill. The views described here were built by ``make views`` in run
+14's clean checkout of release 1.2, after its sign-off run. Each
 corner's Liberty and SPEF views are written in
 a session of their own, with only that corner's libraries loaded, because with
 several corners loaded the fast view gets the slow corner's clock-to-output.
@@ -257,13 +269,16 @@ the block's registers, which ``at_mean_arrival`` finds once the clock tree is
 built. The constraints source it from the sign-off command's SDC helper, so
 the chip must provide that procedure or replace the port delays.
 
-On the views of run 12 the check read an abstract of 880 signal pins and 102
-supply straps, Liberty views of 880 pins with 331 setup, 327 hold and 1018
+On the views of run 14 the check read an abstract of 880 signal pins and 102
+supply straps, Liberty views of 880 pins with 331 setup, 331 hold and 1018
 clock-to-output arcs at each corner (the closest clock-to-output arc,
-``sym_data[165]`` from ``clk_sym``, is 1.342, 2.011 and 3.195 ns at the fast,
-typical and slow corners), SPEF views of 142,987 nets with 2065.0, 1860.4 and
-1655.7 pF in all, mode constraints of 251 lines each, and a netlist of 880
-ports and 398,633 instances.
+``sym_data[239]`` from ``clk_sym``, is 1.184, 1.777 and 2.835 ns at the fast,
+typical and slow corners), SPEF views of 145,685 nets with 1869.4, 1684.2 and
+1498.9 pF in all, mode constraints of 247 lines each, and a netlist of 880
+ports and 395,995 instances. The abstract equals release 1.1's in its
+outline, every pin's name, layer and shape, and its obstructions (``make
+abstract-compare``), so a chip built around release 1.1 takes release 1.2's
+views in its place.
 
 ``make views`` ends with a check of the views, which ``make check-views``
 also runs alone. It fails when a view is missing or empty, or when one of the
