@@ -16,6 +16,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 NAME = re.compile(r"[a-z][a-z0-9_]*$")
 OPTIMIZE = "OPT_FAST=-O0 OPT_SLOW=-O0"
+SIMULATOR = "verilator"
 BENCH_VARIABLES = ("BENCH_TOP", "BENCH_FILES", "BENCH_STARTS", "BENCH_PERIOD", "BENCH_MODELS",
                    "BENCH_RTL", "VERILATOR_BENCH_FLAGS")
 
@@ -38,6 +39,7 @@ class Mutant:
         self.failures = []
         self.problem = None
         self.judged = False
+        self.found = []
 
 
 class Run:
@@ -183,6 +185,12 @@ class Check:
         self.abort = threading.Event()
         self.lock = threading.Lock()
         self.processes = set()
+        self.admission = None
+        self.admission_runner = None
+        if options.check:
+            sys.path.insert(0, str(ROOT / "tests" / "admission"))
+            import admission
+            self.admission_runner = admission.Admission(self)
 
     def say(self, text):
         with self.lock:
@@ -232,16 +240,24 @@ class Check:
                 raise NotRunnable(f"RTL file {path} is outside rtl/")
             sources.append(folder / path)
         models = [pathlib.Path(path) for path in self.settings["BENCH_MODELS"].split()]
-        files = [bench_path(path, self.tb) for path in self.settings["BENCH_FILES"].split()]
-        for path in models + sources + files:
+        files = [self.bench_file(path) for path in self.settings["BENCH_FILES"].split()]
+        return self.compile(shlex.split(self.settings["VERILATOR_BENCH_FLAGS"]), models + sources + files,
+                            folder, self.settings["BENCH_TOP"])
+
+    def bench_file(self, path):
+        return bench_path(path, self.tb)
+
+    # the simulator's build of the files into folder/obj, as make bench builds
+    # it but at -O0; None when the check was stopped
+    def compile(self, flags, paths, folder, top):
+        for path in paths:
             if not path.is_file():
                 raise NotRunnable(f"{path} not found")
-
-        command = (["verilator"] + shlex.split(self.settings["VERILATOR_BENCH_FLAGS"])
-                   + ["-MAKEFLAGS", OPTIMIZE, "--Mdir", str(folder / "obj")]
-                   + [str(path) for path in models + sources + files])
+        folder.mkdir(parents=True, exist_ok=True)
+        command = ([SIMULATOR] + flags + ["-MAKEFLAGS", OPTIMIZE, "--Mdir", str(folder / "obj")]
+                   + [str(path) for path in paths])
         status, timed_out = self.execute(command, folder / "verilate.log", folder, self.options.build_timeout)
-        binary = folder / "obj" / f"V{self.settings['BENCH_TOP']}"
+        binary = folder / "obj" / f"V{top}"
         if self.abort.is_set():
             return None
         if timed_out:
@@ -263,6 +279,31 @@ class Check:
             reason = judge(log, status, run.goal)
         figures = " ".join(re.findall(r"^FIGURE .*$", log, re.MULTILINE))
         return reason, seconds, figures
+
+    # the runs of the bench with the admission models bound in, and the unit
+    # benches of tests/admission/; a failing reference stops the others
+    def admission_check(self, name, mutant, folder):
+        try:
+            results = self.admission_runner.evaluate(folder / "admission", folder / "rtl",
+                                                     stop_on_failure=mutant is None)
+        except (NotRunnable, OSError) as error:
+            self.say(f"{name}: admission check not run, {error}")
+            if mutant:
+                mutant.problem = f"admission check: {error}"
+                return None
+            self.stop_all()
+            raise NotRunnable(f"the admission check of the unchanged RTL could not be built, {error}")
+        if results is None:
+            return None
+        for result in results:
+            if result.reason and (result.found or not mutant):
+                self.say(f"{name}: admission check {result.label} fails, {result.reason}")
+        if not mutant and any(result.reason for result in results):
+            self.stop_all()
+        if not self.options.keep:
+            for obj in (folder / "admission").glob("*/obj"):
+                shutil.rmtree(obj, ignore_errors=True)
+        return results
 
     # the reference and every mutant go through the same steps; a failing
     # reference stops the others, because their verdicts would mean nothing
@@ -300,13 +341,24 @@ class Check:
                 if not mutant:
                     self.stop_all()
                     return results
+        checked = None
+        if self.options.check:
+            checked = self.admission_check(name, mutant, folder)
+            if checked is None:
+                return None
         if mutant:
             mutant.failures = [(label, reason) for label, reason, _, _ in results if reason]
+            if checked is not None:
+                mutant.found = [(result.label, result.found) for result in checked if result.found]
             mutant.judged = True
-            verdict = f"caught by {len(mutant.failures)} runs" if mutant.failures else "SURVIVED"
+            caught = [f"{len(mutant.failures)} bench runs"] if mutant.failures else []
+            caught += [f"{len(mutant.found)} admission check runs"] if mutant.found else []
+            verdict = f"caught by {' and '.join(caught)}" if caught else "SURVIVED"
             self.say(f"{name}: {verdict}")
         else:
-            self.say(f"reference: passed {len(results)} runs")
+            self.say(f"reference: passed {len(results)} runs"
+                     + (f" and {len(checked)} admission check runs" if checked is not None else ""))
+            self.admission = checked
         if not self.options.keep:
             shutil.rmtree(folder / "obj", ignore_errors=True)
         return results
@@ -358,10 +410,30 @@ def table(titles, rows):
     return lines + [rule]
 
 
-def report(options, source, bench, mutants, runs, reference, problem, minutes):
+# the runs of the admission check: those of the bench, then the unit benches
+def admission_runs(runs):
+    sys.path.insert(0, str(ROOT / "tests" / "admission"))
+    import admission
+    return list(runs) + [Run(unit.label, []) for unit in admission.UNITS]
+
+
+def caught_by(mutant):
+    return bool(mutant.failures or mutant.found)
+
+
+def run_list(labels, runs):
+    passed = [run.label for run in runs if run.label not in labels]
+    if not passed:
+        return f"all {len(runs)} runs"
+    if len(passed) < len(labels):
+        return f"{len(labels)} of {len(runs)} runs, all but {', '.join(passed)}"
+    return ", ".join(labels)
+
+
+def report(options, source, bench, mutants, runs, reference, problem, minutes, admission=None):
     judged = [mutant for mutant in mutants if mutant.judged]
-    caught = [mutant for mutant in judged if mutant.failures]
-    survivors = [mutant for mutant in judged if not mutant.failures]
+    caught = [mutant for mutant in judged if caught_by(mutant)]
+    survivors = [mutant for mutant in judged if not caught_by(mutant)]
     text = [options.title, "=" * len(options.title), "",
             f".. generated by tests/mutants/run.py from {relative(options.list)}; edit the list or the script,",
             "   not this file", "",
@@ -370,6 +442,11 @@ def report(options, source, bench, mutants, runs, reference, problem, minutes):
             f"{bench}. Each goes through {len(runs)} runs, those of the sign-off bench and the",
             "fixed starts of make bench. A run fails under the verdict of make bench, or when it is",
             f"still going after {options.timeout} s. A mutant is caught when one of its runs fails.", ""]
+    if options.check:
+        text += ["Each also goes through the admission check of tests/admission/: the same runs with",
+                 "reference models of the admission decision bound into sym_timer, sym_mapper and",
+                 "dtu_framer, and the unit benches of those units. The admission check catches a mutant",
+                 "when a model flags a value of the RTL that differs from its own in one of those runs.", ""]
     if problem:
         text += [f"The check could not run: {problem}.", ""]
     else:
@@ -379,23 +456,26 @@ def report(options, source, bench, mutants, runs, reference, problem, minutes):
     rows = []
     for mutant in mutants:
         if mutant.problem:
-            verdict, first = "NOT RUN", mutant.problem
+            verdict, check, found, first = "NOT RUN", "-", "-", mutant.problem
         elif not mutant.judged:
-            verdict, first = "NOT RUN", "stopped"
-        elif not mutant.failures:
-            verdict, first = "SURVIVED", "-"
+            verdict, check, found, first = "NOT RUN", "-", "-", "stopped"
+        elif not caught_by(mutant):
+            verdict, check, found, first = "SURVIVED", "-", "-", "-"
         else:
-            labels = [label for label, _ in mutant.failures]
-            passed = [run.label for run in runs if run.label not in labels]
-            if not passed:
-                verdict = f"all {len(runs)} runs"
-            elif len(passed) < len(labels):
-                verdict = f"{len(labels)} of {len(runs)} runs, all but {', '.join(passed)}"
-            else:
-                verdict = ", ".join(labels)
-            first = mutant.failures[0][1]
-        rows.append((mutant.name, f"{mutant.file}:{mutant.line}", mutant.description, verdict, first))
-    if rows:
+            checks = (["bench"] if mutant.failures else []) + (["admission"] if mutant.found else [])
+            check = ", ".join(checks)
+            verdict = run_list([label for label, _ in mutant.failures], runs) if mutant.failures else "-"
+            found = run_list([label for label, _ in mutant.found], admission_runs(runs)) if mutant.found else "-"
+            first = mutant.failures[0][1] if mutant.failures else mutant.found[0][1]
+        if options.check:
+            rows.append((mutant.name, f"{mutant.file}:{mutant.line}", mutant.description, check, verdict, found,
+                         first))
+        else:
+            rows.append((mutant.name, f"{mutant.file}:{mutant.line}", mutant.description, verdict, first))
+    if rows and options.check:
+        text += table(("Mutant", "Line", "Description", "Check", "Caught by bench runs", "Caught by admission runs",
+                       "First failure"), rows) + [""]
+    elif rows:
         text += table(("Mutant", "Line", "Description", "Caught by", "First failure"), rows) + [""]
 
     if reference:
@@ -403,6 +483,11 @@ def report(options, source, bench, mutants, runs, reference, problem, minutes):
         rows = [(label, " ".join(run.arguments), "pass" if reason is None else "FAIL", f"{seconds:.1f}",
                  figures or "-") for (label, reason, seconds, figures), run in zip(reference, runs)]
         text += table(("Run", "Arguments", "Verdict", "Seconds", "Figures"), rows) + [""]
+    if admission:
+        text += ["Reference admission check runs", "-" * len("Reference admission check runs"), ""]
+        rows = [(result.label, "pass" if result.reason is None else "FAIL", f"{result.seconds:.1f}")
+                for result in admission]
+        text += table(("Run", "Verdict", "Seconds"), rows) + [""]
     pathlib.Path(options.out).write_text("\n".join(text))
 
 
@@ -418,13 +503,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run may take")
     parser.add_argument("--build-timeout", type=int, default=3600)
     parser.add_argument("--keep", action="store_true", help="keep the build folders")
+    parser.add_argument("--check", action="store_true",
+                        help="also put each mutant through the admission check of tests/admission/")
     options = parser.parse_args()
 
     start = time.monotonic()
     mutants, runs, reference, problem, source, bench = [], [], None, None, "RTL", "testbench"
+    check = None
     try:
-        if shutil.which("verilator") is None:
-            raise NotRunnable("verilator not found")
+        if shutil.which(SIMULATOR) is None:
+            raise NotRunnable(f"{SIMULATOR} not found")
         # every build copies one snapshot of rtl/, since the work tree can
         # change while the check runs
         work = pathlib.Path(options.work).resolve()
@@ -457,6 +545,13 @@ def main():
             problem = f"the unchanged RTL failed {failed}"
             for mutant in mutants:
                 mutant.judged = False
+        elif options.check and (check.admission is None
+                                or any(result.reason for result in check.admission)):
+            failed = next((f"{result.label}, {result.reason}" for result in check.admission or [] if result.reason),
+                          "stopped")
+            problem = f"the admission check of the unchanged RTL failed {failed}"
+            for mutant in mutants:
+                mutant.judged = False
         elif any(mutant.problem for mutant in mutants):
             problem = "a mutant could not be built"
     except NotRunnable as error:
@@ -465,8 +560,8 @@ def main():
         problem = f"{type(error).__name__}: {error}"
 
     minutes = (time.monotonic() - start) / 60
-    report(options, source, bench, mutants, runs, reference, problem, minutes)
-    survivors = [mutant.name for mutant in mutants if mutant.judged and not mutant.failures]
+    report(options, source, bench, mutants, runs, reference, problem, minutes, check.admission if check else None)
+    survivors = [mutant.name for mutant in mutants if mutant.judged and not caught_by(mutant)]
     if problem:
         print(f"MUTANTS NOT RUN: {problem}")
         sys.exit(NOT_RUN)
