@@ -225,9 +225,9 @@ single_packet     R6                        one 64-byte packet on an idle line l
                                             line 1's SID 48, lost while the B of its
                                             header is held, is not read until the B is
                                             given; line 3 sends 44 dtus after an interval
-                                            that empties its window, and its newest four,
-                                            which lie past the wrap of the window, are
-                                            lost and must be replayed
+                                            that empties its window, all of them are lost
+                                            (entries 42 to 47 and, past the wrap, 0 to
+                                            37), and each must be replayed exactly once
 short_dtus        R7                        16-word dtus fill the window: lanes stay full
                                             and ``EXPIRED`` is at least the model's bound
 reset_pkt         R8                        ``rst_pkt_n`` alone in mid-traffic, a first
@@ -250,8 +250,11 @@ reset_sym         R8, R9                    ``rst_sym_n`` alone, with packets op
 reset_mem         R8                        ``rst_mem_n`` with the AXI slave's reset, while
                                             no replay read is outstanding and a line-1
                                             write burst is half pushed: line 0's dtu,
-                                            written before, is replayed once, and line 1's
-                                            cut dtu is never read back
+                                            written before, is replayed once, line 1's
+                                            cut dtu is never read back, and every word
+                                            that a line-1 burst given on AW after the
+                                            reset writes into the cut dtu's slot is the
+                                            word the lane sent
 reset_apb         R8, R9                    ``rst_apb_n`` alone with a write waiting at the
                                             port, which must not complete in the reset,
                                             registers back to reset values, counters kept,

@@ -334,6 +334,17 @@ module dtu_tx_tb;
     end
   end
 
+  // payload bursts of line 1 given on AW after a clk_mem reset, by word address
+  bit      mem_reset_seen;
+  longint  fresh_bursts[$];
+  int      fresh_lengths[$];
+
+  initial begin
+    mem_reset_seen = 0;
+    fresh_bursts.delete();
+    fresh_lengths.delete();
+  end
+
   always @(posedge clk_mem)
     if (!rst_mem_n) begin
       for (int k = 0; k < LINES; k++)
@@ -345,6 +356,10 @@ module dtu_tx_tb;
         int sid;
         line = int'(axi_awaddr[20:19]);
         sid = int'(axi_awaddr[18:11]);
+        if (mem_reset_seen && line == 1 && axi_awaddr[10:3] != 0) begin
+          fresh_bursts.push_back(longint'(axi_awaddr) >> 3);
+          fresh_lengths.push_back(int'(axi_awlen) + 1);
+        end
         bursts_open[line]++;
         open_written[line] = axi_awaddr[10:3] != 0;
         open_sid[line] = axi_awaddr[10:3] != 0 ? sid : (sid + 1) % 256;
@@ -1335,8 +1350,9 @@ module dtu_tx_tb;
     u_axi.b_hold_slot[1] = -1;
 
     // line 3: 44 dtus after the interval that emptied its window
-    // The window then runs from entry 42 through the wrap to entry 37, and the
-    // newest four, lost, sit below the head.
+    // The window then runs from entry 42 through the wrap to entry 37, and
+    // all 44 are lost. Entries 0 to 37 then sit below the head, so their bits
+    // are decoded on the positions one window further on.
     wait_phase(11, 50);
     if (lines[3].next_sid != 42)
       fail($sformatf("line 3 sent %0d of 42 dtus by period 11", lines[3].next_sid));
@@ -1344,16 +1360,20 @@ module dtu_tx_tb;
     wait_period(15);
     if (lines[3].next_sid != 86)
       fail($sformatf("line 3 sent %0d of 86 dtus by period 15", lines[3].next_sid));
-    for (int s = 82; s < 86; s++)
+    for (int s = 42; s < 86; s++)
       lines[3].force_nack[s] = 1;
     sym_cycles(600);
-    for (int s = 82; s < 86; s++) begin
+    for (int s = 42; s < 86; s++) begin
       lines[3].force_nack[s] = 0;
       if (!lines[3].nack_pending[s])
         fail($sformatf("line 3 dtu %0d was not lost at the interval of period 15", s));
     end
     wait_period(17);
     finish_traffic();
+    for (int s = 42; s < 86; s++)
+      if (lines[3].replay_count[s] != 1)
+        fail($sformatf("line 3 dtu %0d, lost in the wrapped window, was replayed %0d times",
+                       s, lines[3].replay_count[s]));
   endtask
 
   task automatic run_short_dtus();
@@ -1664,6 +1684,7 @@ module dtu_tx_tb;
     #(45.0 + $urandom_range(7000) / 1000.0);
     rst_mem_n = 1;
     released = $realtime;
+    mem_reset_seen = 1;
     u_axi.ready_permille = 1000;
     u_axi.disturbed_until = released + 3000.0;
     for (int k = 0; k < LINES; k++) begin
@@ -1713,6 +1734,25 @@ module dtu_tx_tb;
     if (u_axi.header_reads[1][cut_sid] != 0)
       fail($sformatf("line 1 sid %0d, whose write the clk_mem reset cut, was read back %0d times",
                      cut_sid, u_axi.header_reads[1][cut_sid]));
+
+    // a burst of the cut dtu that is given after the reset was pushed after the
+    // flush, so every word in it must be the one sent on the lane
+    checks++;
+    foreach (fresh_bursts[b]) begin
+      longint slot;
+      int offset;
+      slot = fresh_bursts[b] >> 8;
+      offset = int'(fresh_bursts[b] & 255);
+      if (int'(slot & 255) != cut_sid)
+        continue;
+      for (int beat = 0; beat < fresh_lengths[b]; beat++)
+        if (u_axi.memory[fresh_bursts[b] + beat] != lines[1].original[cut_sid][offset + beat]) begin
+          fail($sformatf("line 1 sid %0d word %0d, written after the clk_mem reset, is %016x, the lane sent %016x",
+                         cut_sid, offset + beat, u_axi.memory[fresh_bursts[b] + beat],
+                         lines[1].original[cut_sid][offset + beat]));
+          break;
+        end
+    end
   endtask
 
   task automatic run_reset_apb();
