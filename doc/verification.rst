@@ -319,15 +319,24 @@ Figure                                    Meaning
 Coverage and mutants
 --------------------
 
-The twelve runs reach 98.0% of the RTL's lines and 95.9% of its branches, and
-catch 26 of the 30 mutants drawn over all modules and 17 of the 20 drawn in
-control logic (sign-off command on the RTL of c0008c5, in continuous
-integration at commit 385a626 and in run 10; the bench of commit 1250709 gave
-the same on the RTL of aba3461). The same seven mutants survived. Each was studied on a copy of the RTL with the mutant applied by
-hand. Only the first can be seen at the ports, and the run ``axi_errors`` was
-added for it. With the mutant every line's ``AXI_ERRORS`` reads 4096 less than
-the errors given (146 against 4242 on line 0), and the run fails. It passes on
-the unchanged RTL. The sign-off command takes at most 12 runs, so
+The twelve runs reach 98.0% of the RTL's lines and 96.2% of its branches, and
+catch 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn in
+control logic (sign-off command on the RTL of release 1.2, run 14, with the
+bench of commit 4a1462f). Release 1.1's draw (RTL of c0008c5, run 12) caught
+26 of 30 and 17 of 20, and its seven survivors are in the table below with
+their tests. The draw depends on the RTL, so release 1.2's differs. Its six
+survivors are the ``AXI_ERRORS`` bit, the synchronizer stage, the falling-edge
+SRAM clock and ``hold_last`` of release 1.1's list, and two new ones: the wrap
+term of ack window entry 9 inverted, and the payload store's write side
+running during its flush request. Each was studied on a copy of the RTL with
+the mutant applied by hand, and both new ones can be seen at the ports. The
+bench of commit 055fbda catches them (``single_packet`` and ``reset_mem``,
+table below). Continuous integration at that commit (the sign-off command's
+bench, coverage and mutant checks) then caught 27 of 30 and 19 of 20, with
+the same coverage, and only the four older survivors left; the whole sign-off
+run was not repeated on that bench.
+
+The sign-off command takes at most 12 runs, so
 ``unleaved`` and ``axi_errors`` are not in its list (design.json). ``make
 bench`` runs all fourteen, and continuous integration runs the two with the
 fixed starts (``make bench-starts``). The sign-off command's coverage and
@@ -357,6 +366,21 @@ at 1                                             DTUs and no symbol until after 
                                                  decisions are judged only by the gaps in each
                                                  stream, because the ports do not show the
                                                  ring's fill to a word
+the wrap term of ack window entry 9 inverted     caught by ``single_packet``. Every ack word of
+                                                 a line then retires entry 9, so a NACK of the
+                                                 DTU in that entry is never replayed. Line 3
+                                                 loses all 44 DTUs of a window that runs from
+                                                 entry 42 through the wrap to entry 37, and
+                                                 each must be replayed once. With the mutant,
+                                                 SID 57 is replayed 0 times
+the AXI data FIFO's write side running during    caught by ``reset_mem``. After the ``clk_mem``
+its flush request                                reset the writer pushes one word in the cycle
+                                                 before the request falls, and the drain drops
+                                                 it, so the next burst is written one entry
+                                                 early and ends in zeros. Every word that line
+                                                 1's bursts given after the reset write into
+                                                 the cut DTU's slot must be the lane's. With
+                                                 the mutant, word 41 of SID 12 differs
 ``hold_last`` of the ingress input register      it is loaded before any valid word and never
 without reset                                    read while the register is empty
 ``chunk_abort`` of line 1 held at 0 after a      caught by ``reset_pkt``. Every line has a
@@ -376,6 +400,30 @@ the payload store's burst push held off          caught by ``reset_mem``. Lines 
                                                  replayed once and line 1's never read. With
                                                  the mutant, line 0's is not replayed
 ================================================ ===========================================
+
+Mutants of the admission logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutants-admission`` builds each of the 16 mutants of
+tests/mutants/admission.txt into a copy of the RTL and puts it through the
+22 runs of the bench and through the admission check. The bench alone catches
+2 of them, because it judges the decision only by the lanes' idle words and
+its ``rx_sym_start`` pulses are always regular. The admission check
+(tests/admission/, ``make admission-check``) binds reference models of
+``start_due``, ``next_room``, ``room_now``, ``next_admit`` and ``line_room``,
+written from the specification ("Admission before a symbol"), into the symbol
+timer and every line's mapper and framer, and compares them in every cycle of
+every bench run. Unit benches of the three units add the cases the bench never
+reaches: late, missing and early pulses, a flush between symbols, a replay
+whole in the replay ring, and a ring bound that decides. The check sits outside
+the sign-off bench, which must read nothing inside the design. With it all 16
+are caught (runs/mutants-admission-release-1.2.rst, generated by
+tests/mutants/run.py). Four are caught only in a unit bench: an overdue start
+and the first period after reset (``sym_timer``), a replay whole in the replay
+ring or still being sent with no word there (``sym_mapper``), and the ring
+bound (``dtu_framer``). ``make admission-check-fails`` requires the check to
+flag ``rate_quarter``. The admission check and the mutants run outside
+continuous integration (about 3 and 25 minutes).
 
 Start states
 ------------
