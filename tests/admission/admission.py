@@ -132,11 +132,8 @@ class Admission:
 
     def build_bench(self, folder, rtl):
         settings = self.check.settings
-        sources = [rtl.parent / path for path in settings["BENCH_RTL"].split()]
-        models = [pathlib.Path(path) for path in settings["BENCH_MODELS"].split()]
-        files = [self.check.bench_file(path) for path in settings["BENCH_FILES"].split()]
         return self.check.compile(shlex.split(settings["VERILATOR_BENCH_FLAGS"]),
-                                  models + sources + files + [CHECKER] + BINDS,
+                                  self.check.bench_sources(rtl.parent) + [CHECKER] + BINDS,
                                   folder, settings["BENCH_TOP"])
 
     def build_unit(self, unit, folder, rtl):
@@ -172,7 +169,7 @@ class Admission:
         for unit in UNITS:
             if self.check.abort.is_set():
                 return None
-            binary = self.check_unit_binary(unit, folder, rtl)
+            binary = self.build_unit(unit, folder / unit.label, rtl)
             if binary is None:
                 return None
             result = self.run(binary, folder / unit.label, unit.label, [], unit.reports, "UNIT PASS")
@@ -180,6 +177,3 @@ class Admission:
             if result.reason and stop_on_failure:
                 return results
         return results
-
-    def check_unit_binary(self, unit, folder, rtl):
-        return self.build_unit(unit, folder / unit.label, rtl)

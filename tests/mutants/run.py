@@ -233,19 +233,19 @@ class Check:
             if text.count(mutant.original) != 1:
                 raise NotRunnable(f"original text not found once in the copy of {mutant.file}")
             source.write_text(text.replace(mutant.original, mutant.replacement))
+        return self.compile(shlex.split(self.settings["VERILATOR_BENCH_FLAGS"]), self.bench_sources(folder),
+                            folder, self.settings["BENCH_TOP"])
 
+    # the bench's models, the RTL copy under folder/rtl and the bench files
+    def bench_sources(self, folder):
         sources = []
         for path in self.settings["BENCH_RTL"].split():
             if not path.startswith("rtl/"):
                 raise NotRunnable(f"RTL file {path} is outside rtl/")
             sources.append(folder / path)
         models = [pathlib.Path(path) for path in self.settings["BENCH_MODELS"].split()]
-        files = [self.bench_file(path) for path in self.settings["BENCH_FILES"].split()]
-        return self.compile(shlex.split(self.settings["VERILATOR_BENCH_FLAGS"]), models + sources + files,
-                            folder, self.settings["BENCH_TOP"])
-
-    def bench_file(self, path):
-        return bench_path(path, self.tb)
+        files = [bench_path(path, self.tb) for path in self.settings["BENCH_FILES"].split()]
+        return models + sources + files
 
     # the simulator's build of the files into folder/obj, as make bench builds
     # it but at -O0; None when the check was stopped
