@@ -1,6 +1,6 @@
 # gatesyn tools/synth.tcl FILE_LIST OUT_DIR THREADS
 lassign $argv file_list out_dir threads
-set top dtu_tx
+set top [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "dtu_tx"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
 

@@ -23,8 +23,8 @@ layout_status = env $(3) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $
 # held off; the checker refuses linked paths and inputs in its own folder
 define prove
 rm -rf $(1) && mkdir -p $(1)/in
-gatesyn ref --top dtu_tx $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out \
-	-o $(1)/in/ref.v -f rtl/files.f > $(1)/ref.log 2>&1 || { tail $(1)/ref.log; exit 1; }
+gatesyn ref --top $(DESIGN) $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out \
+	-o $(1)/in/ref.v -f $(FILE_LIST) > $(1)/ref.log 2>&1 || { tail $(1)/ref.log; exit 1; }
 python3 flow/drop_ports.py scan_out < $(2) > $(1)/in/net.v
 cp -r $(3) $(1)/in/hints
 sed -e 's|@LIBS@|$(foreach lib,$(KIT_LIBS),"$(lib)",)|; s|,]|]|' tools/eqcheck.yaml > $(1)/job.yaml
@@ -33,8 +33,10 @@ endef
 
 # $(call simulate,TOP,LOG,FILES,PARAMETERS,PLUSARGS): a four-state run from X
 # with the cells' specify blocks off; PARAMETERS are NAME=VALUE pairs for the
-# top, and SIM_ERRORS matches the simulator's own error lines
+# top, SIM_DEFINES are macros for every file (DUT names the block under test),
+# and SIM_ERRORS matches the simulator's own error lines
 SIM_LIMIT ?= 1800
 SIM_ERRORS := ^(ERROR|FATAL):
+SIM_DEFINES ?= DUT=$(DESIGN)
 simulate = timeout $(SIM_LIMIT) poppy sim --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) \
-	$(foreach parameter,$(4),-G$(parameter)) $(3) $(5) > $(2) 2>&1
+	$(foreach parameter,$(4),-G$(parameter)) $(foreach define,$(SIM_DEFINES),-D$(define)) $(3) $(5) > $(2) 2>&1
