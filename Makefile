@@ -9,15 +9,21 @@ include flow/exception_reach.mk
 include flow/fill_timing.mk
 include tests/mutants/mutants.mk
 
-BUILD ?= build/dtu_tx
-FILE_LIST ?= rtl/files.f
+# the configuration built: dtu_tx (ACK_WINDOW 48) or its 64-entry derivative
+# dtu_tx_w64, each in a folder of its own
+CONFIGURATIONS := dtu_tx dtu_tx_w64
+DESIGN ?= dtu_tx
+export DESIGN
+BUILD ?= build/$(DESIGN)
+FILE_LIST ?= $(if $(filter dtu_tx,$(DESIGN)),rtl/files.f,rtl/files_$(DESIGN:dtu_tx_%=%).f)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 RTL := $(shell sed -e 's/\s*\(#\|\/\/\).*//' -e '/^\s*$$/d' $(FILE_LIST))
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
-FLOW_COMMON := flow/views.tcl flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl $(wildcard flow/$(DESIGN).tcl)
+FLOW_COMMON := flow/views.tcl $(FLOW_SETTINGS)
 PYTHON_EXE ?= python3
 KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
@@ -38,18 +44,38 @@ endef
 $(SYNTH)/inputs.sum: $(FILE_LIST) $(RTL) tools/synth.tcl constraints/dtu_tx.sdc FORCE
 	$(inputs)
 
-$(SYNTH)/dtu_tx.v: $(SYNTH)/inputs.sum
+$(SYNTH)/$(DESIGN).v: $(SYNTH)/inputs.sum
 	rm -rf $(SYNTH)/hints && mkdir -p $(SYNTH)
 	$(call synthesize,$(FILE_LIST),$(SYNTH))
 
-synth: $(SYNTH)/dtu_tx.v
+synth: $(SYNTH)/$(DESIGN).v
+
+# the derivative's top, generated from dtu_tx's and committed
+.PHONY: derive check-derived check-derived-fails
+DERIVED_TOP ?= rtl/dtu_tx_w64.sv
+derive:
+	rtl/derive.sh dtu_tx_w64 64 < rtl/dtu_tx.sv > rtl/dtu_tx_w64.sv.new
+	mv rtl/dtu_tx_w64.sv.new rtl/dtu_tx_w64.sv
+
+check-derived:
+	@rtl/derive.sh dtu_tx_w64 64 < rtl/dtu_tx.sv | cmp -s - $(DERIVED_TOP) \
+	  || { echo "$(DERIVED_TOP) differs from what rtl/derive.sh makes of rtl/dtu_tx.sv"; exit 1; }
+	@echo "$(DERIVED_TOP) is rtl/dtu_tx.sv with 64 entries"
+
+# a copy with another window must be refused
+check-derived-fails:
+	@mkdir -p build/derived_bad
+	@sed 's/ACK_WINDOW = 64/ACK_WINDOW = 80/' rtl/dtu_tx_w64.sv > build/derived_bad/dtu_tx_w64.sv
+	@if $(MAKE) --no-print-directory check-derived DERIVED_TOP=build/derived_bad/dtu_tx_w64.sv; then \
+	  echo "the check passed a top with 80 entries"; exit 1; fi
+	@echo "changed derivative top refused as expected"
 
 # floorplan, scan swap and power grid
-$(LAYOUT)/1_floorplan.sum: $(SYNTH)/dtu_tx.v flow/floorplan.tcl flow/release_pins.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT)/1_floorplan.sum: $(SYNTH)/$(DESIGN).v flow/floorplan.tcl flow/release_pins.tcl $(FLOW_COMMON) FORCE
 	$(inputs)
 
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.sum
-	$(call layout,flow/floorplan.tcl,$(LAYOUT)/1_floorplan.log,NETLIST=$(SYNTH)/dtu_tx.v OUT_DB=$@)
+	$(call layout,flow/floorplan.tcl,$(LAYOUT)/1_floorplan.log,NETLIST=$(SYNTH)/$(DESIGN).v OUT_DB=$@)
 
 $(LAYOUT)/2_scan.sum: $(LAYOUT)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(inputs)
@@ -179,9 +205,9 @@ picture-routed: runs/routed.png
 # checks of the flow and of the floorplan and scan targets
 check-floorplan: $(LAYOUT)/6_place.odb
 	$(call layout,flow/check_floorplan.tcl,$(LAYOUT)/check_floorplan.log,STAGE=floorplan CHECK_DB=$(LAYOUT)/3_pdn.odb \
-	  SETTINGS=flow/settings.tcl)
+	  SETTINGS="$(FLOW_SETTINGS)")
 	$(call layout,flow/check_floorplan.tcl,$(LAYOUT)/check_placed.log,STAGE=placed CHECK_DB=$(LAYOUT)/6_place.odb \
-	  SETTINGS=flow/settings.tcl)
+	  SETTINGS="$(FLOW_SETTINGS)")
 	@echo "floorplan and scan targets met"
 
 # the bad settings of the test case must fail the check
@@ -195,7 +221,7 @@ check-floorplan-fails: $(LAYOUT)/6_place.odb
 	$(call layout,tests/cases/abut_staging.tcl,$(LAYOUT)/abut_staging.log,IN_DB=$(LAYOUT)/3_pdn.odb \
 	  OUT_DB=$(LAYOUT)/abut_staging.odb)
 	@if $(call layout_status,flow/check_floorplan.tcl,$(LAYOUT)/check_floorplan_abut.log,STAGE=floorplan \
-	    CHECK_DB=$(LAYOUT)/abut_staging.odb SETTINGS=flow/settings.tcl); then \
+	    CHECK_DB=$(LAYOUT)/abut_staging.odb SETTINGS="$(FLOW_SETTINGS)"); then \
 	  echo "the check passed abutted staging SRAMs"; exit 1; fi
 	@grep -q 'FAULT: macros u_line' $(LAYOUT)/check_floorplan_abut.log || { echo "no macro gap fault reported"; exit 1; }
 	@grep 'FAULT' $(LAYOUT)/check_floorplan_abut.log
@@ -211,15 +237,15 @@ equivalence: $(LAYOUT)/6_place.odb
 	@echo "layout netlist equals the RTL"
 
 early: $(LAYOUT)/6_place.odb
-	signoff run signoff/dtu_tx.toml -j $(THREADS) --early $(LAYOUT)/6_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(LAYOUT)/6_place.def
 
 # clock crossings of the placed netlist against the entries of the sign-off file
 crossings: $(LAYOUT)/6_place.odb
-	signoff run signoff/dtu_tx.toml -j $(THREADS) --out $(BUILD)/signoff/crossings -D stage=6_place --only crossings
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/crossings -D stage=6_place --only crossings
 
 # continuous integration: the sign-off command's source checks, bench, coverage
-# and mutants, beside the flow through placement with its checks, proof and
-# early sign-off
+# and mutants of dtu_tx and the source checks and bench of dtu_tx_w64, beside
+# dtu_tx's flow through placement with its checks, proof and early sign-off
 .PHONY: ci-checks ci-layout
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-checks ci-layout
@@ -227,7 +253,9 @@ ci:
 CHECK_THREADS ?= $(THREADS)
 # then the bench's fixed random starts, on a bench build of their own
 ci-checks:
-	signoff run signoff/dtu_tx.toml -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci --only lock,design,bench,coverage,mutants
+	signoff run signoff/dtu_tx.toml -j $(CHECK_THREADS) --out build/dtu_tx/signoff/ci --only lock,design,bench,coverage,mutants
+	signoff run signoff/dtu_tx_w64.toml -j $(CHECK_THREADS) --out build/dtu_tx_w64/signoff/ci --only lock,design,bench
+	$(MAKE) --no-print-directory check-derived check-derived-fails
 	$(MAKE) --no-print-directory bench-starts
 
 ci-layout:
@@ -236,14 +264,15 @@ ci-layout:
 # feed points of the IR check where the chip's straps cross the block's;
 # the file is committed, since the sign-off file includes it
 .PHONY: power-sources
+POWER_SOURCES := signoff/$(if $(filter dtu_tx,$(DESIGN)),,$(DESIGN)_)power_sources.toml
 $(LAYOUT)/power_sources.sum: $(LAYOUT)/final.def signoff/power_sources.py FORCE
 	$(inputs)
 
-signoff/power_sources.toml: $(LAYOUT)/power_sources.sum
+$(POWER_SOURCES): $(LAYOUT)/power_sources.sum
 	$(PYTHON_EXE) signoff/power_sources.py $(LAYOUT)/final.def > $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-power-sources: signoff/power_sources.toml
+power-sources: $(POWER_SOURCES)
 
 # the whole sign-off from the RTL to GDS, the project's own checks and the
 # sign-off command; a failing check is reported and the rest still run.
@@ -251,13 +280,22 @@ power-sources: signoff/power_sources.toml
 # checks that the sign-off command runs at once (each DRC part holds up to
 # 6 GB), apart from the flow's thread count, which the layout depends on.
 SIGNOFF_THREADS ?= $(THREADS)
-# release 1.2 is a functional ECO of release 1.1, so its sign-off file adds
-# a [frozen] table against that release's routed DEF, which abstract-release
-# builds from the release commit
-SIGNOFF_CONFIG ?= signoff/dtu_tx_eco.toml
-signoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds signoff/power_sources.toml
+# release 1.2 of dtu_tx is a functional ECO of release 1.1, so its sign-off
+# file adds a [frozen] table against that release's routed DEF, which
+# abstract-release builds from the release commit. make signoff signs off
+# every configuration, one after the other.
+.PHONY: signoff-design
+SIGNOFF_CONFIG ?= signoff/$(if $(filter dtu_tx,$(DESIGN)),dtu_tx_eco,$(DESIGN)).toml
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory abstract-release || status=1; \
+	for design in $(CONFIGURATIONS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$design signoff-design || status=1; \
+	done; \
+	exit $$status
+
+signoff-design: $(LAYOUT)/final.odb $(LAYOUT)/final.gds $(POWER_SOURCES)
+	@status=0; \
+	if [ $(DESIGN) = dtu_tx ]; then $(MAKE) --no-print-directory abstract-release || status=1; fi; \
 	for check in check-floorplan clock-trunk scan-shift four-state; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
@@ -268,7 +306,7 @@ signoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds signoff/power_sources.toml
 # the whole sign-off (TopMetal2 over the block is the chip's)
 .PHONY: drc-full
 drc-full: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
-	signoff run signoff/dtu_tx_decks.toml -j $(SIGNOFF_THREADS) --only drc --out $(BUILD)/signoff/drc_full
+	signoff run signoff/$(DESIGN)_decks.toml -j $(SIGNOFF_THREADS) --only drc --out $(BUILD)/signoff/drc_full
 
 # the kit's Metal2 to Metal5 and NWell rules across the gap between the
 # staging SRAMs of lines 1 and 2, with the macros' own shapes, which the
@@ -284,7 +322,7 @@ seam-drc: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 .PHONY: extra-rules extra-rules-fails
 extra-rules: $(LAYOUT)/final.gds
 	rm -rf $(LAYOUT)/extra_rules
-	$(PYTHON_EXE) flow/extra_rules.py $(LAYOUT)/final.gds dtu_tx $(LAYOUT)/extra_rules $(THREADS) 6 4
+	$(PYTHON_EXE) flow/extra_rules.py $(LAYOUT)/final.gds $(DESIGN) $(LAYOUT)/extra_rules $(THREADS) 6 4
 
 # an NWell 0.3 um wide, across the corner of 2 x 2 tiles, must give one NW.a
 # marker (counted once) and fail
@@ -361,25 +399,25 @@ four-state-fails: $(FILE_LIST) $(RTL) tests/cases/skid_count_no_reset.patch
 .PHONY: views check-views check-views-fails
 VIEWS := $(BUILD)/views
 VIEW_WORK := $(LAYOUT)/views
-VIEW_FILES := dtu_tx.gds dtu_tx.lef dtu_tx.v dtu_tx_func.sdc dtu_tx_shift.sdc \
-              $(foreach corner,slow typical fast,dtu_tx_$(corner).lib dtu_tx_$(corner).spef)
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+              $(foreach corner,slow typical fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 VIEW_VARIABLES := IN_DB=$(LAYOUT)/final.odb VIEWS=$(VIEWS) WORK_DIR=$(VIEW_WORK)
 
 # hand-off views of the routed block, with the Liberty and parasitics of each
 # corner written in a session of its own
 views: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
-	cp $(LAYOUT)/final.gds $(VIEWS)/dtu_tx.gds
-	cp $(LAYOUT)/final.v $(VIEWS)/dtu_tx.v
+	cp $(LAYOUT)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(LAYOUT)/final.v $(VIEWS)/$(DESIGN).v
 	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/slow.log,$(VIEW_VARIABLES) CORNER=slow BLOCK_VIEWS=1)
 	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/typical.log,$(VIEW_VARIABLES) CORNER=typical)
 	$(call layout,flow/views_out.tcl,$(VIEW_WORK)/fast.log,$(VIEW_VARIABLES) CORNER=fast)
 	@grep -h '^views:' $(foreach corner,slow typical fast,$(VIEW_WORK)/$(corner).log)
 	@ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES))
-	$(PYTHON_EXE) flow/check_views.py $(VIEWS)
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS) $(DESIGN)
 
 check-views:
-	$(PYTHON_EXE) flow/check_views.py $(VIEWS)
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS) $(DESIGN)
 
 # the fast view with the slow view's delays, as a session with both corners
 # loaded writes it, must fail the check; the other views are linked
@@ -387,10 +425,10 @@ VIEWS_BAD := $(BUILD)/views_bad
 check-views-fails:
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	@for file in $(VIEW_FILES); do ln -s $(abspath $(VIEWS))/$$file $(VIEWS_BAD)/$$file; done
-	@rm $(VIEWS_BAD)/dtu_tx_fast.lib
-	@sed '/^  cell (/,$$d' $(VIEWS)/dtu_tx_fast.lib > $(VIEWS_BAD)/dtu_tx_fast.lib
-	@sed -n '/^  cell (/,$$p' $(VIEWS)/dtu_tx_slow.lib >> $(VIEWS_BAD)/dtu_tx_fast.lib
-	@if $(PYTHON_EXE) flow/check_views.py $(VIEWS_BAD) > $(VIEWS_BAD)/check.log 2>&1; then \
+	@rm $(VIEWS_BAD)/$(DESIGN)_fast.lib
+	@sed '/^  cell (/,$$d' $(VIEWS)/$(DESIGN)_fast.lib > $(VIEWS_BAD)/$(DESIGN)_fast.lib
+	@sed -n '/^  cell (/,$$p' $(VIEWS)/$(DESIGN)_slow.lib >> $(VIEWS_BAD)/$(DESIGN)_fast.lib
+	@if $(PYTHON_EXE) flow/check_views.py $(VIEWS_BAD) $(DESIGN) > $(VIEWS_BAD)/check.log 2>&1; then \
 	  echo "the check passed the slow delays in the fast view"; exit 1; fi
 	@grep -q 'clock-to-output arcs are not faster' $(VIEWS_BAD)/check.log || { tail $(VIEWS_BAD)/check.log; exit 1; }
 	@grep 'FAULT' $(VIEWS_BAD)/check.log

@@ -204,3 +204,36 @@ placement: 40 on ``clk_sym``, 3 on ``clk_pkt``, 3 on ``clk_mem`` and 2 on
 ``clk_apb``. No chain mixes clocks or ends on the first stage of a
 synchronizer, and the longest holds 533 flops. The chain table is
 constraints/scan_chains.tcl.
+
+Derivative dtu_tx_w64
+---------------------
+
+dtu_tx_w64 is the same RTL with 64 ack window entries a line, built by the
+same scripts into an outline of its own. Its settings (flow/dtu_tx_w64.tcl)
+hold only what differs from dtu_tx's.
+
+- Outline. The core is sized from its own netlist for 56% starting
+  utilization at 1.4:1, as above, and is not held to release 1.1's outline.
+  The first synthesis at 64 entries gave about 2% more cells than at 48
+  (run 1), which estimates a core of about 3090 x 2208 um and a die of about
+  6,940,000 um2 against a ceiling of 7,150,000 um2.
+- Macros. The staging column stands against the East edge and the descriptor
+  stack in the middle of the shared region, placed by query as above, with
+  the 20 um gap between lines 1 and 2 and the 10 um halos. The channels grow
+  with the core height.
+- Line regions. Each line region is sized so that its own cells fill it to
+  55%, so every line keeps a region of its own behind its regional gate and
+  can be shut down alone. The wider window adds its flops to the line
+  regions.
+- Power grid. The same Metal5 and TopMetal1 straps at the same pitches, laid
+  over the new outline, with the chip's TopMetal2 straps every 200 um as the
+  feed points of the IR check.
+- Pins. Every pin keeps dtu_tx's edge and its order along that edge. Its
+  place in release 1.1's pin table moves with its edge and scales with the
+  edge's length, so the lanes stay beside their staging SRAMs' bands and the
+  North pins stop short of the staging column.
+- Clock trunk. The same plan: a common trunk from the North centre to a split
+  point on the centre line of the line-region logic, an H of equal branches
+  to the four regional gates, and a shorter branch to the shared tap. Tap
+  latencies, skew and the share of gated flops are measured by ``make
+  clock-trunk`` on the routed derivative, against the same limits.

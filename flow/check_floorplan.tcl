@@ -2,7 +2,7 @@ source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/clock_source.tcl
 source [file dirname [info script]]/../constraints/scan_chains.tcl
 source [file dirname [info script]]/capture_flops.tcl
-source $::env(SETTINGS)
+foreach settings $::env(SETTINGS) { source $settings }
 
 set faults {}
 proc fault {text} {

@@ -1,6 +1,6 @@
-"""Check the hand-off views of dtu_tx written by make views.
+"""Check the hand-off views of dtu_tx, or of a derivative named TOP, written by make views.
 
-usage: check_views.py VIEWS_DIR
+usage: check_views.py VIEWS_DIR [TOP]
 """
 import fnmatch
 import os
@@ -329,9 +329,11 @@ def check_gds(path, size):
 
 
 def main():
-    if len(sys.argv) != 2:
+    global TOP
+    if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     views = sys.argv[1]
+    TOP = sys.argv[2] if len(sys.argv) == 3 else TOP
     files = ["%s.gds" % TOP, "%s.lef" % TOP, "%s.v" % TOP]
     files += ["%s_%s.sdc" % (TOP, mode) for mode in MODES]
     files += ["%s_%s.%s" % (TOP, corner, kind) for corner in CORNERS for kind in ("lib", "spef")]

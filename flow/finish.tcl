@@ -32,6 +32,6 @@ set layouts [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $kit/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $kit/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds]
 # the SRAM views list empty bit-cell placeholders, which have no layout of their own
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
-puts [exec klayout -zz -rd design_name=dtu_tx -rd in_def=$final/final.def -rd tech_file=$final/klayout.lyt \
+puts [exec klayout -zz -rd design_name=$design -rd in_def=$final/final.def -rd tech_file=$final/klayout.lyt \
   -rd layer_map= -rd in_files=[join $layouts " "] -rd seal_file= -rd out_file=$final/unfilled.gds \
   -r $::env(FLOW_HOME)/util/def2stream.py 2>@1]

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/views.tcl
 read_verilog $::env(NETLIST)
-link_design dtu_tx
+link_design $design
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -212,6 +212,32 @@ foreach line {0 1 2 3} {
 }
 if {[info exists frozen_pins]} {
   source [file join [file dirname [info script]] $frozen_pins]
+} elseif {[info exists scaled_pins]} {
+  # another outline keeps the frozen pins' sides and order: each pin moves with
+  # its edge, and its place along the edge scales with the edge's length
+  lassign $scaled_pins pins_file old_width old_height
+  set stream [open [file join [file dirname [info script]] $pins_file]]
+  set placed 0
+  foreach line [split [read $stream] \n] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+ \S+)\}$} \
+        $line -> name layer x y size]} {
+      error "unread line in $pins_file: $line"
+    }
+    if {$x < 1.0 || $x > $old_width - 1.0} {
+      if {$x > 1.0} { set x [expr {$x + $die_width - $old_width}] }
+      set y [snap [expr {$y * $die_height / $old_height}] 0.42]
+    } else {
+      if {$y > 1.0} { set y [expr {$y + $die_height - $old_height}] }
+      set x [snap [expr {$x * $die_width / $old_width}] 0.48]
+    }
+    place_pin -pin_name $name -layer $layer -location [list [format %.3f $x] [format %.3f $y]] -pin_size $size
+    incr placed
+  }
+  close $stream
+  set ports [llength [ports_matching *]]
+  if {$placed != $ports + 4} { error "$pins_file places $placed pins, the block has [expr {$ports + 4}]" }
+  puts [format "floorplan: %d pins of %s spread over %.2f x %.2f um" $placed $pins_file $die_width $die_height]
 } else {
   place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 }

@@ -11,3 +11,9 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 source [file dirname [info script]]/settings.tcl
+
+# a derivative's settings hold only what differs from dtu_tx's
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "dtu_tx"}]
+if {[file exists [file dirname [info script]]/$design.tcl]} {
+  source [file dirname [info script]]/$design.tcl
+}

@@ -1,6 +1,7 @@
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 set work $::env(WORK_DIR)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "dtu_tx"}]
 file mkdir $views $work
 set started [clock milliseconds]
 
@@ -52,8 +53,8 @@ if {$scale != 1.0} {
 }
 
 extract_parasitics -ext_model_file $rules
-write_spef $views/dtu_tx_$corner.spef
-read_spef $views/dtu_tx_$corner.spef
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # constraints of one mode written out as plain commands: the mode is fixed,
 # the chain table is read in, and the port budgets keep counting from the
@@ -130,7 +131,7 @@ proc resolve::source {path} {
 proc resolve::constraints {mode files out {leave_out {}}} {
   variable parser [interp create]
   variable folder [file dirname [file normalize [lindex $files 0]]]
-  variable lines [list "# $mode mode of the dtu_tx constraints, resolved by flow/views_out.tcl from [join $files {, }]"]
+  variable lines [list "# $mode mode of the $design constraints, resolved by flow/views_out.tcl from [join $files {, }]"]
   variable tokens {}
   variable periods {}
   variable drop $leave_out
@@ -159,12 +160,12 @@ resolve::constraints layout $sdc_files $work/$corner.sdc {set_driving_cell}
 set ::clock_tree_built 1
 read_sdc $work/$corner.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name dtu_tx_$corner -cell_name dtu_tx $views/dtu_tx_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # views that do not depend on the corner
 set block_views [expr {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS)}]
 if {$block_views} {
-  write_abstract_lef -bloat_occupied_layers $views/dtu_tx.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
   # the writer blocks TopMetal1 over the whole block, where the block has only
   # its supply straps; the obstruction is cut back to the straps, so that the
@@ -182,7 +183,7 @@ if {$block_views} {
       }
     }
   }
-  set stream [open $views/dtu_tx.lef]
+  set stream [open $views/$design.lef]
   set lef [read $stream]
   close $stream
   set obs [string first "\n  OBS\n" $lef]
@@ -193,14 +194,14 @@ if {$block_views} {
   if {$obs < 0 || $layer < 0 || ![regexp {^\s*RECT\s+0 0 } [string range $lef $start $end]] || ![llength $straps]} {
     error "abstract has no TopMetal1 obstruction over the block, or the block has no TopMetal1 straps"
   }
-  set stream [open $views/dtu_tx.lef w]
+  set stream [open $views/$design.lef w]
   puts -nonewline $stream [string replace $lef $start $end "[join $straps \n]\n"]
   close $stream
 
   foreach mode {func shift} {
-    resolve::constraints $mode $sdc_files $views/dtu_tx_$mode.sdc
+    resolve::constraints $mode $sdc_files $views/${design}_$mode.sdc
     # read back, so that a line the timer refuses stops the run
-    read_sdc -mode $mode $views/dtu_tx_$mode.sdc
+    read_sdc -mode $mode $views/${design}_$mode.sdc
   }
 }
 
@@ -215,9 +216,9 @@ set ports 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
 }
-set found [dict create Liberty [count_lines $views/dtu_tx_$corner.lib {^\s*pin\(}]]
+set found [dict create Liberty [count_lines $views/${design}_$corner.lib {^\s*pin\(}]]
 if {$block_views} {
-  dict set found LEF [count_lines $views/dtu_tx.lef {^  PIN (?!VDD$|VSS$)}]
+  dict set found LEF [count_lines $views/$design.lef {^  PIN (?!VDD$|VSS$)}]
 }
 dict for {view pins} $found {
   if {$pins != $ports} { error "$view view of $corner has $pins signal pins, the block $ports ports" }

@@ -1,3 +1,8 @@
+// the block under test: dtu_tx or a derivative
+`ifndef DUT
+`define DUT dtu_tx
+`endif
+
 `timescale 1ns/1ps
 
 module four_state_tb;
@@ -39,7 +44,7 @@ module four_state_tb;
   always #3.75 clk_mem = ~clk_mem;
   always #10.0 clk_apb = ~clk_apb;
 
-  dtu_tx dut (
+  `DUT dut (
     .clk_sym,
     .clk_pkt,
     .clk_mem,

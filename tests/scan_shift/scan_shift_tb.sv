@@ -1,3 +1,8 @@
+// the block under test: dtu_tx or a derivative
+`ifndef DUT
+`define DUT dtu_tx
+`endif
+
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -18,7 +23,7 @@ module scan_shift_tb;
   // every clock in phase at the shift rate
   always #(PERIOD / 2) clock = ~clock;
 
-  dtu_tx dut (
+  `DUT dut (
     .clk_sym(clock),
     .clk_pkt(clock),
     .clk_mem(clock),
