@@ -65,14 +65,17 @@ Interface rules
   timing").
 - Ack words must arrive at most one per ``clk_sym`` cycle. An ack word names
   at most 32 SIDs.
-- The DTU length and the ack window size set the protection. The window
-  (ACK_WINDOW = 48 in this build) covers every DTU sent between two
-  acknowledgements only when the words sent in that time are at most 48 times
-  the average DTU length. With 28 downstream symbols and DTUs of 256 words,
-  that is 438 words per symbol, below the average of 552 that four equal lines
-  carry at full rate. Above it the oldest entries of a full window are retired
-  unprotected and counted in ``EXPIRED``. ACK_WINDOW = 64 would cover 552
-  words per symbol with DTUs of 242 words or more.
+- The DTU length and the ack window size set the protection. A line keeps
+  every DTU of a downstream interval until its acknowledgement only when its
+  window holds the DTUs sent in the interval, those closed and waiting in its
+  ring, and those closed before the acknowledgement is merged (specification,
+  "Window protection"). At full rate (28 symbols of 552 words) that needs
+  DTUs of at least 254 words in ``dtu_tx_w64``. ``dtu_tx`` (48 entries) never
+  covers a whole interval at full rate, and with 256-word DTUs it covers up
+  to 411 words per symbol. Beyond that the oldest entries of a full window
+  are retired unprotected and counted in ``EXPIRED``. Both figures assume that
+  an interval's first ack word reaches the South pins at least three cycles
+  before the ``rx_sym_start`` of the next downstream interval.
 
 Interleaving on the West port
 -----------------------------

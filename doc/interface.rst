@@ -4,6 +4,26 @@ dtu_tx interface
 This is what is seen at the ports and registers of dtu_tx. The function behind
 it is given in the specification (doc/spec.rst).
 
+Configurations
+--------------
+
+Two blocks are built from the same RTL. They differ only in the size of the
+ack window, and everything below applies to both.
+
+================ ============ ===================================================
+Block            ACK_WINDOW   For the chip
+================ ============ ===================================================
+``dtu_tx``       48           release 1.2
+``dtu_tx_w64``   64           same ports, clocks, modes, registers and word
+                              formats as ``dtu_tx``, with its own outline and
+                              views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+                              under its own name
+================ ============ ===================================================
+
+``ID`` reads the same in both. The window size sets the shortest DTU for which
+a line keeps every DTU of a downstream interval until its acknowledgement, and
+with it the count in ``EXPIRED`` (specification, "Window protection").
+
 Ports
 -----
 

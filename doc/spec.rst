@@ -7,7 +7,8 @@ DTUs for each line, every DTU is written to DRAM, and DTUs that the far end does
 not acknowledge are read back and sent again ahead of new ones. Each line's
 outgoing DTUs wait in a staging SRAM until the symbol mapper sends them to the
 encoder. The block is built on IHP SG13G2 as one flat level with eight SRAM
-macros. Ports, registers and word formats are given in the interface
+macros, in two configurations that differ only in the size of the ack window
+(``dtu_tx`` and ``dtu_tx_w64``, see "Ack window"). Ports, registers and word formats are given in the interface
 specification (doc/interface.rst).
 
 Clocks and resets
@@ -374,13 +375,26 @@ or replay.
 Ack window
 ~~~~~~~~~~
 
-Each line has ACK_WINDOW entries in flops (48 to 96 in steps of 16 are
-supported). The first synthesis gave 128,107 cells at 64 against the first
-plan's estimate of 32,000, so the build uses 48, the size nearest that plan.
-The planned size was later corrected to about 108,000 logic cells, the frozen
-netlist's at 48, and the window stays at 48. Entries are taken in order, one for each
-closed DTU, from a tail pointer, and the oldest live entry is at the head. An
-entry holds these flags:
+Each line has ACK_WINDOW entries in flops. The RTL takes 48 to 96 in steps of
+16, and two blocks are built from it:
+
+================ ============ ==============================================
+Block            ACK_WINDOW   Groups of 16 in the first level of the pick
+================ ============ ==============================================
+``dtu_tx``       48           3
+``dtu_tx_w64``   64           4
+================ ============ ==============================================
+
+The planned size is 64. ``dtu_tx`` uses 48, which was chosen when the first
+synthesis gave 128,107 cells at 64 against the first plan's estimate of
+32,000, and release 1.2 keeps it. In that synthesis 64 cost about 2% more
+cells than 48. ``dtu_tx_w64`` is the same RTL with 64 entries, and its top is
+generated from that of ``dtu_tx`` by ``rtl/derive.sh``, which changes only the
+module name and the default of ACK_WINDOW. The size decides how much of a
+downstream interval a line protects (see "Window protection").
+
+Entries are taken in order, one for each closed DTU, from a tail pointer, and
+the oldest live entry is at the head. An entry holds these flags:
 
 ========== ============================================================
 Flag       Set when
@@ -403,11 +417,124 @@ falls in the window is counted in ``ACK_DROPS``.
 
 When a DTU closes while the window is full, the oldest entry is retired first
 and counted in ``EXPIRED`` if it was not acknowledged. A full window therefore
-never stalls the line. It protects every DTU of one downstream interval only if
-DTUs are long enough: with 28 downstream symbols of 552 words, the average DTU
-must be at least 242 words at ACK_WINDOW = 64 and 322 words at 48. DTUs are at
-most 256 words, so at 48 a line protects a whole interval only up to 438
-words per symbol.
+never stalls the line.
+
+Window protection
+~~~~~~~~~~~~~~~~~
+
+The acknowledgement of a downstream interval names the DTUs received whole in
+that interval, whose last word was sent in it. It finds all of them in the window only when the
+window holds every entry from the oldest of them to the newest DTU closed when
+the acknowledgement is merged (edge 3 of "Ack to replay request"). The count is
+taken here at full rate, with 28 downstream symbols of 552 words in an interval
+(*S* = 15,456 words) and every DTU *L* words long.
+
+Neither this specification nor the interface specification limits the time
+from the end of an interval to its acknowledgement, because an ack word may
+come in any cycle. The figures assume that the first ack word of an interval
+reaches the South pins in the upstream interval that follows, at the latest
+three cycles before the ``rx_sym_start`` that begins the next downstream
+interval, so that it is merged before the lane reads a word of that interval.
+
+The entries fall into three parts:
+
+- DTUs that end in the interval. The first of them can have started up to
+  *L* - 1 words before the interval.
+- DTUs that are closed but not wholly sent when the interval ends, which are
+  the DTU that the lane left part-sent and the whole DTUs behind it. A closed
+  DTU stays in the new-DTU ring until it is sent, and the ring holds 768
+  words. The admission limit keeps 200 words free only until a packet is
+  admitted, and a packet admitted before a symbol may fill the rest (see
+  "Admission before a symbol"), so closed DTUs can take all 768 words.
+- DTUs that close between the end of the interval and the merge, including
+  the three edges from the South pins to the merged window. The lane reads
+  nothing in the upstream interval and frees no ring word, so these DTUs are
+  written into ring words that the second part already counts.
+
+The three parts together span at most *S* + 768 + *L* - 1 words of the line's
+stream in whole DTUs, and a line needs
+
+   *E* (*L*) = floor((*S* + 767) / *L*) + 1
+
+entries. With 256-word DTUs, *E* = floor(16,223 / 256) + 1 = 64, reached when
+the first DTU sent 255 words before the interval:
+
+=========================================== =======
+Part, 256-word DTUs                         Entries
+=========================================== =======
+DTUs that end in the interval               61
+part-sent DTU (161 words left in the ring)  1
+whole DTUs behind it (512 words)            2
+DTUs closed before the merge                0
+Total                                       64
+=========================================== =======
+
+A window protects a whole interval when *E* (*L*) is at most ACK_WINDOW, that
+is for *L* > 16,223 / ACK_WINDOW. At 64 entries the DTUs must be at least 254
+words long, and at 256 words no entry is spare. At 48 they would have to be
+338 words long, more than the maximum of 256, so ``dtu_tx`` protects no whole
+interval at 552 words a symbol. With 256-word DTUs it protects up to 411 words
+a symbol (28 x 411 + 767 = 12,275, below 48 x 256 = 12,288).
+
+Below that length the oldest *E* (*L*) - ACK_WINDOW DTUs of the interval are
+retired before the merge and counted in ``EXPIRED``. Their ack bits fall
+outside the window and are ignored, so a lost DTU among them is never resent.
+*E* (*L*) is a bound, which a line reaches only when its first DTU started
+early enough and its ring is full of closed DTUs at the merge.
+
+====== ========= ===================== =====================
+*L*    *E* (*L*) Expired, ``dtu_tx``   Expired, ``dtu_tx_w64``
+====== ========= ===================== =====================
+256    64        16                    0
+254    64        16                    0
+253    65        17                    1
+242    68        20                    4
+192    85        37                    21
+128    127       79                    63
+====== ========= ===================== =====================
+
+An acknowledgement merged after the lane has read *r* words of the next
+interval needs floor((*S* + 767 + *r*) / *L*) + 1 entries, because every word
+read frees a ring word for a closed DTU. With 64 entries and 256-word DTUs, *r*
+may be up to 160 words, which the lane reads in no fewer than 320 cycles of the
+first symbol. A replay sent in the interval takes the words of a new DTU, and
+its own entry stays until this acknowledgement, so losses leave the count
+unchanged for one *L*.
+
+The window is checked in the testbench in this case:
+
+- Four lines, each with a symbol of 552 words in every one of the 28 periods
+  of a downstream interval (the RMC symbol included) and *L* = 256, for two
+  whole intervals, each followed by an upstream interval of at least one
+  period.
+- Every line offered more than its rate, and every ring holding whole DTUs
+  when the first interval starts, so that the interval starts with the first
+  word of SID 0 and no lane sends an idle word in the two intervals.
+- No DTU lost, each interval acknowledged in runs of up to 32 SIDs from the
+  oldest, and the first ack word coming at the latest time assumed above.
+
+The first interval then starts at a DTU boundary and the second 96 words into
+SID 60 (15,456 = 60 x 256 + 96), so neither reaches 64 entries:
+
+========= ============== ============== ========== ==================
+Interval  DTUs that end  Part-sent DTU  Entries    Expired, ``dtu_tx``
+========= ============== ============== ========== ==================
+1         SIDs 0 to 59   SID 60         62 or 63   14 or 15
+2         SIDs 60 to 119 SID 120        62 or 63   14 or 15
+========= ============== ============== ========== ==================
+
+The last entry depends on the ring's fill at the merge, which this
+specification bounds but does not fix. A line offered more than its rate stops
+admitting at 568 counted words, so its ring then holds 568 to 768 words. The
+second whole DTU behind the part-sent one (SID 62, SID 122) is closed only when
+the ring holds at least 672 words after the first interval (160 of SID 60 and
+512) and 576 after the second (64 of SID 120 and 512). ``dtu_tx`` therefore
+counts 14 or 15 expiries per line and interval, which is 28 to 30 per line and
+112 to 120 for the four lines, 120 when every ring is full at both merges. The
+expired DTUs are the oldest of each interval (from SID 0 and from SID 60), and
+each interval's first ack word still names live entries, so ``ACK_DROPS``
+stays 0. ``dtu_tx_w64`` needs at most 63 entries in both intervals and counts
+no expiry.
 
 Ack to replay request
 ~~~~~~~~~~~~~~~~~~~~~
@@ -425,15 +552,24 @@ Edge   Register written
        enable is set in the same edge
 3      window merged
 4      first level of the pick in each window: the first marked and
-       written entry in each group of 16
+       written entry in each group of 16 (three groups at 48 entries,
+       four at 64)
 5      ``rtx_sched`` selects one line and one group (round robin over
-       lines); the selected SID drives the descriptor read address
+       lines, lowest group of the line), from 12 candidates at 48 entries
+       and 16 at 64; the selected SID drives the descriptor read address
 6      descriptor SRAM clocked; the entry's resend flag is cleared and
        its pending flag set
 7      descriptor word captured beside the SRAM
 8      replay request built, retry count checked and written back
 9      request written into the line's memory request queue
 ====== ==================================================================
+
+Both blocks have these nine edges. At 64 entries the merge of edge 3 is the
+same logic per entry as at 48, and slot numbers stay 6 bits wide, so only the
+fan-out of the decoded word and of the slot decoders grows. Edge 4 adds a
+fourth group beside the other three, and edge 5 selects from four groups of
+each line instead of three. The timing of both edges at 64 is shown by the
+timing runs of ``dtu_tx_w64`` itself.
 
 A candidate of edge 4 whose entry is held in edges 5 to 8 of the same line is
 masked, as is the entry that the window's head left in the cycle before, and the retry write-back of edge 8 is forwarded to a descriptor read of
