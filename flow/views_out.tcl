@@ -131,7 +131,7 @@ proc resolve::source {path} {
 proc resolve::constraints {mode files out {leave_out {}}} {
   variable parser [interp create]
   variable folder [file dirname [file normalize [lindex $files 0]]]
-  variable lines [list "# $mode mode of the $design constraints, resolved by flow/views_out.tcl from [join $files {, }]"]
+  variable lines [list "# $mode mode of the $::design constraints, resolved by flow/views_out.tcl from [join $files {, }]"]
   variable tokens {}
   variable periods {}
   variable drop $leave_out
