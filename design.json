@@ -89,7 +89,7 @@
       "+test=workload",
       "+test=oversubscribed",
       "+test=gates",
-      "+test=packets65",
+      "+test=full_rate",
       "+test=replay_request",
       "+test=common_loss",
       "+test=single_packet",

@@ -85,11 +85,14 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": [
+      "DTU_TX_W64"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=oversubscribed",
       "+test=gates",
-      "+test=packets65",
+      "+test=full_rate",
       "+test=replay_request",
       "+test=common_loss",
       "+test=single_packet",

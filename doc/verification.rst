@@ -4,8 +4,30 @@ dtu_tx verification
 The top-level testbench ``dtu_tx_tb`` drives every port of ``dtu_tx`` from the
 interface specification (doc/interface.rst) and judges what comes out against a
 reference model written from the specification (doc/spec.rst). The design
-stands once, as ``dut``, with its default ``ACK_WINDOW`` of 48. The bench reads
-nothing inside it. Scan inputs, ``scan_en`` and ``test_mode`` are held at 0.
+stands once, as ``dut``, with the default ``ACK_WINDOW`` of its top. The bench
+reads nothing inside it. Scan inputs, ``scan_en`` and ``test_mode`` are held
+at 0.
+
+Configurations
+--------------
+
+The same bench checks both blocks built from the RTL. The define
+``DTU_TX_W64`` makes it instantiate ``dtu_tx_w64`` and sets the window of the
+reference model (``ACK_WINDOW`` in ``dtu_ref_pkg``) to 64.
+
+============== ========== ================== ============== ================================
+Block          Window     RTL list           Bench define   Sign-off design
+============== ========== ================== ============== ================================
+``dtu_tx``     48         rtl/files.f        none           design.json
+``dtu_tx_w64`` 64         rtl/files_w64.f    ``DTU_TX_W64`` designs/dtu_tx_w64.json
+============== ========== ================== ============== ================================
+
+``make bench`` builds and runs ``dtu_tx``, and ``make bench DESIGN=dtu_tx_w64``
+the derivative, each in a build folder of its own (``build/tb/DESIGN``). Both
+design descriptions list the same twelve runs. The window enters the runs in
+three places: the far end's lower bound on ``EXPIRED``, the SIDs of
+``single_packet``, and the expiries that ``full_rate`` expects. Every other
+expectation is the same at both sizes.
 
 Structure
 ---------
@@ -191,8 +213,20 @@ gates             R2, D2                    line 2 (128-word dtus) into low powe
                                             reaching line 1 while its gate is closed, one
                                             ack word to line 2 in low power (counted in
                                             ``ACK_DROPS``), ``STATUS`` gate bits polled
-packets65         R3                        65-byte packets on every line at full ingress
-                                            rate, lanes full in frames 2 and 3
+full_rate         window protection         four lines at 552 words in every symbol,
+                                            256-word dtus, intervals of 28 downstream
+                                            symbols and one upstream period, staging full
+                                            of whole dtus before the first; no loss, and
+                                            the first ack word of every line sampled 6 to
+                                            3 cycles before the next interval's
+                                            ``rx_sym_start``, the rest back to back after
+                                            it; no idle word in the two intervals;
+                                            ``EXPIRED`` and ``ACK_DROPS`` of each line
+                                            equal to a model of the window driven by the
+                                            header writes on AXI and the ack words at the
+                                            pins, and ``EXPIRED`` within the
+                                            specification's 14 to 15 per interval at 48
+                                            entries, 0 at 64
 replay_request    R4, D4, ack to request    frames of two downstream periods; one NACK sent
                                             three times and once more 20 cycles later gives
                                             exactly one replay read of the dtu, inside the
@@ -218,18 +252,34 @@ common_loss       R5                        dtus of 128 words, everything sent i
                                             interval
 single_packet     R6                        one 64-byte packet on an idle line leaves
                                             within two symbol periods; then lines 1 and 3
-                                            with 16-word dtus of one 118-byte packet each:
-                                            an ack word from line 1's newest SID running
-                                            31 SIDs past its window leaves the unanswered
-                                            SID 22 live, so that its NACK is replayed;
-                                            line 1's SID 48, lost while the B of its
-                                            header is held, is not read until the B is
-                                            given; line 3 sends 44 dtus after an interval
-                                            that empties its window, all of them are lost
-                                            (entries 42 to 47 and, past the wrap, 0 to
-                                            37), and each must be replayed exactly once
-short_dtus        R7                        16-word dtus fill the window: lanes stay full
-                                            and ``EXPIRED`` is at least the model's bound
+                                            with 16-word dtus of one 118-byte packet each
+                                            (SIDs for 48 entries, *W* in general): an ack
+                                            word from line 1's newest SID 46 (*W* - 2)
+                                            running 31 SIDs past its window leaves the
+                                            unanswered SID 22 live, so that its NACK is
+                                            replayed; line 1's SID 48 (*W*), lost while the
+                                            B of its header is held, is not read until the
+                                            B is given; line 3 sends 44 dtus (*W* - 4)
+                                            after an interval that empties its window, all
+                                            of them are lost (entries 42 to 47 and, past
+                                            the wrap, 0 to 37), and each must be replayed
+                                            exactly once
+short_dtus        R3, R7, E10               65-byte packets on every line at full ingress
+                                            rate, lanes full in frames 2 and 3; then
+                                            mixed packets at 1.1 times the rate, and each
+                                            line's dtu length cut from 256 to 16 words
+                                            once 64 words of a 1522-byte packet of the
+                                            line are taken at the port; 16-word dtus fill
+                                            the window, lanes stay full in frames 5 and 6
+                                            and ``EXPIRED`` is at least the model's bound;
+                                            the length raised back to 256 words in the
+                                            same way; after each change the byte stream is
+                                            intact, no lane carries an idle word in that
+                                            frame, dtus of the new length follow those of
+                                            the old one, and at most 767 / *L* + 1 dtus of
+                                            the old length *L* start after the allocation
+                                            word (the open one and those whole in the
+                                            768-word ring)
 reset_pkt         R8                        ``rst_pkt_n`` alone in mid-traffic, a first
                                             word waiting at the port through the reset,
                                             a packet open on every line: each line has one
@@ -284,6 +334,55 @@ sampling edge within 11 × 9.435 ns + 4 × 7.5 ns = 133.8 ns, with ``arready``
 held high. It is applied to the first NACK of ``replay_request`` and to the
 NACKs to its quiet line.
 
+Window protection at full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``full_rate`` follows the case of the specification ("Window protection").
+The interface allows an ack word in any cycle, so the run sends each
+interval's acknowledgement as late as the specification's figures assume:
+the first ack word of the last line is sampled 3 cycles before the
+``rx_sym_start`` of the next interval, and those of the other lines in the 3
+cycles before it. The bench checks these times at the pins. Its window model
+takes an entry at each dtu's header write on AXI, which follows the close by
+a few cycles, retires entries up to the last SID of each ack word two edges
+after its sampling, and retires the oldest entry into ``EXPIRED`` when a close
+finds the window full. No dtu closes within hundreds of cycles of an
+acknowledgement in this run, so the order of those events is not in doubt.
+
+The checks were seen to fail once each. Built for ``dtu_tx`` with the model's
+window at 64, the run stops on "line 0 counter 4 is 29, expected 0" and on
+"EXPIRED is 29 at full rate, 0 to 0 in two intervals". With every
+acknowledgement sent 1000 cycles into the next interval, it stops on the
+timing check ("came 2208 cycles before the next interval, not 3").
+
+================================ ==================== ====================
+Result at ``+verilator+seed+1``  ``dtu_tx`` (48)      ``dtu_tx_w64`` (64)
+================================ ==================== ====================
+new dtus per line                124                  124
+``EXPIRED`` per line             29, 29, 30, 29       0
+``expired_at_full_rate``         117                  0
+specification, four lines        112 to 120           0
+``ACK_DROPS``                    0                    0
+idle words in the two intervals  0                    0
+================================ ==================== ====================
+
+Length change in a packet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review case E10 is tested in ``short_dtus``. Admission reserves 200 words for
+a packet of a line whose dtus are 26 words or longer and 205 for shorter ones,
+and decides at the first word, so a cut from 256 to 16 words in the middle of
+a packet frames the rest of it in dtus that need more headers than were
+reserved. The run makes both changes on every line while a 1522-byte packet
+is arriving. At both window sizes the byte streams are intact, the lanes carry
+no idle word in the frames of the changes, and the dtus of the old length that
+start after the allocation word stay within the bound (2 of 3 at 256 words,
+28 to 36 of 48 at 16 words).
+With the allocation word sent three periods after the model takes the new
+length, the run fails with "7 dtus of 256 words started after the cut to 16
+words, at most 3 can" and "119 dtus of 16 words started after the rise to 256
+words, at most 48 can".
+
 Figures
 -------
 
@@ -298,7 +397,11 @@ Figure                                    Meaning
 ``oversubscribed_other_words_per_kcycle`` the same over lines 1 to 3 in frames 2 and 3
 ``oversubscribed_drops``                  packets of line 0 dropped
 ``gate_reopenings_line1``                 times ``STATUS`` showed line 1's gate reopen
-``packets65_words_per_kcycle``            as ``sym_words_per_kcycle``, frames 2 and 3
+``expired_at_full_rate``                  full_rate: ``EXPIRED`` of the four lines read
+                                          at the end, entries retired without
+                                          acknowledgement
+``packets65_words_per_kcycle``            short_dtus: as ``sym_words_per_kcycle``, frames
+                                          2 and 3, with 65-byte packets
 ``ack_to_read_ps``                        ack word sampled to the first AR of its replay
 ``quiet_ack_to_read_ps``                  the same for the NACKs to a line without a
                                           symbol in the current or next period
@@ -308,7 +411,7 @@ Figure                                    Meaning
 ``replay_cycles``                         cycles that the replays of the lost symbol took
 ``single_packet_cycles``                  last word of the packet accepted to the end of
                                           its dtu on the lane
-``short_dtus_words_per_kcycle``           as ``sym_words_per_kcycle``, frames 2 and 3
+``short_dtus_words_per_kcycle``           as ``sym_words_per_kcycle``, frames 5 and 6
 ``short_dtus_expired_bound_line0``        lower bound on ``EXPIRED`` for line 0
 ``unleaved_words_per_kcycle``             as ``sym_words_per_kcycle``, frames 2 to 4, with
                                           whole packets
@@ -336,8 +439,27 @@ bench, coverage and mutant checks) then caught 27 of 30 and 19 of 20, with
 the same coverage, and only the four older survivors left; the whole sign-off
 run was not repeated on that bench.
 
+With ``full_rate`` in the list and ``packets65`` folded into ``short_dtus``,
+the sign-off command's design, bench, coverage and mutant checks of
+``dtu_tx`` (release 1.2's RTL) give the same figures as before:
+
+============================ ======================= =======================
+Check                        Release 1.2 bench       Two-configuration bench
+============================ ======================= =======================
+lines                        98.0%                   98.0% (1775 of 1812)
+branches                     96.2%                   96.2% (627 of 652)
+mutants, all modules         27 of 30                27 of 30
+mutants, control logic       19 of 20                19 of 20
+============================ ======================= =======================
+
+The four survivors are the older ones of the table below. Coverage and
+mutants are judged for ``dtu_tx`` only, because the derivative's RTL is the
+same.
+
 The sign-off command takes at most 12 runs, so
-``unleaved`` and ``axi_errors`` are not in its list (design.json). ``make
+``unleaved`` and ``axi_errors`` are not in its list (design.json). To make
+room for ``full_rate``, the former run ``packets65`` became the first phase of
+``short_dtus``, with its checks and figure unchanged. ``make
 bench`` runs all fourteen, and continuous integration runs the two with the
 fixed starts (``make bench-starts``). The sign-off command's coverage and
 mutant figures therefore come from the twelve runs without them, and its
@@ -437,9 +559,11 @@ and from 98 random starts (``+verilator+rand+reset+2`` with
 6, 8 to 10, 12, 14 to 16, 18 to 22, 24 to 29 and 60 to 99). It also records
 ``unleaved``'s figure at the sign-off start, and writes a table of figure, idle
 words and verdict for each. It runs outside continuous integration, and exits
-with an error when any start misses. Its records are runs/robustness-aba3461.rst
+with an error when any start misses. ``make robustness DESIGN=dtu_tx_w64``
+does the same for the derivative. The table is written to
+runs/robustness-DESIGN.rst. Its records are runs/robustness-aba3461.rst
 and runs/robustness.rst (39 starts), and runs/robustness-release-1.1.rst and
-runs/robustness-release-1.2.rst (99 starts).
+runs/robustness-release-1.2.rst (99 starts), all of ``dtu_tx``.
 
 ============================================ ================== ==================
 Over the 99 starts                           Release 1.1 RTL    Release 1.2 RTL
@@ -544,9 +668,12 @@ What is not checked
 - packets longer than 1522 bytes, which the interface does not allow
 - the order of replays ahead of new dtus within a symbol, and the exact cycle
   of a close request
-- exact ``EXPIRED`` and ``ACK_DROPS`` values when the window overflows, and the
-  packet counters of lines whose staging is flushed by a disable or a reset;
-  these are held to bounds
+- exact ``EXPIRED`` and ``ACK_DROPS`` values when the window overflows outside
+  ``full_rate``, and the packet counters of lines whose staging is flushed by a
+  disable or a reset; these are held to bounds
+- the admission decision for a packet whose line's dtu length changes after
+  its first word, beyond the lanes' idle words and the byte stream (design
+  review, case E10)
 - the payload count of dtus written across a ``DRAM_BASE`` change or a
   ``clk_mem`` reset, which split a dtu between two slots or cut its bursts
 - time stamps beyond the bounds above

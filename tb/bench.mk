@@ -1,10 +1,24 @@
 # top-level testbench, built with Verilator
 
+# DESIGN=dtu_tx_w64 builds the bench around the 64-entry derivative, which
+# the define DTU_TX_W64 selects in the bench as in designs/dtu_tx_w64.json
+DESIGN        ?= dtu_tx
+ifeq ($(DESIGN),dtu_tx)
+BENCH_LIST    := rtl/files.f
+BENCH_DEFINES :=
+else ifeq ($(DESIGN),dtu_tx_w64)
+BENCH_LIST    := rtl/files_w64.f
+BENCH_DEFINES := +define+DTU_TX_W64
+else
+$(error the bench knows the configurations dtu_tx and dtu_tx_w64, not $(DESIGN))
+endif
+
 BENCH_TOP     := dtu_tx_tb
-BENCH_BUILD   := build/tb
+BENCH_BUILD   ?= build/tb
+BENCH_WORK    := $(BENCH_BUILD)/$(DESIGN)
 BENCH_FILES   := tb/dtu_ref_pkg.sv tb/pkt_source.sv tb/south_driver.sv tb/lane_monitor.sv \
                  tb/axi_slave.sv tb/apb_master.sv tb/dtu_tx_tb.sv
-BENCH_RUNS    := workload oversubscribed gates packets65 replay_request common_loss \
+BENCH_RUNS    := workload oversubscribed gates full_rate replay_request common_loss \
                  single_packet short_dtus reset_pkt reset_sym reset_mem reset_apb \
                  unleaved axi_errors
 
@@ -34,11 +48,11 @@ BENCH_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist
                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-BENCH_RTL     := $(shell cat rtl/files.f 2>/dev/null)
-BENCH_BINARY  := $(BENCH_BUILD)/obj/V$(BENCH_TOP)
+BENCH_RTL     := $(shell cat $(BENCH_LIST) 2>/dev/null)
+BENCH_BINARY  := $(BENCH_WORK)/obj/V$(BENCH_TOP)
 
 VERILATOR_BENCH_FLAGS := --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) \
-                 +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+                 +define+FUNCTIONAL $(BENCH_DEFINES) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                  --timescale 1ns/1ps -O2
 
 .PHONY: bench bench-build bench-starts
@@ -47,12 +61,12 @@ bench-build: $(BENCH_BINARY)
 
 # A stale precompiled header in the object folder has crashed the compiler,
 # so every build starts from an empty folder.
-$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) rtl/files.f tb/bench.mk
-	@rm -rf $(BENCH_BUILD)/obj
-	@mkdir -p $(BENCH_BUILD)
-	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(BENCH_BUILD)/obj \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/verilate.log 2>&1 \
-	  || { tail -n 40 $(BENCH_BUILD)/verilate.log; exit 1; }
+$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_LIST) tb/bench.mk
+	@rm -rf $(BENCH_WORK)/obj
+	@mkdir -p $(BENCH_WORK)
+	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(BENCH_WORK)/obj \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_WORK)/verilate.log 2>&1 \
+	  || { tail -n 40 $(BENCH_WORK)/verilate.log; exit 1; }
 
 # A run passes when its last line of its own is BENCH PASS, with no failure,
 # assertion or crash. Verilator's closing report lines start with "- ".
@@ -60,7 +74,7 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) rtl/files.f tb/bench.mk
 # named and sets failed=1 when it does not pass; GOAL, when not empty, is a
 # shell word FIGURE=LEAST that the run's FIGURE line must reach.
 define bench_case
-log=$(BENCH_BUILD)/$(1).log; \
+log=$(BENCH_WORK)/$(1).log; \
 start=$$(date +%s%N); \
 ./$(BENCH_BINARY) $(2) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \

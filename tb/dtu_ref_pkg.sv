@@ -3,6 +3,13 @@ package dtu_ref_pkg;
   localparam int LINES = 4;
   localparam int SYMBOL_CYCLES = 2208;
 
+  // window entries of the configuration under test
+`ifdef DTU_TX_W64
+  localparam int ACK_WINDOW = 64;
+`else
+  localparam int ACK_WINDOW = 48;
+`endif
+
   int errors = 0;
   int checks = 0;
 
@@ -107,10 +114,12 @@ package dtu_ref_pkg;
     int       dropped;
     dtu_record_t records[$];
 
-    // dtu length
+    // dtu length, and new dtus of the old length started after a change
     int       length_now;
     int       length_before;
     bit       length_now_seen;
+    realtime  length_change_time;
+    int       old_after_change;
 
     // new dtus and replays seen on the lane
     int       next_sid;
@@ -163,7 +172,7 @@ package dtu_ref_pkg;
       nacks_sent = 0;
       ack_batches = 0;
       expire_bound = 0;
-      window = 64;
+      window = ACK_WINDOW;
       nack_block_from = 0;
       nack_block_to = 0;
       for (int s = 0; s < 256; s++)
@@ -174,6 +183,8 @@ package dtu_ref_pkg;
       replay_check = 1;
       length_now = 256;
       length_before = 256;
+      length_change_time = -1;
+      old_after_change = 0;
       last_seq = -1;
       current_seq = -1;
       restart();
@@ -202,6 +213,8 @@ package dtu_ref_pkg;
         length_before = length_now;
         length_now = words;
         length_now_seen = 0;
+        length_change_time = $realtime;
+        old_after_change = 0;
       end
     endfunction
 
@@ -350,7 +363,7 @@ package dtu_ref_pkg;
     // lane side
 
     function void dtu_received(input bit [63:0] words[$], input int symcount,
-                               input int first_period, input int last_period);
+                               input int first_period, input int last_period, input realtime start_time);
       int sid;
       int length;
       int bytes;
@@ -410,6 +423,8 @@ package dtu_ref_pkg;
         length_now_seen = 1;
       else if (length_now_seen || length != length_before)
         fail($sformatf("line %0d sid %0d: length %0d, allocation gives %0d", line, sid, length, length_now));
+      else if (length_change_time >= 0 && start_time > length_change_time)
+        old_after_change++;
       if (bytes < 1 || bytes > (length - 1) * 8)
         fail($sformatf("line %0d sid %0d: payload byte count %0d for length %0d", line, sid, bytes, length));
       if (end_offset > bytes)

@@ -108,7 +108,12 @@ module dtu_tx_tb;
 
   logic        checking;
 
+  // the derivative with 64 window entries has the same ports
+`ifdef DTU_TX_W64
+  dtu_tx_w64 dut (
+`else
   dtu_tx dut (
+`endif
     .clk_sym             (clk_sym),
     .clk_pkt             (clk_pkt),
     .clk_mem             (clk_mem),
@@ -855,6 +860,167 @@ module dtu_tx_tb;
     figure("axi_errors_fewest", fewest);
   endtask
 
+  // full rate: four lines of 552 words a symbol, 256-word dtus, downstream
+  // intervals of 28 symbols, and every interval acknowledged as late as the
+  // window's protection assumes
+  localparam int INTERVAL_SYMBOLS = 28;
+  localparam int ACK_MARGIN = 3;
+
+  // expiries per line and interval at full rate
+  localparam int EXPIRED_FEWEST = ACK_WINDOW >= 64 ? 0 : 14;
+  localparam int EXPIRED_MOST = ACK_WINDOW >= 64 ? 0 : 15;
+
+  // ack words as sampled at the South pins, and the last rx_sym_start sampled
+  typedef struct {
+    realtime sampled;
+    int      last_sid;
+  } ack_seen_t;
+
+  bit        ack_log_on;
+  ack_seen_t ack_log[LINES][$];
+  realtime   start_sampled;
+
+  initial
+    ack_log_on = 0;
+
+  always @(posedge clk_sym) begin
+    if (rx_sym_start)
+      start_sampled = $realtime;
+    if (rx_ack_valid && ack_log_on) begin
+      ack_seen_t seen;
+      seen.sampled = $realtime;
+      seen.last_sid = int'(rx_ack_sid) + int'(rx_ack_count) - 1;
+      ack_log[int'(rx_ack_line)].push_back(seen);
+    end
+  end
+
+  // The first word of each line is sampled 6 to 3 cycles before the
+  // rx_sym_start of the next interval, the others follow it back to back.
+  task automatic late_ack_batch();
+    ack_word_t words[LINES][$];
+    realtime first[LINES];
+    int upstream;
+    int cycles_before;
+    int latest;
+    upstream = period_index;
+    for (int k = 0; k < LINES; k++)
+      lines[k].build_acks(words[k]);
+    wait_phase(upstream, SYMBOL_CYCLES - 20);
+    do
+      @(negedge clk_sym);
+    while (u_south.phase != SYMBOL_CYCLES - ACK_MARGIN - LINES + 1);
+    for (int k = 0; k < LINES; k++) begin
+      first[k] = -1;
+      if (words[k].size() > 0)
+        u_south.send_ack(words[k].pop_front());
+    end
+    for (int k = 0; k < LINES; k++)
+      foreach (words[k][w])
+        u_south.send_ack(words[k][w]);
+    u_south.wait_acks_sent();
+    wait_period(upstream + 1);
+    sym_cycles(2);
+
+    latest = SYMBOL_CYCLES;
+    for (int k = 0; k < LINES; k++) begin
+      foreach (ack_log[k][a])
+        if (ack_log[k][a].sampled < start_sampled && ack_log[k][a].sampled > start_sampled - 20 * period_sym
+            && first[k] < 0)
+          first[k] = ack_log[k][a].sampled;
+      cycles_before = first[k] < 0 ? -1 : int'((start_sampled - first[k]) / period_sym);
+      if (cycles_before < ACK_MARGIN)
+        fail($sformatf("line %0d: first ack word of period %0d sampled %0d cycles before the next interval",
+                       k, upstream, cycles_before));
+      else if (cycles_before < latest)
+        latest = cycles_before;
+    end
+    if (latest != ACK_MARGIN)
+      fail($sformatf("acknowledgement of period %0d came %0d cycles before the next interval, not %0d",
+                     upstream, latest, ACK_MARGIN));
+  endtask
+
+  // Entries are taken at each close, in sid order, and the header's write on
+  // AXI follows the close within a few cycles. An ack word merges two edges
+  // after it is sampled and retires every live entry up to its last sid, and
+  // a close into a full window retires the oldest entry unacknowledged.
+  function automatic void window_model(int line, output int expired, output int dropped_words);
+    int head;
+    int next_word;
+    realtime close_time;
+    expired = 0;
+    dropped_words = 0;
+    head = 0;
+    next_word = 0;
+    for (int sid = 0; sid <= lines[line].new_dtus; sid++) begin
+      close_time = sid < lines[line].new_dtus ? u_axi.header_write_time[line][sid] : 1.0e12;
+      while (next_word < ack_log[line].size() && ack_log[line][next_word].sampled < close_time) begin
+        if (ack_log[line][next_word].last_sid < head)
+          dropped_words++;
+        else
+          head = ack_log[line][next_word].last_sid + 1;
+        next_word++;
+      end
+      if (sid < lines[line].new_dtus && sid - head == ACK_WINDOW) begin
+        head++;
+        expired++;
+      end
+    end
+  endfunction
+
+  task automatic run_full_rate();
+    int expired[LINES];
+    int dropped_words;
+    int total;
+    int value;
+    line_words = '{552, 552, 552, 552};
+    line_rmc = '{552, 552, 552, 552};
+    line_length = '{256, 256, 256, 256};
+    u_south.down_periods = INTERVAL_SYMBOLS;
+    u_south.ack_back_to_back = 1;
+    set_rates(1.1);
+    configure(32'h6ae0_0000, 2, 8'h0f);
+    send_allocs();
+
+    // staging holds whole dtus before the first symbol
+    u_source.enable = 1;
+    sym_cycles(SYMBOL_CYCLES);
+    ack_log_on = 1;
+    u_south.start();
+    allocs_auto = 1;
+
+    // two whole downstream intervals, each followed by its acknowledgement
+    for (int interval = 1; interval <= 2; interval++) begin
+      wait_period(interval * (INTERVAL_SYMBOLS + 1));
+      late_ack_batch();
+    end
+    for (int k = 0; k < LINES; k++)
+      if (idle_words(1, 2 * INTERVAL_SYMBOLS + 1, k) != 0)
+        fail($sformatf("lane %0d: %0d idle words at full rate", k, idle_words(1, 2 * INTERVAL_SYMBOLS + 1, k)));
+
+    allocs_auto = 0;
+    drain();
+    for (int k = 0; k < LINES; k++) begin
+      if (lines[k].new_dtus > 255)
+        fail($sformatf("line %0d: %0d dtus, sids reused", k, lines[k].new_dtus));
+      window_model(k, expired[k], dropped_words);
+      lines[k].expire_bound = expired[k];
+      expected_ack_drops[k] += dropped_words;
+      $display("NOTE line %0d: %0d dtus, %0d expire in a window of %0d entries", k, lines[k].new_dtus,
+               expired[k], ACK_WINDOW);
+    end
+    final_counters();
+
+    total = 0;
+    for (int k = 0; k < LINES; k++) begin
+      read_counter(k, EXPIRED, value);
+      total += value;
+      if (value < 2 * EXPIRED_FEWEST || value > 2 * EXPIRED_MOST)
+        fail($sformatf("line %0d: EXPIRED is %0d at full rate, %0d to %0d in two intervals", k, value,
+                       2 * EXPIRED_FEWEST, 2 * EXPIRED_MOST));
+    end
+    figure("expired_at_full_rate", total);
+  endtask
+
   // gate enables seen in STATUS
   int gate_closed_seen[LINES];
   int gate_reopened[LINES];
@@ -1001,21 +1167,6 @@ module dtu_tx_tb;
     counter_mode[3][DROP_PKTS] = AT_MOST;
     counter_mode[3][DTUS] = AT_LEAST;
     counter_mode[3][REPLAYS] = AT_LEAST;
-    finish_traffic();
-  endtask
-
-  task automatic run_short_packets();
-    int figure_value;
-    for (int k = 0; k < LINES; k++) begin
-      u_source.fixed_bytes[k] = 65;
-      u_source.rate[k] = 0.3;
-    end
-    bring_up(8'h0f, 2);
-    wait_period(16);
-    figure_value = words_per_kcycle(6, 14, 4'b1111);
-    figure("packets65_words_per_kcycle", figure_value);
-    if (figure_value < 1000)
-      fail($sformatf("65-byte packets give %0d words per 1000 cycles", figure_value));
     finish_traffic();
   endtask
 
@@ -1267,6 +1418,9 @@ module dtu_tx_tb;
     u_source.packets_left[line] = count;
   endtask
 
+  localparam int WRAP_FIRST = ACK_WINDOW - 6;
+  localparam int WRAP_END = 2 * ACK_WINDOW - 10;
+
   task automatic run_single_packet();
     realtime latency;
     ack_word_t word;
@@ -1306,93 +1460,168 @@ module dtu_tx_tb;
 
     // lines 1 and 3: window entries at both ends of the ring
     wait_phase(4, 50);
-    dtu_packets(1, 47);
-    dtu_packets(3, 42);
+    dtu_packets(1, ACK_WINDOW - 1);
+    dtu_packets(3, ACK_WINDOW - 6);
 
     // line 1: bits past the newest entry acknowledge nothing
     // dtu 22 is kept unacknowledged at the first interval, so that it stays
-    // in the window while bits of the word below reach 48 sids beyond it
+    // in the window while bits of the word below reach ACK_WINDOW sids beyond it
     wait_period(5);
     if (!lines[1].withhold(22))
       fail("line 1 did not send dtu 22 in period 4");
-    while (lines[1].next_sid < 47 && period_index < 8)
+    while (lines[1].next_sid < ACK_WINDOW - 1 && period_index < 8)
       @(posedge clk_sym);
-    if (lines[1].next_sid != 47)
-      fail($sformatf("line 1 sent %0d of 47 dtus by period 8", lines[1].next_sid));
+    if (lines[1].next_sid != ACK_WINDOW - 1)
+      fail($sformatf("line 1 sent %0d of %0d dtus by period 8", lines[1].next_sid, ACK_WINDOW - 1));
     word.line = 1;
-    word.sid = 46;
+    word.sid = ACK_WINDOW - 2;
     word.count = 32;
     word.bitmap = '1;
-    void'(lines[1].withhold(46));
+    void'(lines[1].withhold(ACK_WINDOW - 2));
     u_south.send_ack(word);
     u_south.wait_acks_sent();
     sym_cycles(10);
     u_south.send_ack(lines[1].single_ack(22, 0));
 
-    // line 1: dtu 48 takes the entry of dtu 0 again
-    // The responses of dtu 47 are held until dtu 48 has closed, and those of
-    // dtu 48 until after its NACK, which must then wait for its own write.
+    // line 1: dtu ACK_WINDOW takes the entry of dtu 0 again
+    // The responses of the dtu before it are held until it has closed, and
+    // its own until after its NACK, which must then wait for its own write.
     wait_phase(9, 1000);
     slot = longint'(dram_base >> 11) + 256;
-    u_axi.b_hold_slot[1] = slot + 47;
-    lines[1].force_nack[48] = 1;
+    u_axi.b_hold_slot[1] = slot + ACK_WINDOW - 1;
+    lines[1].force_nack[ACK_WINDOW] = 1;
     dtu_packets(1, 2);
-    while (u_axi.header_write_time[1][48] < 0 && period_index < 10)
+    while (u_axi.header_write_time[1][ACK_WINDOW] < 0 && period_index < 10)
       @(posedge clk_sym);
-    if (u_axi.header_write_time[1][48] < 0)
-      fail("line 1 dtu 48 was not written in period 9");
-    u_axi.b_hold_slot[1] = slot + 48;
+    if (u_axi.header_write_time[1][ACK_WINDOW] < 0)
+      fail($sformatf("line 1 dtu %0d was not written in period 9", ACK_WINDOW));
+    u_axi.b_hold_slot[1] = slot + ACK_WINDOW;
     wait_period(10);
     sym_cycles(600);
-    lines[1].force_nack[48] = 0;
-    if (!lines[1].nack_pending[48])
-      fail("line 1 dtu 48 was not lost at the interval of period 10");
+    lines[1].force_nack[ACK_WINDOW] = 0;
+    if (!lines[1].nack_pending[ACK_WINDOW])
+      fail($sformatf("line 1 dtu %0d was not lost at the interval of period 10", ACK_WINDOW));
     u_axi.b_hold_slot[1] = -1;
 
-    // line 3: 44 dtus after the interval that emptied its window
-    // The window then runs from entry 42 through the wrap to entry 37, and
-    // all 44 are lost. Entries 0 to 37 then sit below the head, so their bits
-    // are decoded on the positions one window further on.
+    // line 3: ACK_WINDOW - 4 dtus after the interval that emptied its window
+    // The window then runs from entry ACK_WINDOW - 6 through the wrap to
+    // entry ACK_WINDOW - 11 (42 to 37 at 48 entries), and all are lost. The
+    // entries past the wrap sit below the head, so their bits are decoded on
+    // the positions one window further on.
     wait_phase(11, 50);
-    if (lines[3].next_sid != 42)
-      fail($sformatf("line 3 sent %0d of 42 dtus by period 11", lines[3].next_sid));
-    dtu_packets(3, 44);
+    if (lines[3].next_sid != WRAP_FIRST)
+      fail($sformatf("line 3 sent %0d of %0d dtus by period 11", lines[3].next_sid, WRAP_FIRST));
+    dtu_packets(3, WRAP_END - WRAP_FIRST);
     wait_period(15);
-    if (lines[3].next_sid != 86)
-      fail($sformatf("line 3 sent %0d of 86 dtus by period 15", lines[3].next_sid));
-    for (int s = 42; s < 86; s++)
+    if (lines[3].next_sid != WRAP_END)
+      fail($sformatf("line 3 sent %0d of %0d dtus by period 15", lines[3].next_sid, WRAP_END));
+    for (int s = WRAP_FIRST; s < WRAP_END; s++)
       lines[3].force_nack[s] = 1;
     sym_cycles(600);
-    for (int s = 42; s < 86; s++) begin
+    for (int s = WRAP_FIRST; s < WRAP_END; s++) begin
       lines[3].force_nack[s] = 0;
       if (!lines[3].nack_pending[s])
         fail($sformatf("line 3 dtu %0d was not lost at the interval of period 15", s));
     end
     wait_period(17);
     finish_traffic();
-    for (int s = 42; s < 86; s++)
+    for (int s = WRAP_FIRST; s < WRAP_END; s++)
       if (lines[3].replay_count[s] != 1)
         fail($sformatf("line 3 dtu %0d, lost in the wrapped window, was replayed %0d times",
                        s, lines[3].replay_count[s]));
   endtask
 
+  // A new dtu length reaches the framer while a packet of 1522 bytes is
+  // half taken at the port, so that the packet spans dtus of both lengths.
+  task automatic change_length_in_packet(int line, int words);
+    int waited;
+    int packet;
+    u_source.fixed_bytes[line] = 1522;
+    waited = 0;
+    while (!(u_source.busy[line] && u_source.length[line] == 1522 && u_source.position[line] >= 8 * 64)
+           && waited < 20000) begin
+      @(posedge clk_pkt);
+      waited++;
+    end
+    u_source.fixed_bytes[line] = 0;
+    if (waited >= 20000) begin
+      fail($sformatf("line %0d: no long packet to change the dtu length in", line));
+      return;
+    end
+    packet = u_source.seq[line];
+    line_length[line] = words;
+    u_south.send_alloc(line, line_words[line], line_rmc[line], words);
+    if (!u_source.busy[line] || u_source.seq[line] != packet)
+      fail($sformatf("line %0d: packet %0d ended before the new dtu length was sampled", line, packet));
+  endtask
+
+  task automatic change_lengths(int words);
+    fork
+      change_length_in_packet(0, words);
+      change_length_in_packet(1, words);
+      change_length_in_packet(2, words);
+      change_length_in_packet(3, words);
+    join
+  endtask
+
+  // The dtus of the old length that start on the lane after a change are the
+  // one open at the change and those whole in the new-dtu ring (768 words),
+  // whose open dtu holds a word at least.
+  task automatic check_length_change(string what, int first, int last);
+    for (int k = 0; k < LINES; k++) begin
+      if (!lines[k].length_now_seen)
+        fail($sformatf("line %0d: no dtu of %0d words after the %s", k, lines[k].length_now, what));
+      if (lines[k].old_after_change > 767 / lines[k].length_before + 1)
+        fail($sformatf("line %0d: %0d dtus of %0d words started after the %s, at most %0d can", k,
+                       lines[k].old_after_change, lines[k].length_before, what,
+                       767 / lines[k].length_before + 1));
+      if (idle_words(first, last, k) != 0)
+        fail($sformatf("lane %0d: %0d idle words in periods %0d to %0d around the %s", k,
+                       idle_words(first, last, k), first, last, what));
+      $display("NOTE line %0d: %0d dtus of %0d words started after the %s, %0d idle words", k,
+               lines[k].old_after_change, lines[k].length_before, what, idle_words(first, last, k));
+    end
+  endtask
+
+  // 65-byte packets, then 16-word dtus that fill the window, with each
+  // line's dtu length changed in the middle of a packet on the way in and out
   task automatic run_short_dtus();
     int figure_value;
-    for (int k = 0; k < LINES; k++)
-      line_length[k] = 16;
-    set_rates(1.1);
+    for (int k = 0; k < LINES; k++) begin
+      u_source.fixed_bytes[k] = 65;
+      u_source.rate[k] = 0.3;
+    end
     bring_up(8'h0f, 2);
     wait_period(16);
     figure_value = words_per_kcycle(6, 14, 4'b1111);
+    figure("packets65_words_per_kcycle", figure_value);
+    if (figure_value < 1000)
+      fail($sformatf("65-byte packets give %0d words per 1000 cycles", figure_value));
+
+    // 256 to 16 words, below the 26 at which admission reserves more
+    for (int k = 0; k < LINES; k++)
+      u_source.fixed_bytes[k] = 0;
+    set_rates(1.1);
+    change_lengths(16);
+    wait_period(20);
+    check_length_change("cut to 16 words", 16, 19);
+    wait_period(31);
+    figure_value = words_per_kcycle(21, 29, 4'b1111);
     figure("short_dtus_words_per_kcycle", figure_value);
     if (figure_value < 1000)
       fail($sformatf("16-word dtus give %0d words per 1000 cycles", figure_value));
+    for (int k = 0; k < LINES; k++)
+      if (lines[k].expire_bound == 0)
+        fail($sformatf("line %0d: the window never filled", k));
+
+    // 16 back to 256 words
+    change_lengths(256);
+    wait_period(35);
+    check_length_change("rise to 256 words", 31, 34);
     for (int k = 0; k < LINES; k++) begin
       lines[k].count_expiry();
       counter_mode[k][EXPIRED] = AT_LEAST;
       counter_mode[k][ACK_DROPS] = SKIP;
-      if (lines[k].expire_bound == 0)
-        fail($sformatf("line %0d: the window never filled", k));
     end
     finish_traffic();
     figure("short_dtus_expired_bound_line0", lines[0].expire_bound);
@@ -1872,7 +2101,7 @@ module dtu_tx_tb;
     u_source.cycle_ratio = 8.0 / period_sym;
     start_clocks();
 
-    time_limit = test == "axi_errors" ? 2_000_000.0 : 1_000_000.0;
+    time_limit = test inside {"axi_errors", "full_rate", "short_dtus"} ? 2_000_000.0 : 1_000_000.0;
     fork
       begin
         #(time_limit);
@@ -1904,7 +2133,7 @@ module dtu_tx_tb;
       "workload":       run_workload();
       "oversubscribed": run_oversubscribed();
       "gates":          run_gates();
-      "packets65":      run_short_packets();
+      "full_rate":      run_full_rate();
       "replay_request": run_replay_request();
       "common_loss":    run_common_loss();
       "single_packet":  run_single_packet();

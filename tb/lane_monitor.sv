@@ -26,6 +26,7 @@ module lane_monitor
   bit          in_dtu[LINES];
   int          dtu_length[LINES];
   int          dtu_first_period[LINES];
+  realtime     dtu_start_time[LINES];
   bit [63:0]   dtu_words[LINES][$];
   int          words_total[LINES];
   int          idle_total[LINES];
@@ -143,6 +144,7 @@ module lane_monitor
             in_dtu[k] = 1;
             dtu_length[k] = int'(word[55:48]) + 1;
             dtu_first_period[k] = symbol_period[k];
+            dtu_start_time[k] = $realtime;
             dtu_words[k].delete();
           end
           dtu_words[k].push_back(word);
@@ -150,7 +152,8 @@ module lane_monitor
             int replays;
             replays = lines[k].replays_seen;
             in_dtu[k] = 0;
-            lines[k].dtu_received(dtu_words[k], symcount, dtu_first_period[k], symbol_period[k]);
+            lines[k].dtu_received(dtu_words[k], symcount, dtu_first_period[k], symbol_period[k],
+                                  dtu_start_time[k]);
             dtu_end_time[k] = $realtime;
             if (lines[k].replays_seen != replays)
               last_replay_cycle = cycle;

@@ -54,6 +54,7 @@ module south_driver
   realtime     ack_sample_time;
   bit          ack_pending;
   int          acks_sent;
+  bit          ack_back_to_back;
 
   initial begin
     running = 0;
@@ -77,6 +78,7 @@ module south_driver
     ack_gap = 0;
     ack_pending = 0;
     acks_sent = 0;
+    ack_back_to_back = 0;
     rx_ack_valid = 0;
     rx_ack_line = 0;
     rx_ack_sid = 0;
@@ -168,7 +170,7 @@ module south_driver
       rx_ack_bitmap <= word.bitmap;
       ack_pending = 1;
       acks_sent++;
-      ack_gap = $urandom_range(2);
+      ack_gap = ack_back_to_back ? 0 : $urandom_range(2);
     end
   end
 
@@ -194,7 +196,11 @@ module south_driver
   // inputs driven from a task change a skew after the edge, never at it
   localparam realtime SKEW = 1.0;
 
+  // allocation words from concurrent tasks take turns at the port
+  semaphore alloc_port = new(1);
+
   task automatic send_alloc(int line, int data, int rmc, int length);
+    alloc_port.get(1);
     @(posedge clk_sym);
     #(SKEW);
     rx_alloc_valid = 1;
@@ -208,6 +214,7 @@ module south_driver
     @(posedge clk_sym);
     #(SKEW);
     rx_alloc_valid = 0;
+    alloc_port.put(1);
   endtask
 
   // words presented for the first edge after rst_sym_n is released
