@@ -24,7 +24,7 @@ R2   high     A gate closes while the shared side still    Rules 1 and 2 of "Reg
               half-built state.                            handshakes. Disable and low power take
                                                            effect at a symbol boundary, and the gate
                                                            stays open for cleanup.
-R3   medium   65-byte packets give 0.90 payload words per  The ingress FIFO delivers two words of one   bench ``packets65``
+R3   medium   65-byte packets give 0.90 payload words per  The ingress FIFO delivers two words of one   bench ``short_dtus``
               cycle when the clk_sym side pops one word    line per cycle, and the framer packs up to
               per cycle.                                   eight bytes per cycle from its buffer.
 R4   medium   One NACK selects one SID two or three times  The pick masks entries held in edges 5 to 8  bench ``replay_request``;
@@ -130,8 +130,11 @@ E8   low      "The line's next symbol" is not defined      Fixed in the specific
               symbol for the line.                         the line.
 E9   low      The whole-DTU count leaves out the rest of   Open. It can cause a needless close or pad.  none
               the DTU in progress and requested replays.
-E10  low      Admission reserves for the old DTU length    Open. A change of the DTU length during a    none
-              when the length changes during a packet.     packet is not tested.
+E10  low      Admission reserves for the old DTU length    Holds. A cut from 256 to 16 words and a rise bench ``short_dtus`` (length
+              when the length changes during a packet.     back, each in the middle of a packet, keep   change phase), both windows
+                                                           the payload intact and every lane busy, and
+                                                           at most 767 / L + 1 DTUs of the old length
+                                                           start after the allocation word.
 E11  low      The replay rate depends on the memory's      Stated in the specification. A line has one  none
               round trip, since one burst is in flight.    burst in flight.
 ==== ======== ============================================ ============================================ ================================
@@ -185,3 +188,126 @@ F7   low      Stale figures: the ring can now fill beyond  Fixed in the specific
               its header pending was left out, and the
               idle figure did not name its RTL.
 ==== ======== ============================================ ============================================ ================================
+
+Fifth review
+------------
+
+The derivative ``dtu_tx_w64``, the same RTL with 64 ack window entries a line
+(specification, the opening paragraph, "Ack window", "Window protection" and
+"Ack to replay request", the interface specification, "Configurations", and
+"Floorplan and clocking", "Derivative dtu_tx_w64"), was reviewed before its
+first build, working from the requirements and the changed sections alone.
+The RTL was read only to see whether a case can happen. The cases G1 to G13
+came out of it.
+
+==== ======== ============================================ ============================================ ================================
+ID   Severity Failing case                                 Outcome                                      Covered by
+==== ======== ============================================ ============================================ ================================
+G1   high     A DTU NACKed in one interval is replayed in  Stated in the specification ("Window         none
+              the next and keeps its entry live, but the   protection"): a replay keeps its DTU's
+              window holds only consecutive SIDs from its  entry, so at full rate with 256-word DTUs a
+              head. At 552 words a symbol and L = 256 the  replay lost again is counted in EXPIRED and
+              replay of SID s is retired when SID s + 64   not resent. The wrong sentence was removed.
+              closes. For every s up to 58 that close      The RTL was not changed, since that would
+              falls in the next interval, before the       change dtu_tx as well.
+              acknowledgement that names the replay. A
+              replay lost again is never resent, a
+              RETRY_LIMIT above 1 has no effect, and
+              EXPIRED counts one per loss.
+G2   medium   The derivation gives every line 552 words a  Stated in the specification: the count for W none
+              symbol, an equal share of the aggregate      words a symbol, and 557 words as the limit
+              rate, but a line may have up to 1104. At 708 of 64 entries at 256-word DTUs.
+              words (lane 3 of the workload run) S is
+              19,824 and E (256) = floor(20,591 / 256) + 1
+              = 81, so dtu_tx_w64 expires 17 DTUs of each
+              interval. A whole interval of 256-word DTUs
+              is protected only up to 557 words a symbol.
+G3   medium   The interval is taken as 28 symbols, but     Stated in the specification: the count is    none
+              neither the requirements nor the interface   for the planned interval of 28 downstream
+              specification bound the downstream interval. symbols, and each further symbol adds W
+              At 29 symbols of 552 words E (256) =         words.
+              floor(16,775 / 256) + 1 = 66, two above the
+              window.
+G4   medium   An allocation word that cuts L from 256 to   Stated in the specification as a limit: a    bench ``short_dtus`` (length
+              16 near the end of an interval applies to    length cut near the end of an interval adds  change phase)
+              the DTUs then opened, which fill the         an entry for each short DTU in the ring.
+              768-word ring. Its closed part is then up to
+              48 entries instead of 3, so 45 or more of
+              the interval's oldest DTUs expire in
+              dtu_tx_w64 although they were 256 words
+              long. A rise in the line's words a symbol
+              during the interval raises S the same way.
+G5   medium   Full window with six NACKs, the ack word     Stated in the specification as a limit of a  none
+              merged at the latest time assumed, the head  window exactly as large as one interval
+              in slot 48 and SID 0 NACKed in group 3. The  needs: a NACKed head entry can be retired
+              pick takes the lowest group, so five younger before the pick reaches it.
+              entries fill the active replay and the
+              4-entry request queue first. SID 0 waits
+              until the first replay is read back (at
+              least 512 cycles), but it is retired by the
+              first close, after 161 words read (about 322
+              cycles), counted in EXPIRED and never
+              resent.
+G6   medium   At 552 words a symbol an interval spans E    Stated in the specification: an interval     none
+              (L) SIDs, which is more than 256 for L up to must span fewer than 256 SIDs, DTUs of at
+              63. The ack words for its oldest DTUs then   least 64 words at full rate.
+              name SIDs that live entries 256 closes newer
+              also hold. The decode works modulo 256, so
+              their bits land on those entries, and an
+              acknowledgement of an old DTU retires a
+              newer one that may have been lost.
+G7   medium   rst_sym_n alone while a window is full. Once Stated in the specification ("Resets of one  none
+              the configuration is sent again the lines    domain"): the chip must hold or discard the
+              run from the next symbol boundary, SIDs      far end's acknowledgements until the line is
+              restart at 0, and new DTUs close. The        enabled again.
+              acknowledgement of the interval before the
+              reset comes in the next upstream interval,
+              and its bits for old SIDs that equal new
+              ones retire the new entries, up to 64 of
+              them in dtu_tx_w64.
+G8   low      The latest time is assumed for the first ack Fixed in the specification: the assumption   bench full_rate
+              word of an interval, but the interface does  names the ack word that holds the interval's
+              not order the ack words of an interval. When oldest SID.
+              the word that names the oldest DTUs comes
+              later, the count of the section no longer
+              bounds the window.
+G9   medium   The derivative's die of about 6,940,000 um2  The derivative has limits of its own, a die  sign-off goals of dtu_tx_w64
+              is above the 6,850,000 um2 that the          of at most 7,150,000 um2 (the locked
+              floorplan states as the outline limit, and   estimate of its 56% outline) and 220,000
+              the ceiling of 7,150,000 um2 has no          cells. Its outline is 3121.4 x 2237.8 um
+              derivation. The block cannot take the place  (floorplan, "Derivative dtu_tx_w64").
+              of dtu_tx in the chip, and no outline target
+              is given for it, though the outline joins
+              the targets at RTL freeze.
+G10  medium   The IR check of the derivative feeds the     As for dtu_tx: the feed points are the       sign-off ir of dtu_tx_w64
+              grid from TopMetal2 straps every 200 um. The chip's TopMetal2 straps every 200 um, which
+              requirements give TopMetal2 to the chip and  the integration notes ask the chip to
+              share the 3% drop between the levels, and    provide.
+              neither the feed pitch nor the block's share
+              of the drop has a source.
+G11  medium   The block has one instance in the chip and   Stated in the integration notes: a chip      none
+              the repository holds one design, but the     holds one of the two blocks, dtu_tx_w64 for
+              plan now builds two blocks, each with views  full rate, and dtu_tx stays for the chip
+              of its own. The documents do not say which   that holds release 1.2.
+              one is handed over, and dtu_tx_w64 is the
+              size that the requirements plan (64).
+G12  low      ID reads the same in both blocks, so         Stated in the interface specification. ID is none
+              software cannot tell the window size, on     unchanged, because a new value would change
+              which the expected EXPIRED count depends.    dtu_tx.
+G13  low      The first paragraph and "Ack to replay       Fixed in the specification.                  none
+              request" cite documents by file name, not by
+              title and section.
+==== ======== ============================================ ============================================ ================================
+
+The arithmetic of "Window protection" was worked through and holds for its
+stated case: *S* = 15,456, *E* (256) = 64 with the parts 61, 1, 2 and 0, the
+limits of 254 and 338 words and of 411 words a symbol at 48 entries, the
+table of *E* (*L*), *r* up to 160 words in no fewer than 320 cycles, and the
+bench case of 62 or 63 entries with 112 to 120 expiries at 48. So do the
+latest acknowledgement time (three edges to the merge, before the first read
+slot after ``rx_sym_start``), an ack word across the SID wrap at 64 entries
+(8-bit positions unrolled over 128, 6-bit slots and a 7-bit count), the nine
+edges with four groups of 16 and 16 candidates at edge 5, the bound of 48
+DTUs in the ring behind the reuse of a SID, and the floorplan estimate of a
+3090 x 2208 um core, with pins scaled along their edges, the trunk plan, a
+gated region for every line and chains of about 544 flops against 600.

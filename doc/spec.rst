@@ -9,7 +9,7 @@ outgoing DTUs wait in a staging SRAM until the symbol mapper sends them to the
 encoder. The block is built on IHP SG13G2 as one flat level with eight SRAM
 macros, in two configurations that differ only in the size of the ack window
 (``dtu_tx`` and ``dtu_tx_w64``, see "Ack window"). Ports, registers and word formats are given in the interface
-specification (doc/interface.rst).
+specification.
 
 Clocks and resets
 -----------------
@@ -99,7 +99,7 @@ The switch may interleave lines word by word. A line whose input buffer is full
 holds the head of the FIFO, which stops ingress for every line. Sustained full
 rate therefore needs the switch to interleave lines, so that no line receives
 more than 3/8 word per cycle for long (see "Write budget"). This is an interface rule
-(doc/interface.rst) and a known limit (doc/design_review.rst).
+(interface specification) and a known limit (design review).
 
 Admission before a symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +223,7 @@ Descriptors
 
 Each line has a 256x32 two-port SRAM indexed by SID. Port A writes, port B
 reads. A descriptor holds the DRAM address (in 2 KiB units), L and the retry
-count (doc/interface.rst). Port A has two writers: the retry write-back of the
+count (interface specification). Port A has two writers: the retry write-back of the
 replay pipeline, which wins, and the new descriptor of a closed DTU, which waits
 one cycle when it loses. Both never name one SID in one cycle, because a SID is
 picked for replay only after its DRAM write has completed.
@@ -431,10 +431,11 @@ taken here at full rate, with 28 downstream symbols of 552 words in an interval
 
 Neither this specification nor the interface specification limits the time
 from the end of an interval to its acknowledgement, because an ack word may
-come in any cycle. The figures assume that the first ack word of an interval
-reaches the South pins in the upstream interval that follows, at the latest
-three cycles before the ``rx_sym_start`` that begins the next downstream
-interval, so that it is merged before the lane reads a word of that interval.
+come in any cycle. The figures assume that the ack word that names the
+interval's oldest SID reaches the South pins in the upstream interval that
+follows, at the latest three cycles before the ``rx_sym_start`` that begins
+the next downstream interval, so that it is merged before the lane reads a
+word of that interval.
 
 The entries fall into three parts:
 
@@ -497,9 +498,37 @@ An acknowledgement merged after the lane has read *r* words of the next
 interval needs floor((*S* + 767 + *r*) / *L*) + 1 entries, because every word
 read frees a ring word for a closed DTU. With 64 entries and 256-word DTUs, *r*
 may be up to 160 words, which the lane reads in no fewer than 320 cycles of the
-first symbol. A replay sent in the interval takes the words of a new DTU, and
-its own entry stays until this acknowledgement, so losses leave the count
-unchanged for one *L*.
+first symbol.
+
+The count holds for one line under these conditions, and each of them is a
+limit of the protection:
+
+- The line's symbols carry 552 words. In general a line with *W* words a
+  symbol needs floor((28 *W* + 767) / *L*) + 1 entries, so 64 entries and
+  256-word DTUs protect up to 557 words a symbol, and a line given more of
+  the 1104 words of a period expires its oldest DTUs (17 an interval at 708
+  words).
+- The interval has 28 downstream symbols. Each further symbol adds *W* words
+  to *S*.
+- The DTU length stays the same through the interval and the ring. A length
+  cut near the end of an interval fills the ring with short DTUs, and each
+  adds an entry (up to 48 at 16 words).
+- The interval spans fewer than 256 SIDs, which needs DTUs of at least 64
+  words at full rate. SIDs are counted modulo 256, so with shorter DTUs an ack
+  bit for an old SID can fall on a newer live entry of the same SID and
+  acknowledge it.
+
+Replays and NACKs use entries as well. A replay keeps the SID and entry of its
+DTU, and the window holds only the 64 SIDs from its oldest live entry. At full
+rate with 256-word DTUs, the entry of a DTU replayed in the interval after its
+loss is retired before the acknowledgement that names the replay, so a replay
+that is lost again is counted in ``EXPIRED`` and is not resent, and a
+``RETRY_LIMIT`` above 1 has no effect there. A window that is full when an
+acknowledgement with several NACKs is merged retires its head at the next
+close, which can come before the pick (lowest group first, see "Ack to replay
+request") has reached a NACKed head entry. That DTU is then not resent either.
+Both cases are limits of a window that is exactly as large as one interval
+needs.
 
 The window is checked in the testbench in this case:
 
@@ -581,7 +610,7 @@ A replay is read only for a DTU whose write has completed, because AXI4 does not
 order a read after a write on the other channel. The pick takes only entries
 that are written.
 
-The protocol models (doc/models.rst) fixed these rules of the pipeline:
+The protocol models fixed these rules of the pipeline:
 
 - The second level takes no candidate whose entry is held in edges 5 to 8 of
   the same line, and selects a line only when the line's request queue has
@@ -708,6 +737,13 @@ Reset alone    Effect
 After any reset ``apb_regs`` sends every configuration register to the clk_sym
 domain again, and the lines stay disabled until it has. An APB write completes
 without waiting for the other domains.
+
+SIDs restart at 0 after ``rst_sym_n``, as after a disable, while the far end
+may still acknowledge DTUs sent before the reset. Ack words that reach the
+block after the reset are decoded against the new window, so one that names
+old SIDs can acknowledge or mark new DTUs of the same SIDs, up to a whole
+window. The chip must hold or discard the far end's acknowledgements until
+the line is enabled again, as it must after a disable.
 
 Scan
 ----
