@@ -215,8 +215,8 @@ hold only what differs from dtu_tx's.
 - Outline. The core is sized from its own netlist for 56% starting
   utilization at 1.4:1, as above, and is not held to release 1.1's outline.
   The first synthesis at 64 entries gave about 2% more cells than at 48
-  (run 1), which estimates a core of about 3090 x 2208 um and a die of about
-  6,940,000 um2 against a ceiling of 7,150,000 um2.
+  (run 1), which estimated a die of about 6,940,000 um2 against the
+  derivative's own ceiling of 7,150,000 um2.
 - Macros. The staging column stands against the East edge and the descriptor
   stack in the middle of the shared region, placed by query as above, with
   the 20 um gap between lines 1 and 2 and the 10 um halos. The channels grow
@@ -237,3 +237,31 @@ hold only what differs from dtu_tx's.
   to the four regional gates, and a shorter branch to the shared tap. Tap
   latencies, skew and the share of gated flops are measured by ``make
   clock-trunk`` on the routed derivative, against the same limits.
+
+The derivative as built in run 15:
+
+=========================================== ==================== ====================
+Item                                        dtu_tx (run 12)      dtu_tx_w64 (run 15)
+=========================================== ==================== ====================
+Synthesized cells                           118,157              122,448
+Standard cells after the scan swap          2,333,431 um2        2,404,635 um2
+Core                                        3069.6 x 2192.4 um   3101.3 x 2215.1 um
+Die                                         3089.8 x 2215.1 um   3121.4 x 2237.8 um
+Die area                                    6,844,066 um2        6,985,034 um2
+Staging channels                            413.3 um             424.6 um
+Line regions (x)                            1230.3 to 3079.7 um  1228.4 to 3111.4 um
+clk_sym insertion delay, latest sink        2.357 ns             2.322 ns
+Skew at flops and SRAM pins                 0.503 ns             0.416 ns
+Spread of regional gate outputs             0.085 ns             0.093 ns
+Tap latency, lines 0 to 3 (early / late)    0.867 to 0.876 /     0.849 to 0.860 /
+                                            0.972 to 0.982 ns    0.952 to 0.964 ns
+Tap latency, shared (early / late)          0.680 / 0.762 ns     0.666 / 0.746 ns
+clk_sym flops behind a gate                 79.1% (16,144 of     79.3% (16,628 of
+                                            20,405)              20,969)
+=========================================== ==================== ====================
+
+The clock figures are from ``make clock-trunk`` on each routed database after
+the filler cells. The trunk of dtu_tx_w64 has the same cells as dtu_tx's: three
+in the common segment, six from the pin to each line gate and two or three
+delay stages behind each line root.
+

@@ -3,7 +3,16 @@ Integration notes
 
 dtu_tx is delivered as one hard block with its GDS, LEF, Liberty views,
 netlist, SPEF and the SDC of both modes. This page lists what the chip must
-provide around it. Ports and registers are defined in doc/interface.rst.
+provide around it. Ports and registers are defined in the interface
+specification.
+
+Two blocks are built from the RTL, and a chip holds one of them. dtu_tx_w64,
+with 64 ack window entries a line, is the block for full rate, because only
+its window keeps every DTU of a downstream interval at 552 words a symbol
+(specification, "Window protection"). dtu_tx, with 48 entries, stays as
+release 1.2 for the chip that already holds it. Everything on this page
+applies to both, except where "The derivative dtu_tx_w64" below says
+otherwise.
 
 Clocks
 ------
@@ -309,3 +318,38 @@ following does not hold:
 ``make check-views-fails`` gives the check a fast view made of the fast
 header and the slow cells, as a session with both corners loaded would write
 it, and passes only when the check refuses it.
+
+The derivative dtu_tx_w64
+-------------------------
+
+dtu_tx_w64 has the ports, clocks, modes, registers, word formats, supply
+straps and interface rules of dtu_tx. These differ for the chip:
+
+- Its views carry its own name (``dtu_tx_w64.gds``, ``.lef``, ``.v``,
+  ``dtu_tx_w64_func.sdc`` and so on, Liberty libraries ``dtu_tx_w64_slow`` to
+  ``_fast``, cell and GDS top ``dtu_tx_w64``), so a chip library can hold it
+  beside dtu_tx.
+- Its outline is 3121.44 x 2237.76 um (6,985,034 um2), 31.7 um wider and 22.7
+  um taller than dtu_tx's. Every pin keeps its edge, layer and order along
+  the edge, and its place scales with the edge's length. Its abstract is not
+  interchangeable with dtu_tx's, so the chip's floorplan must be made for the
+  one it holds.
+- The TopMetal1 straps are laid over the larger outline at the same width and
+  pitch (103 straps in the abstract). The chip's TopMetal2 straps must cross
+  them as for dtu_tx.
+- ``clk_sym`` enters at the centre of the North edge as before. Its tree has
+  the same trunk plan, with a latest-sink insertion delay of 2.322 ns and
+  tap latencies of 0.952 to 0.964 ns (late) at the line gates.
+- ``ID`` reads the same as in dtu_tx, so software must know which block it
+  drives. The expected ``EXPIRED`` counts differ (specification, "Window
+  protection").
+
+On the views of run 15 the check read an abstract of 880 signal pins and 103
+supply straps, Liberty views of 880 pins with 331 setup, 331 hold and 1018
+clock-to-output arcs at each corner (the closest, ``sym_data[59]`` from
+``clk_sym``, is 1.136, 1.707 and 2.715 ns at the fast, typical and slow
+corners), SPEF views of 147,813 nets with 1955.7, 1761.9 and 1568.1 pF in all,
+mode constraints of 247 lines each, and a netlist of 880 ports and 408,595
+instances. ``make views DESIGN=dtu_tx_w64`` builds them and runs the same
+check.
+
