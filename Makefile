@@ -248,15 +248,20 @@ crossings: $(LAYOUT)/6_place.odb
 # dtu_tx's flow through placement with its checks, proof and early sign-off
 .PHONY: ci-checks ci-layout
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-checks ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-checks ci-derivative ci-layout
 
 CHECK_THREADS ?= $(THREADS)
 # then the bench's fixed random starts, on a bench build of their own
 ci-checks:
 	signoff run signoff/dtu_tx.toml -j $(CHECK_THREADS) --out build/dtu_tx/signoff/ci --only lock,design,bench,coverage,mutants
-	signoff run signoff/dtu_tx_w64.toml -j $(CHECK_THREADS) --out build/dtu_tx_w64/signoff/ci --only lock,design,bench
-	$(MAKE) --no-print-directory check-derived check-derived-fails
 	$(MAKE) --no-print-directory bench-starts
+
+# the derivative's source checks and bench, beside dtu_tx's
+DERIVATIVE_THREADS ?= 2
+.PHONY: ci-derivative
+ci-derivative:
+	$(MAKE) --no-print-directory check-derived check-derived-fails
+	signoff run signoff/dtu_tx_w64.toml -j $(DERIVATIVE_THREADS) --out build/dtu_tx_w64/signoff/ci --only lock,design,bench
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow equivalence early
