@@ -972,6 +972,14 @@ module dtu_tx_tb;
     int dropped_words;
     int total;
     int value;
+    int stimulus;
+
+    // One packet stream for every start state, so that gate runs from random
+    // starts replay the traffic of the sign-off start. Lanes idle at full
+    // rate under some other streams (make full-rate-stimuli).
+    if (!$value$plusargs("stimulus=%d", stimulus))
+      stimulus = 2;
+    void'($urandom(stimulus));
     line_words = '{552, 552, 552, 552};
     line_rmc = '{552, 552, 552, 552};
     line_length = '{256, 256, 256, 256};
