@@ -197,10 +197,11 @@ $(LAYOUT)/final.def: $(LAYOUT)/final.odb ;
 $(LAYOUT)/routed_picture.sum: $(LAYOUT)/final.def flow/picture.py FORCE
 	$(inputs)
 
-runs/routed.png: $(LAYOUT)/routed_picture.sum
+ROUTED_PICTURE := runs/routed$(if $(filter dtu_tx,$(DESIGN)),,-$(DESIGN)).png
+$(ROUTED_PICTURE): $(LAYOUT)/routed_picture.sum
 	$(PYTHON_EXE) flow/picture.py routed $(LAYOUT)/final.def $@ $(KIT_LEFS)
 
-picture-routed: runs/routed.png
+picture-routed: $(ROUTED_PICTURE)
 
 # checks of the flow and of the floorplan and scan targets
 check-floorplan: $(LAYOUT)/6_place.odb
