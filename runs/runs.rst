@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slacks are at
+Each run that decided something has a record beside this table, and the
+releases have one of their own ("Releases"). Slacks are at
 the slow corner (setup) and the fast corner (hold) with 5% derates, in the
 flow's own timing, except runs 6 to 8, whose figures are the sign-off
 command's. DRC is the router's marker count; in runs 7 and 8 the kit's
@@ -24,7 +25,11 @@ nothing and has no row. Run 14 is release 1.2: admission before a symbol,
 implemented again on release 1.1's frozen floorplan and pins, built from a
 clean checkout and judged by the whole sign-off run with ``--record`` and the
 ECO sign-off file (its ``frozen`` check holds pins and outline to release
-1.1's).
+1.1's). Run 15 is release 1.3: the derivative dtu_tx_w64 (64 ack window
+entries) in an outline of its own, built from a clean checkout with
+release 1.2's dtu_tx and judged with it by one whole sign-off run with
+``--record``. Its row is dtu_tx_w64's; dtu_tx's layout is run 14's, byte
+for byte.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -41,6 +46,7 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 11  a452aee   whole, with fill  +0.568    0         +0.134    0        0     118,157   59.3%
 12  8728a05   whole, recorded   +0.667    0         +0.138    0        0     118,157   59.1%
 14  4a1462f   whole, recorded   +0.794    0         +0.138    0        0     118,508   59.8%
+15  c47e9be   whole, recorded   +0.715    0         +0.132    0        0     122,440   58.7%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.

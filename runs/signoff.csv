@@ -25,6 +25,7 @@ dtu_tx,synth_cells,118149
 dtu_tx,timed_endpoints,141440
 dtu_tx,wire_length_um,1.08121e+07
 dtu_tx_eco,bench_ack_to_read_ps,132640
+dtu_tx_eco,bench_expired_at_full_rate,118
 dtu_tx_eco,bench_gate_reopenings_line1,31
 dtu_tx_eco,bench_oversubscribed_drops,91
 dtu_tx_eco,bench_oversubscribed_other_words_per_kcycle,750
@@ -32,7 +33,7 @@ dtu_tx_eco,bench_packets65_words_per_kcycle,1000
 dtu_tx_eco,bench_quiet_ack_to_read_ps,132010
 dtu_tx_eco,bench_replay_cycles,2956
 dtu_tx_eco,bench_replay_words_per_kcycle,866
-dtu_tx_eco,bench_short_dtus_expired_bound_line0,206
+dtu_tx_eco,bench_short_dtus_expired_bound_line0,230
 dtu_tx_eco,bench_short_dtus_words_per_kcycle,1000
 dtu_tx_eco,bench_single_packet_cycles,2417
 dtu_tx_eco,bench_sym_words_per_kcycle,1000
@@ -49,3 +50,29 @@ dtu_tx_eco,setup_slack_ns,0.794464
 dtu_tx_eco,synth_cells,118508
 dtu_tx_eco,timed_endpoints,142054
 dtu_tx_eco,wire_length_um,1.01224e+07
+dtu_tx_w64,bench_ack_to_read_ps,132640
+dtu_tx_w64,bench_expired_at_full_rate,0
+dtu_tx_w64,bench_gate_reopenings_line1,31
+dtu_tx_w64,bench_oversubscribed_drops,91
+dtu_tx_w64,bench_oversubscribed_other_words_per_kcycle,750
+dtu_tx_w64,bench_packets65_words_per_kcycle,1000
+dtu_tx_w64,bench_quiet_ack_to_read_ps,132010
+dtu_tx_w64,bench_replay_cycles,2956
+dtu_tx_w64,bench_replay_words_per_kcycle,866
+dtu_tx_w64,bench_short_dtus_expired_bound_line0,178
+dtu_tx_w64,bench_short_dtus_words_per_kcycle,1000
+dtu_tx_w64,bench_single_packet_cycles,2417
+dtu_tx_w64,bench_sym_words_per_kcycle,1000
+dtu_tx_w64,cell_area_um2,2.59037e+06
+dtu_tx_w64,core_area_um2,6.86958e+06
+dtu_tx_w64,die_area_um2,6.98503e+06
+dtu_tx_w64,excepted_endpoints,27104
+dtu_tx_w64,exceptions,16
+dtu_tx_w64,hold_slack_ns,0.132019
+dtu_tx_w64,max_delays_ns,84.935
+dtu_tx_w64,period_ns,9.435
+dtu_tx_w64,power_mw,148.073
+dtu_tx_w64,setup_slack_ns,0.715001
+dtu_tx_w64,synth_cells,122440
+dtu_tx_w64,timed_endpoints,144862
+dtu_tx_w64,wire_length_um,1.06319e+07
