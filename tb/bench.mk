@@ -123,11 +123,9 @@ bench-starts: $(BENCH_BINARY)
 FULL_RATE_STIMULI ?= $(shell seq 1 30)
 .PHONY: full-rate-stimuli
 full-rate-stimuli: $(BENCH_BINARY)
-	@mkdir -p $(BENCH_WORK)/full_rate_stimuli; failed=0; \
+	@failed=0; \
 	for stimulus in $(FULL_RATE_STIMULI); do \
-	  log=$(BENCH_WORK)/full_rate_stimuli/$$stimulus.log; \
-	  ./$(BENCH_BINARY) +test=full_rate +stimulus=$$stimulus +verilator+seed+1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-	  echo "stimulus $$stimulus $$verdict $$(grep -h '^FIGURE expired_at_full_rate' $$log) $$(grep -h '^ERROR' $$log | head -n 2 | cut -d' ' -f3- | tr '\n' ' ')"; \
+	  $(call bench_case,full_rate_stimulus_$$stimulus,+test=full_rate +stimulus=$$stimulus +verilator+seed+1); \
+	  grep -h '^ERROR' $$log | head -n 2; \
 	done; \
 	exit $$failed
