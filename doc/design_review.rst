@@ -273,7 +273,7 @@ G8   low      The latest time is assumed for the first ack Fixed in the specific
               bounds the window.
 G9   medium   The derivative's die of about 6,940,000 um2  The derivative has limits of its own, a die  sign-off goals of dtu_tx_w64
               is above the 6,850,000 um2 that the          of at most 7,150,000 um2 (the locked
-              floorplan states as the outline limit, and   estimate of its 56% outline) and 220,000
+              floorplan states as the outline limit, and   estimate of its 56% outline) and 32,000 
               the ceiling of 7,150,000 um2 has no          cells. Its outline is 3121.4 x 2237.8 um
               derivation. The block cannot take the place  (floorplan, "Derivative dtu_tx_w64").
               of dtu_tx in the chip, and no outline target

@@ -34,10 +34,11 @@ Die, with a 10 um margin                    3089.8 x 2215.1 um
 
 The standard cells are about twice the area that the first plan estimated,
 because the flop-based buffers hold 23,233 flops instead of 13,000, so the
-core is 6.73 mm2 rather than 4.45 mm2. The planned size is now about 108,000
-logic cells, the frozen netlist's, with a ceiling of 216,000, and the outline
-is a limit: a die of at most 6,850,000 um2 (this die is 6,844,066 um2). The
-outline stays fixed; utilization may rise with repair.
+core is 6.73 mm2 rather than 4.45 mm2. The netlist has about 108,000 logic
+cells against the planned 32,000, and the size check allows 48,000, so size
+is not met. The outline is a limit: a die of at most 6,850,000 um2 (this die
+is 6,844,066 um2). The outline stays fixed, and utilization may rise with
+repair.
 
 Macros
 ------

@@ -1,7 +1,7 @@
 # dtu_tx: the specification's limits, from the requirements of the four-line DTU framer and retransmission scheduler
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 216000                   # ceiling: twice the planned 108,000 logic cells, corrected from the frozen netlist
+cells = 32000                    # planned size from the requirements (the size check allows 1.5 times it)
 
 [limits]
 ir_drop_pct = 3                  # static drop per rail

@@ -1,7 +1,7 @@
 # dtu_tx_w64: the specification's limits for the 64-entry ack window derivative of the four-line DTU framer and retransmission scheduler
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 220000                   # ceiling: twice about 110,000 logic cells, release 1.2's 107,810 with the 64-entry windows (about 2% more at first synthesis)
+cells = 32000                    # planned size from the requirements (the size check allows 1.5 times it)
 
 [limits]
 ir_drop_pct = 3                  # static drop per rail
