@@ -47,7 +47,8 @@ Bring-up
 
 1. Release the resets and wait for ``STATUS`` bit 0.
 2. Write ``DRAM_BASE`` (a 2 MiB aligned region of DRAM owned by the block) and
-   ``RETRY_LIMIT``.
+   ``RETRY_LIMIT``. ``DRAM_BASE`` may be written only while every line is
+   disabled and its flush has finished.
 3. Drive the South allocation word of every line that will be enabled, then
    enable the lines through ``LINE_CTRL``.
 
@@ -63,7 +64,8 @@ Interface rules
   DTUs and 64-byte packets), to reach the full rate. A line whose input
   buffer is full holds ingress for every line.
 - Replays are guaranteed at two 256-word DTUs per line in four downstream
-  periods. A far end that asks one line for more in one acknowledgement can
+  periods, for a DRAM whose first read beat follows AR within 40 ``clk_mem``
+  cycles (300 ns). A far end that asks one line for more in one acknowledgement can
   see the last replay after its next acknowledgement.
 - ``rx_sym_start`` must come every 2208 ``clk_sym`` cycles, in periods
   without a downstream symbol too. A line admits a packet just before its

@@ -100,8 +100,9 @@ Port                     Dir   Width  Function
                                       frame
 ======================== ===== ====== ================================================
 
-An allocation word takes effect for DTUs opened after it and symbols that start
-after it. Ack words may arrive in any cycle, at most one per cycle.
+An allocation word takes effect for DTUs opened after it and for the symbol of
+a period whose ``rx_sym_start`` is sampled in the same cycle as the word or
+later. Ack words may arrive in any cycle, at most one per cycle.
 ``rx_sym_start`` comes every 2208 ``clk_sym`` cycles, in periods without a
 downstream symbol too. A pulse that comes late, or not at all, after two
 periods of one length can hold a packet admitted before a symbol, and with it
@@ -147,8 +148,9 @@ address, word aligned), ``apb_pwdata`` (32), ``apb_prdata`` (32),
 the value from the clk_sym domain and holds ``apb_pready`` low until the value
 is back, for three to five wait states (see Registers). Every other access
 completes in its first access cycle. ``apb_pready`` is low while ``rst_apb_n``
-is asserted, and an access whose setup phase fell in reset completes in its
-first access cycle after the release. ``apb_pslverr`` is high for an address
+is asserted and at the first three ``clk_apb`` edges after its release, so an
+access whose setup phase falls in reset or in the first two cycles after it
+completes at the fourth edge. ``apb_pslverr`` is high for an address
 that is not in the register map, and for a write to a read-only register, which
 then has no effect.
 
@@ -165,7 +167,8 @@ Offset  Name             Access Reset      Fields
                                            power of line 0..3
 0x008   ``RETRY_LIMIT``  RW     2          bits 2..0: replays allowed for one DTU, 0 to 7
 0x00C   ``DRAM_BASE``    RW     0          bits 31..21: base of the four DRAM rings
-                                           (2 MiB aligned)
+                                           (2 MiB aligned), written only while every
+                                           line is disabled and its flush has finished
 0x010   ``STATUS``       RO     0          bit 0: configuration in force in the clk_sym
                                            domain; bits 7..4: gate enable of each line
 0x100   counters         RO     0          line k at 0x100 + 0x20 k, see below
@@ -195,8 +198,9 @@ most four ``clk_sym`` periods (37.7 ns) to be answered, counting one edge for a
 synchronizer that resolves late, so the answer changes before the second
 ``clk_apb`` edge of the access. Two synchronizer edges and the edge that
 registers the read data follow, and one more edge covers a late synchronizer,
-so the access takes at most five wait states. While ``rst_sym_n`` is asserted
-such a read completes without wait states and returns zero.
+so the access takes at most five wait states. While ``rst_sym_n`` is asserted,
+and for up to three ``clk_apb`` cycles after its release, such a read completes
+without wait states and returns zero.
 
 Word formats
 ------------
@@ -247,6 +251,10 @@ Window merge against pick        both in one edge on one entry: the merge sees t
 Window merge against close       an entry taken in the two edges before the
                                  merge is not merged
 Ack and written event            independent flags, both take effect
+Ack word against retirement      the head passes retired entries one a cycle;
+                                 an ack word takes the head as it stands when
+                                 the word is sampled, so a SID that the head has
+                                 not yet passed counts as in the window
 AXI write bursts                 round robin over the lines' DRAM queues
 AXI replay bursts                round robin over lines whose burst fits
 Ingress FIFO head                the head word waits for its line; other lines wait

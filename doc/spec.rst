@@ -83,8 +83,9 @@ for DTUs shorter than 26 words, which need more headers. Between two symbols
 of the line the words that its next symbol reads first count as free space as
 well, under the rule of "Admission before a symbol". Ring words are taken one
 at a time as they are written (the header's word when the DTU opens), not
-reserved for a whole DTU. A packet longer than 1522 bytes is cut there: the
-rest of its words are discarded and the framer closes it as aborted.
+reserved for a whole DTU. A packet of more than 191 words (1528 bytes) is cut
+after its 191st word: the rest of its words are discarded and the framer closes
+it as aborted.
 
 Every word of a dropped packet is discarded at the head of the ingress FIFO,
 up to two a cycle, through its last word. The block cannot make the switch
@@ -322,7 +323,8 @@ three replays asked by one acknowledgement (256-word DTUs on a 300-word line,
 after it, after the next acknowledgement (verification document, "Start
 states"). The rate that holds with margin is two replays of 256-word DTUs per
 line in a frame of four downstream periods (4,096 cycles at the floor against
-8,832). The testbench's far end asks for more at some random starts.
+8,832), for a DRAM whose first read beat follows AR within 40 clk_mem cycles
+(300 ns). At 60 clk_mem cycles and more it is missed. The testbench's far end asks for more at some random starts.
 
 Symbol plan and mapper
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -412,8 +414,10 @@ A bit of 1 acknowledges its DTU, which is retired. A bit of 0 is a NACK. It
 marks the entry for resend only when the entry is valid, covered and neither
 marked nor pending. The covered rule keeps a DTU whose replay has not been sent,
 or was sent after the acknowledgement was formed, from being marked again. Bits
-for SIDs outside the window are ignored, and an ack word none of whose bits
-falls in the window is counted in ``ACK_DROPS``.
+for SIDs outside the window are ignored. An ack word none of whose bits names
+a SID from the head's to that of the newest closed DTU is counted in
+``ACK_DROPS``, so bits for SIDs that have not closed yet do not count, and every
+ack word is counted while the window is empty.
 
 When a DTU closes while the window is full, the oldest entry is retired first
 and counted in ``EXPIRED`` if it was not acknowledged. A full window therefore
@@ -538,7 +542,8 @@ The window is checked in the testbench in this case:
   period.
 - Every line offered more than its rate, and every ring holding whole DTUs
   when the first interval starts, so that the interval starts with the first
-  word of SID 0 and no lane sends an idle word in the two intervals.
+  word of SID 0. A lane can still send idle words in the cases that "Admission
+  before a symbol" lists.
 - No DTU lost, each interval acknowledged in runs of up to 32 SIDs from the
   oldest, and the first ack word coming at the latest time assumed above.
 
@@ -645,8 +650,10 @@ Replay requests wait in one queue of 4 entries per line. Bursts of at most 8
 beats are issued round robin over the lines whose next burst fits (see Staging).
 Read data returns through a clk_mem to clk_sym FIFO and is steered by AXI ID to
 the line's readback buffer. The last word of a replayed DTU is marked, so that
-the replay ring counts whole DTUs. B responses return through the same kind of
-FIFO. The B of a DTU's header beat sets the entry's written flag.
+the replay ring counts whole DTUs. A replay is read in address order from its
+first word, and a line's replays are read and sent in the order of their
+requests. B responses return through the same kind of FIFO. The B of a DTU's
+header beat sets the entry's written flag.
 
 Regional clock gates
 ~~~~~~~~~~~~~~~~~~~~
@@ -695,7 +702,10 @@ the SID restarts at 0, and the gate closes. A line enabled again before its
 flush has finished stays disabled until the first boundary after the flush.
 Ack words and ingress packets of a disabled or low-power line are dropped and
 counted. Readback words of bursts already in flight are still written into
-staging, and the replay is sent when the line returns.
+staging, and the replay is sent when the line returns. A line enabled at a
+boundary sends its first symbol in the period after that boundary. The flush
+waits until the line's DRAM queue has been written, so a line whose writes are
+held back stays off until they are written.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -718,17 +728,27 @@ Reset alone    Effect
                when ``rst_sym_n`` is asserted.
 ``rst_sym_n``  All line state, windows, queues, SIDs and symbol timing are
                cleared. The clk_sym sides of every FIFO are flushed and the
-               other sides flush through their synchronizers. The clk_mem side
-               finishes bursts already issued, with zero data for words that
-               the flush removed, and discards responses that predate the
-               reset. The lines stay disabled until
-               ``apb_regs`` has sent the configuration again.
-``rst_mem_n``  Must be asserted only together with the AXI slave's reset. The
-               master drops everything. A DTU whose write was outstanding is
-               never marked written, so it is not replayed, and it leaves its
-               window when it is acknowledged or expires. A replay whose read
-               was outstanding is finished with zero words, so the replay ring
-               stays aligned to whole DTUs.
+               other sides flush through their synchronizers. The rest of a
+               packet that was open at the West port is discarded through
+               its last word, so the switch must go on sending it and must
+               not start a new packet in its place. The clk_mem side
+               finishes every burst that it had taken before the reset, also
+               where the AW of that burst comes after the reset, with zero
+               data for words that the flush removed, and discards responses
+               that predate the reset. Every line's allocation returns to 0
+               words a symbol and L = 64 until the line's next allocation
+               word. The lines stay disabled until ``apb_regs`` has sent the
+               configuration again.
+``rst_mem_n``  Must be asserted only together with the AXI slave's reset.
+               The master drops everything. A DTU is never marked written,
+               and so never replayed, when its header burst was outstanding
+               at the reset, or when any write burst of its line was
+               outstanding while the DTU was being written. Such a DTU
+               leaves its window when it is acknowledged or expires. A
+               replay whose header had reached staging gets zero words for
+               the beats that the reset lost, and the rest of it is read
+               after the release, so the replay ring stays aligned to whole
+               DTUs.
 ``rst_apb_n``  Registers return to their reset values and are sent to the
                clk_sym domain again, so every line is disabled. Counters in
                the other domains are kept.
