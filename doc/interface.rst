@@ -67,9 +67,9 @@ Port                Dir   Width   Function
 =================== ===== ======= ==================================================
 
 Words of one line arrive in order. Lines may be interleaved word by word. A
-packet is at most 1522 bytes. ``pkt_ready`` is low while ``rst_pkt_n`` or
-``rst_sym_n`` is asserted and until the ingress FIFO has been flushed after
-either. A sustained rate of one word per ``clk_sym`` cycle needs the switch to
+packet is at most 1522 bytes. ``pkt_ready`` is low while ``rst_pkt_n`` is
+asserted, from at most three ``clk_pkt`` cycles after ``rst_sym_n`` is
+asserted, and until the ingress FIFO has been flushed after either. A sustained rate of one word per ``clk_sym`` cycle needs the switch to
 send at most 8 consecutive words of one line while another line has data, and
 no more than 3/8 word per ``clk_sym`` cycle of one line for longer than its
 16-word input buffer covers.

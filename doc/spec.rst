@@ -27,7 +27,9 @@ Clock        Period (ns)  Reset            Contents
 The four clocks are asynchronous to each other. Every reset is active low, is
 asserted asynchronously and is released through a ``reset_sync`` in its own
 domain. Every crossing uses ``sync_bit``, a handshake built on it, or
-``cdc_fifo`` (Gray-coded pointers, two-flop synchronizers).
+``cdc_fifo`` (Gray-coded pointers, two-flop synchronizers). A reset reaches
+another domain only through that domain's synchronizers, never as the
+asynchronous reset of its flops.
 
 A symbol period is 2208 ``clk_sym`` cycles (211.968 MHz / 2 / 48 kHz). The block
 follows ``rx_sym_start`` and generates no symbol timing of its own. It counts
@@ -710,7 +712,7 @@ held back stays off until they are written.
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. A reset of
+No port accepts a transfer while its own domain is in reset. A reset of
 one domain alone flushes both sides of every FIFO that it touches, through the
 other side's synchronizers, and the interface stays not ready until both sides
 are out of reset.
@@ -724,21 +726,23 @@ Reset alone    Effect
                end of that trailer at once, without the room rule of a close
                request. Only bytes of the line's next packet that have
                already reached the packer, at most 8, can come between the
-               trailer and the padding. ``pkt_ready`` also falls at once
-               when ``rst_sym_n`` is asserted.
+               trailer and the padding. ``pkt_ready`` also falls within
+               three ``clk_pkt`` cycles after ``rst_sym_n`` is asserted, and
+               words taken in that time are discarded with the rest of the
+               FIFO.
 ``rst_sym_n``  All line state, windows, queues, SIDs and symbol timing are
                cleared. The clk_sym sides of every FIFO are flushed and the
                other sides flush through their synchronizers. The rest of a
                packet that was open at the West port is discarded through
                its last word, so the switch must go on sending it and must
                not start a new packet in its place. The clk_mem side
-               finishes every burst that it had taken before the reset, also
-               where the AW of that burst comes after the reset, with zero
-               data for words that the flush removed, and discards responses
-               that predate the reset. Every line's allocation returns to 0
-               words a symbol and L = 64 until the line's next allocation
-               word. The lines stay disabled until ``apb_regs`` has sent the
-               configuration again.
+               finishes every burst whose AW it has issued, with zero data
+               for words that the flush removed, drops a burst whose AW it
+               has not issued, and discards responses that predate the
+               reset. Every line's allocation returns to 0 words a symbol
+               and L = 64 until the line's next allocation word. The lines
+               stay disabled until ``apb_regs`` has sent the configuration
+               again.
 ``rst_mem_n``  Must be asserted only together with the AXI slave's reset.
                The master drops everything. A DTU is never marked written,
                and so never replayed, when its header burst was outstanding

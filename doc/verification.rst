@@ -123,8 +123,9 @@ read as zero. Wait states are judged on every access:
 Access                              Wait states
 =================================== ===========================================
 read of ``STATUS`` or a counter     3 to 5
-the same with ``rst_sym_n`` held    0, and the data is zero
-through the access
+the same with ``rst_sym_n`` held    0 when the access starts at least three
+through the access                  ``clk_apb`` cycles after the assertion,
+                                    otherwise at most 2, and the data is zero
 any other read, and every write     0
 an access during ``rst_apb_n``      any, and ``apb_pready`` must stay low while
                                     the reset is asserted
@@ -147,7 +148,8 @@ specified, and neither are the gate bits in ``reset_sym``, where the lines are
 enabled again. After every other reset the counters are kept, and ``STATUS``
 bit 0 must rise again.
 
-West: ``pkt_ready`` is low while ``rst_pkt_n`` or ``rst_sym_n`` is asserted and
+West: ``pkt_ready`` is low while ``rst_pkt_n`` is asserted, from the fourth
+``clk_pkt`` edge after ``rst_sym_n`` is asserted while it stays asserted, and
 in the first ``clk_pkt`` cycle after either ends.
 
 At the end of every run the bench stops ingress, raises every line to 1104

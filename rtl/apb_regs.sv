@@ -47,6 +47,9 @@ module apb_regs
 
   // handshake ends on the clk_sym side
   logic apb_alive;
+  logic sym_fresh;
+  logic sym_ack;
+  logic link_req_sym;
   logic cfg_ack;
   logic cfg_req_sym;
   logic fetch_ack;
@@ -58,9 +61,40 @@ module apb_regs
   logic [10:0]            dram_base;
   logic                   sym_alive;
 
-  // either reset ending is seen from the other side through a synchronizer
-  // cleared by that reset, as the FIFOs do
-  sync_bit u_sym_alive (.clk(clk_apb), .rst_n(sym_rst_n), .d(1'b1), .q(sym_alive));
+  // reset exchange
+  // a reset of either side starts an exchange like the FIFO flush: link_req,
+  // raised by a clk_apb reset or by sym_fresh, is answered by sym_ack. Each
+  // flag stays up until the other side has answered, so no reset is missed
+  // however short. Each side holds its handshakes idle until it has seen the
+  // other side's part, which the other side takes in the same edge as it
+  // forces its own toggles to their reset values.
+  logic link_req;
+  logic link_drain;
+  logic sym_fresh_apb;
+  logic sym_ack_apb;
+
+  sync_bit u_sym_fresh (.clk(clk_apb), .rst_n(apb_rst_n), .d(sym_fresh), .q(sym_fresh_apb));
+  sync_bit u_sym_ack (.clk(clk_apb), .rst_n(apb_rst_n), .d(sym_ack), .q(sym_ack_apb));
+
+  always_ff @(posedge clk_apb or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      link_req <= 1'b1;
+      link_drain <= 1'b0;
+    end else if (link_req) begin
+      if (sym_ack_apb) begin
+        link_req <= 1'b0;
+        link_drain <= 1'b1;
+      end
+    end else if (link_drain) begin
+      if (!sym_ack_apb) begin
+        link_drain <= 1'b0;
+      end
+    end else if (sym_fresh_apb) begin
+      link_req <= 1'b1;
+    end
+  end
+
+  assign sym_alive = !link_req && !sym_fresh_apb;
 
   // address decode
   logic [9:0]  word;
@@ -112,8 +146,8 @@ module apb_regs
     endcase
   end
 
-  // a clk_sym side in reset has no handshake to answer, so a fetch then ends
-  // at once and reads zero, the counters' reset value
+  // while the clk_sym side is in reset or in the exchange after it, a fetch
+  // ends at once and reads zero, the counters' reset value
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_prdata <= '0;
@@ -194,24 +228,36 @@ module apb_regs
     end
   end
 
-  // the holding register resets to the reset configuration, which is also
-  // what the clk_sym side takes when it sees this reset, so a reset during
-  // its capture gives nothing that is not in force already or about to be
-  always_ff @(posedge clk_apb or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      cfg_hold <= {{2*LINES{1'b0}}, RETRY_RESET, 11'd0};
-    end else if (!write_access && cfg_dirty && cfg_idle && sym_alive) begin
+  // no reset, so that a clk_apb reset cannot change the word while the
+  // clk_sym side takes it. It is read only after a toggle of cfg_req, which
+  // is made in the same edge as the capture.
+  always_ff @(posedge clk_apb) begin
+    if (!write_access && cfg_dirty && cfg_idle && sym_alive) begin
       cfg_hold <= {line_ctrl, retry_limit, dram_base};
     end
   end
 
   // clk_sym side
 
-  sync_bit u_apb_alive (.clk(clk_sym), .rst_n(apb_rst_n), .d(1'b1), .q(apb_alive));
+  sync_bit u_link_req (.clk(clk_sym), .rst_n(sym_rst_n), .d(link_req), .q(link_req_sym));
   sync_bit u_cfg_req (.clk(clk_sym), .rst_n(sym_rst_n), .d(cfg_req), .q(cfg_req_sym));
   sync_bit u_fetch_req (.clk(clk_sym), .rst_n(sym_rst_n), .d(fetch_req), .q(fetch_req_sym));
 
-  // lines read as disabled while the clk_apb side is in reset
+  always_ff @(posedge clk_sym or negedge sym_rst_n) begin
+    if (!sym_rst_n) begin
+      sym_fresh <= 1'b1;
+      sym_ack <= 1'b0;
+    end else begin
+      sym_ack <= link_req_sym;
+      if (link_req_sym) begin
+        sym_fresh <= 1'b0;
+      end
+    end
+  end
+
+  assign apb_alive = !sym_fresh && !link_req_sym;
+
+  // lines read as disabled until the exchange after a clk_apb reset ends
   always_ff @(posedge clk_sym or negedge sym_rst_n) begin
     if (!sym_rst_n) begin
       cfg_ack <= 1'b0;
@@ -256,22 +302,21 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge clk_sym or negedge sym_rst_n) begin
-    if (!sym_rst_n) begin
+  // fetch_ack keeps its value through a clk_sym reset, which the clk_apb
+  // side would otherwise take for an answer, and returns to zero only once
+  // that side has seen the reset and ended its fetch
+  always_ff @(posedge clk_sym) begin
+    if (link_req_sym) begin
       fetch_ack <= 1'b0;
-    end else if (!apb_alive) begin
-      fetch_ack <= 1'b0;
-    end else if (fetch_req_sym != fetch_ack) begin
+    end else if (apb_alive && fetch_req_sym != fetch_ack) begin
       fetch_ack <= fetch_req_sym;
     end
   end
 
-  // a clk_sym reset also ends the fetch on the clk_apb side at once, through
-  // sym_alive, so the copy never takes a value cleared under it
-  always_ff @(posedge clk_sym or negedge sym_rst_n) begin
-    if (!sym_rst_n) begin
-      fetch_hold <= '0;
-    end else if (apb_alive && fetch_req_sym != fetch_ack) begin
+  // no reset, so that a clk_sym reset cannot change the value while the
+  // clk_apb side copies it
+  always_ff @(posedge clk_sym) begin
+    if (apb_alive && fetch_req_sym != fetch_ack) begin
       fetch_hold <= fetch_value;
     end
   end

@@ -103,11 +103,14 @@ module axi_master
   // but the two FIFOs synchronize their pointers apart, so the data pointer
   // can show one cycle later than the command's. Taking the command into a
   // register gives that cycle, and the whole burst is then visible.
+  // a command still held when the clk_sym side resets is dropped, because it
+  // was never issued and the flush removes its data. sym_down is the command
+  // FIFO's own flush, so cmd_valid is low with it.
   logic       cmd_held;
   write_cmd_t aw_cmd;
   logic       aw_load;
 
-  assign cmd_ready = !cmd_held || aw_load;
+  assign cmd_ready = !cmd_held || aw_load || sym_down;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +118,9 @@ module axi_master
       aw_cmd <= '0;
     end else if (cmd_ready) begin
       cmd_held <= cmd_valid;
-      aw_cmd <= cmd_data;
+      if (cmd_valid) begin
+        aw_cmd <= cmd_data;
+      end
     end
   end
 

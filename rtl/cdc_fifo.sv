@@ -4,11 +4,13 @@ module cdc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  output logic             wr_flush,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  output logic             rd_flush,
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
@@ -43,7 +45,6 @@ module cdc_fifo #(
   logic drain;
   logic wr_run;
   logic rd_fresh_at_wr;
-  logic rd_alive_at_wr;
   logic rd_ack_at_wr;
   ptr_t wr_bin;
   ptr_t wr_gray;
@@ -56,7 +57,6 @@ module cdc_fifo #(
   logic rd_ack;
   logic rd_run;
   logic flush_req_at_rd;
-  logic wr_alive_at_rd;
   ptr_t rd_bin;
   ptr_t rd_gray;
   ptr_t rd_bin_next;
@@ -65,11 +65,6 @@ module cdc_fifo #(
   logic [ADDR_BITS-1:0] rd_addr_second;
 
   // crossings
-  // each side also takes the other side's reset as the asynchronous reset of
-  // a synchronizer, so it stops at once when the other side enters reset and
-  // never acts on a pointer that the reset has just cleared
-  sync_bit u_sync_wr_alive (.clk(rd_clk), .rst_n(wr_rst_n), .d(1'b1), .q(wr_alive_at_rd));
-  sync_bit u_sync_rd_alive (.clk(wr_clk), .rst_n(rd_rst_n), .d(1'b1), .q(rd_alive_at_wr));
   sync_bit u_sync_rd_fresh (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_fresh), .q(rd_fresh_at_wr));
   sync_bit u_sync_rd_ack (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_ack), .q(rd_ack_at_wr));
   sync_bit u_sync_flush_req (.clk(rd_clk), .rst_n(rd_rst_n), .d(flush_req), .q(flush_req_at_rd));
@@ -97,12 +92,13 @@ module cdc_fifo #(
       if (!rd_ack_at_wr) begin
         drain <= 1'b0;
       end
-    end else if (rd_fresh_at_wr || !rd_alive_at_wr) begin
+    end else if (rd_fresh_at_wr) begin
       flush_req <= 1'b1;
     end
   end
 
-  assign wr_run = !flush_req && !drain && rd_alive_at_wr;
+  assign wr_run = !flush_req && !drain;
+  assign wr_flush = !wr_run || rd_fresh_at_wr;
   assign full = (wr_gray == {~rd_gray_at_wr[PTR_BITS-1:PTR_BITS-2], rd_gray_at_wr[PTR_BITS-3:0]});
   assign wr_ready = wr_run && !rd_fresh_at_wr && !full;
   assign wr_bin_next = wr_bin + 1'b1;
@@ -110,22 +106,30 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin <= '0;
-      wr_gray <= '0;
     end else if (!wr_run) begin
       wr_bin <= '0;
-      wr_gray <= '0;
     end else if (wr_valid && wr_ready) begin
       wr_bin <= wr_bin_next;
+    end
+  end
+
+  // the Gray pointer has no reset, because clearing it is a jump of several
+  // bits. It is cleared in the edge that ends flush_req, once rd_ack shows
+  // that the read side has stopped. That side runs again one edge after it
+  // sees flush_req fall, when the cleared value has passed its synchronizers.
+  // At power-up it is unknown until then, while the read side is stopped.
+  always_ff @(posedge wr_clk) begin
+    if (flush_req && rd_ack_at_wr) begin
+      wr_gray <= '0;
+    end else if (wr_valid && wr_ready) begin
       wr_gray <= to_gray(wr_bin_next);
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        storage[entry] <= '0;
-      end
-    end else if (wr_valid && wr_ready) begin
+  // storage has no reset, because the read side can be taking a word when
+  // the write side enters reset. An entry is read only after it is written.
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid && wr_ready) begin
       storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
     end
   end
@@ -143,7 +147,8 @@ module cdc_fifo #(
     end
   end
 
-  assign rd_run = !rd_fresh && !rd_ack && !flush_req_at_rd && wr_alive_at_rd;
+  assign rd_run = !rd_fresh && !rd_ack && !flush_req_at_rd;
+  assign rd_flush = !rd_run;
   assign fill = from_gray(wr_gray_at_rd) - rd_bin;
   assign rd_valid = rd_run && (fill != '0);
   assign rd_valid2 = rd_run && (fill > ptr_t'(1));

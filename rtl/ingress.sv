@@ -43,6 +43,7 @@ module ingress
   // clk_pkt side
 
   logic        sym_alive;
+  logic        fifo_wr_flush;
   logic        fifo_wr_valid;
   logic        fifo_wr_ready;
   logic [FIFO_WIDTH-1:0] fifo_wr_data;
@@ -70,14 +71,11 @@ module ingress
   logic [LINES-1:0] pkt_open;
   logic [LINES-1:0] pkt_discard;
 
-  // released only after the clk_sym reset ends, and cleared at once when it
-  // starts, the same way the FIFO sees the other side
-  sync_bit u_sym_alive (.clk(clk_pkt), .rst_n(sym_rst_n), .d(1'b1), .q(sym_alive));
-
-  // the clk_sym reset clears sym_alive at once, so ready falls with it and
-  // not one clk_pkt edge later
+  // a clk_sym reset reaches this side as the FIFO's flush, in the same cycle
+  // as the FIFO stops taking words
+  assign sym_alive = !fifo_wr_flush;
   assign pkt_ready = ready_q && sym_alive;
-  assign accept = pkt_valid && ready_q;
+  assign accept = pkt_valid && pkt_ready;
 
   assign hold_drop = pkt_discard[hold_line];
   assign fifo_wr_valid = hold_valid && sym_alive && !hold_drop;
@@ -171,20 +169,22 @@ module ingress
   logic [FIFO_WIDTH-1:0] fifo_rd_data2;
   logic                  fifo_pop;
   logic                  fifo_pop2;
+  logic                  fifo_rd_flush;
 
   cdc_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH(16)) u_fifo (
-    .wr_clk(clk_pkt), .wr_rst_n(pkt_rst_n),
+    .wr_clk(clk_pkt), .wr_rst_n(pkt_rst_n), .wr_flush(fifo_wr_flush),
     .wr_valid(fifo_wr_valid), .wr_ready(fifo_wr_ready), .wr_data(fifo_wr_data),
-    .rd_clk(clk_sym), .rd_rst_n(sym_rst_n),
+    .rd_clk(clk_sym), .rd_rst_n(sym_rst_n), .rd_flush(fifo_rd_flush),
     .rd_valid(fifo_rd_valid), .rd_ready(fifo_pop), .rd_data(fifo_rd_data),
     .rd_valid2(fifo_rd_valid2), .rd_data2(fifo_rd_data2), .rd_ready2(fifo_pop2)
   );
 
   // clk_sym side
 
+  // a clk_pkt reset reaches this side as the FIFO's flush
   logic pkt_alive;
 
-  sync_bit u_pkt_alive (.clk(clk_sym), .rst_n(pkt_rst_n), .d(1'b1), .q(pkt_alive));
+  assign pkt_alive = !fifo_rd_flush;
 
   // head queue
   // the FIFO output is registered into a short queue so that the steering
@@ -276,9 +276,9 @@ module ingress
           2'd2: queue_next[index] = queue[(index + 2) % QUEUE_WORDS];
           default: queue_next[index] = queue[index];
         endcase
-      end else if (32'(index) == 32'(remain)) begin
+      end else if (32'(index) == 32'(remain) && fifo_pop) begin
         queue_next[index] = fifo_word;
-      end else if (32'(index) == 32'(remain) + 1) begin
+      end else if (32'(index) == 32'(remain) + 1 && fifo_pop2) begin
         queue_next[index] = fifo_word2;
       end
     end

@@ -1,13 +1,10 @@
 module payload_store
   import dtu_pkg::*;
 (
-  // each reset is also sampled as data by the other domain
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                         clk_sym,
   input  logic                         sym_rst_n,
   input  logic                         clk_mem,
   input  logic                         mem_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
 
   input  logic [10:0]                  cfg_dram_base,
   input  logic [LINES-1:0]             gate_en,
@@ -74,20 +71,12 @@ module payload_store
   output logic                         axi_rready
 );
 
-  // each domain sees the other one's reset
-  // the clk_sym side takes rst_mem_n as the reset of its synchronizer, as the
-  // FIFOs do, so that a clk_mem reset shorter than a clk_sym cycle is still
-  // seen by the writer, which must drop a burst that the FIFOs lost
-  logic mem_up;
-  logic sym_up;
+  // each domain sees a reset of the other one as the command FIFO's flush,
+  // which is held until both sides have taken part in it, however short the
+  // reset. The other FIFOs of either direction start their flushes within a
+  // cycle of it.
   logic mem_down;
   logic sym_down;
-
-  sync_bit u_sync_mem_up (.clk(clk_sym), .rst_n(mem_rst_n), .d(1'b1), .q(mem_up));
-  sync_bit u_sync_sym_up (.clk(clk_mem), .rst_n(mem_rst_n), .d(sym_rst_n), .q(sym_up));
-
-  assign mem_down = !mem_up;
-  assign sym_down = !sym_up;
 
   // crossings
   logic         data_in_valid;
@@ -125,7 +114,7 @@ module payload_store
   logic        rdata_out_ready;
   logic [66:0] rdata_out_data;
 
-  // second read ports of the FIFOs are not used
+  // second read ports and most flush flags of the FIFOs are not used
   /* verilator lint_off UNUSEDSIGNAL */
   logic         data_second_valid;
   logic [128:0] data_second_word;
@@ -137,15 +126,23 @@ module payload_store
   logic [11:0] resp_second_data;
   logic        rdata_second_valid;
   logic [66:0] rdata_second_data;
+  logic        data_in_flush;
+  logic        data_out_flush;
+  logic        ar_in_flush;
+  logic        ar_out_flush;
+  logic        resp_in_flush;
+  logic        resp_out_flush;
+  logic        rdata_in_flush;
+  logic        rdata_out_flush;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // write data is streamed to W from this FIFO, so it holds two bursts: one
   // being written while the one before it is sent. An entry carries two
   // words, so the clk_sym side moves more than the W channel takes
   cdc_fifo #(.WIDTH(129), .DEPTH(BURST_WORDS)) u_data_fifo (
-    .wr_clk(clk_sym), .wr_rst_n(sym_rst_n),
+    .wr_clk(clk_sym), .wr_rst_n(sym_rst_n), .wr_flush(data_in_flush),
     .wr_valid(data_in_valid), .wr_ready(data_in_ready), .wr_data(data_in_word),
-    .rd_clk(clk_mem), .rd_rst_n(mem_rst_n),
+    .rd_clk(clk_mem), .rd_rst_n(mem_rst_n), .rd_flush(data_out_flush),
     .rd_valid(data_out_valid), .rd_ready(data_out_ready), .rd_data(data_out_word),
     .rd_valid2(data_second_valid), .rd_data2(data_second_word), .rd_ready2(1'b0)
   );
@@ -154,33 +151,33 @@ module payload_store
   // after it is written, and header bursts of four lines can write one every
   // two cycles, so four entries would stall the writer
   cdc_fifo #(.WIDTH(33), .DEPTH(8)) u_cmd_fifo (
-    .wr_clk(clk_sym), .wr_rst_n(sym_rst_n),
+    .wr_clk(clk_sym), .wr_rst_n(sym_rst_n), .wr_flush(mem_down),
     .wr_valid(cmd_in_valid), .wr_ready(cmd_in_ready), .wr_data(cmd_in_data),
-    .rd_clk(clk_mem), .rd_rst_n(mem_rst_n),
+    .rd_clk(clk_mem), .rd_rst_n(mem_rst_n), .rd_flush(sym_down),
     .rd_valid(cmd_out_valid), .rd_ready(cmd_out_ready), .rd_data(cmd_out_data),
     .rd_valid2(cmd_second_valid), .rd_data2(cmd_second_data), .rd_ready2(1'b0)
   );
 
   cdc_fifo #(.WIDTH(32), .DEPTH(4)) u_ar_fifo (
-    .wr_clk(clk_sym), .wr_rst_n(sym_rst_n),
+    .wr_clk(clk_sym), .wr_rst_n(sym_rst_n), .wr_flush(ar_in_flush),
     .wr_valid(ar_in_valid), .wr_ready(ar_in_ready), .wr_data(ar_in_data),
-    .rd_clk(clk_mem), .rd_rst_n(mem_rst_n),
+    .rd_clk(clk_mem), .rd_rst_n(mem_rst_n), .rd_flush(ar_out_flush),
     .rd_valid(ar_out_valid), .rd_ready(ar_out_ready), .rd_data(ar_out_data),
     .rd_valid2(ar_second_valid), .rd_data2(ar_second_data), .rd_ready2(1'b0)
   );
 
   cdc_fifo #(.WIDTH(12), .DEPTH(4)) u_resp_fifo (
-    .wr_clk(clk_mem), .wr_rst_n(mem_rst_n),
+    .wr_clk(clk_mem), .wr_rst_n(mem_rst_n), .wr_flush(resp_in_flush),
     .wr_valid(resp_in_valid), .wr_ready(resp_in_ready), .wr_data(resp_in_data),
-    .rd_clk(clk_sym), .rd_rst_n(sym_rst_n),
+    .rd_clk(clk_sym), .rd_rst_n(sym_rst_n), .rd_flush(resp_out_flush),
     .rd_valid(resp_out_valid), .rd_ready(resp_out_ready), .rd_data(resp_out_data),
     .rd_valid2(resp_second_valid), .rd_data2(resp_second_data), .rd_ready2(1'b0)
   );
 
   cdc_fifo #(.WIDTH(67), .DEPTH(8)) u_rdata_fifo (
-    .wr_clk(clk_mem), .wr_rst_n(mem_rst_n),
+    .wr_clk(clk_mem), .wr_rst_n(mem_rst_n), .wr_flush(rdata_in_flush),
     .wr_valid(rdata_in_valid), .wr_ready(rdata_in_ready), .wr_data(rdata_in_data),
-    .rd_clk(clk_sym), .rd_rst_n(sym_rst_n),
+    .rd_clk(clk_sym), .rd_rst_n(sym_rst_n), .rd_flush(rdata_out_flush),
     .rd_valid(rdata_out_valid), .rd_ready(rdata_out_ready), .rd_data(rdata_out_data),
     .rd_valid2(rdata_second_valid), .rd_data2(rdata_second_data), .rd_ready2(1'b0)
   );

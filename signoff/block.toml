@@ -38,14 +38,6 @@ from = ["rst_sym_n", "rst_pkt_n", "rst_mem_n", "rst_apb_n"]
 modes = ["shift"]
 reason = "test_mode drives every reset straight from its pin while the chains shift"
 
-# each domain's synchronized reset also clears the alive flags that tell the
-# other domains it is running
-[[crossing]]
-scheme = "reset"
-from = ["u_rst_sym.stage[1]", "u_rst_pkt.stage[1]", "u_rst_mem.stage[1]", "u_rst_apb.stage[1]"]
-modes = ["func"]
-reason = "synchronized reset of one domain, asserted asynchronously on the alive flags of the domains it talks to. Each flag is a two-stage sync_bit with a constant 1 input, so its release is synchronized in the flag's own clock"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.wr_gray*", "*.rd_gray*"]
@@ -55,6 +47,11 @@ reason = "Gray-coded pointers of the clock-crossing FIFOs, one sync_bit per bit"
 scheme = "synchroniser"
 from = ["*.rd_fresh*", "*.rd_ack*", "*.flush_req*", "u_apb_regs.cfg_req*", "u_apb_regs.cfg_ack*", "u_apb_regs.fetch_req", "u_apb_regs.fetch_ack"]
 reason = "request and acknowledge toggles of the FIFO flush, configuration and register fetch handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.link_req", "u_apb_regs.sym_fresh", "u_apb_regs.sym_ack"]
+reason = "request and acknowledge levels of the exchange that follows a reset of either side of the register file"
 
 [[crossing]]
 scheme = "qualified"

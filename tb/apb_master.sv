@@ -21,12 +21,19 @@ module apb_master
   localparam int FETCH_WAITS_MIN = 3;
   localparam int FETCH_WAITS_MAX = 5;
 
+  // a clk_sym reset reaches the register file through synchronizers, so a
+  // read that starts within three clk_apb cycles of it may still wait
+  localparam int SYM_RESET_EDGES = 3;
+  localparam int SYM_RESET_WAITS_MAX = 2;
+
   int accesses;
+  int sym_reset_edges;
   int fetch_waits_low;
   int fetch_waits_high;
 
   initial begin
     accesses = 0;
+    sym_reset_edges = 0;
     fetch_waits_low = 1000;
     fetch_waits_high = 0;
     apb_psel = 0;
@@ -35,6 +42,10 @@ module apb_master
     apb_paddr = 0;
     apb_pwdata = 0;
   end
+
+  // clk_apb edges since rst_sym_n was asserted
+  always @(posedge clk_apb)
+    sym_reset_edges <= rst_sym_n ? 0 : sym_reset_edges + 1;
 
   // the register file takes no transfer while it is in reset
   always @(posedge clk_apb)
@@ -76,6 +87,7 @@ module apb_master
       bit apb_reset;
       bit sym_reset_all;
       bit sym_reset_any;
+      bit sym_reset_settled;
       while (requests.size() == 0)
         @(posted);
       request = requests.pop_front();
@@ -89,6 +101,7 @@ module apb_master
       apb_reset = !rst_apb_n;
       sym_reset_all = !rst_sym_n;
       sym_reset_any = !rst_sym_n;
+      sym_reset_settled = sym_reset_edges >= SYM_RESET_EDGES;
       @(posedge clk_apb);
       setup_time = $realtime;
       -> setup_edge;
@@ -124,7 +137,7 @@ module apb_master
           fail($sformatf("APB %s of %03x took %0d wait states, none allowed",
                          request.write ? "write" : "read", request.address, waits));
       end else if (sym_reset_all) begin
-        if (waits != 0)
+        if (waits > (sym_reset_settled ? 0 : SYM_RESET_WAITS_MAX))
           fail($sformatf("APB read of %03x in clk_sym reset took %0d wait states", request.address, waits));
         if (reply_data !== 0)
           fail($sformatf("APB read of %03x in clk_sym reset gives %08x", request.address, reply_data));

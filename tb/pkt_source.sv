@@ -25,6 +25,9 @@ module pkt_source
   bit          paused;
   real         credit_cap;
 
+  // packets of shortest to 1522 bytes instead of the mix, when above 0
+  int          shortest;
+
   // each packet goes out whole before the next one starts, of any line
   bit          whole_packets;
 
@@ -46,6 +49,7 @@ module pkt_source
   int          run_limit;
   bit          holding;
   bit          in_reset;
+  int          sym_reset_edges;
   int          words_accepted;
   int          stall_cycles;
   realtime     last_accept_time[LINES];
@@ -59,6 +63,8 @@ module pkt_source
     gap_permille = 0;
     paused = 0;
     credit_cap = 16.0;
+    shortest = 0;
+    sym_reset_edges = 0;
     whole_packets = 0;
     open_line = -1;
     interleaved_words = 0;
@@ -118,7 +124,12 @@ module pkt_source
   endfunction
 
   function automatic void open_packet(int k);
-    length[k] = fixed_bytes[k] > 0 ? fixed_bytes[k] : mixed_length();
+    if (fixed_bytes[k] > 0)
+      length[k] = fixed_bytes[k];
+    else if (shortest > 0)
+      length[k] = $urandom_range(1522, shortest);
+    else
+      length[k] = mixed_length();
     if (k == split_line && split_seq < 0)
       length[k] = 1522;
     seq[k] = lines[k].add_packet(length[k]);
@@ -169,9 +180,12 @@ module pkt_source
         credit[k] = credit_cap;
     end
 
-    // ready must stay low through either reset and its first cycle after
+    // ready must stay low through a clk_pkt reset, from the fourth clk_pkt
+    // edge of a clk_sym reset, which reaches this side through synchronizers,
+    // and in the first cycle after either
+    sym_reset_edges = rst_sym_n ? 0 : sym_reset_edges + 1;
     if (!rst_pkt_n || !rst_sym_n) begin
-      if (active && pkt_ready)
+      if (active && pkt_ready && (!rst_pkt_n || sym_reset_edges >= 4))
         fail("pkt_ready high while a reset behind the West port is asserted");
       in_reset = 1;
     end else begin
