@@ -179,9 +179,9 @@ F5   medium   The guarantee leaves out the cases where N   Fixed in the specific
               no expected start, in which a drop can still
               cost idle words.
 F6   medium   A line disabled or put in low power at the   Fixed in the specification: that period's    none (the RTL was read)
-              next start: whether the counted reads come   symbol is still sent, because the mapper's
-              is not stated.                               words keep the gate open, and the packet is
-                                                           cut at the boundary.
+              next start: whether the counted reads come   symbol is still sent, because its words are
+              is not stated.                               set by the line's state before the boundary,
+                                                           and the packet is cut at the boundary.
 F7   low      Stale figures: the ring can now fill beyond  Fixed in the specification.                  none
               567 words before a symbol, the limit is 562
               for DTUs under 26 words, a closed DTU with

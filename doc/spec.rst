@@ -156,9 +156,9 @@ cases, which are known limits (design review, cases F1, F3, F4 and F6):
   the line's next symbol. The rule is judged for the allocation in force at
   the decision.
 - The line is disabled or put in low power at that start. The symbol of that
-  period is still sent, since the gate stays open while the mapper has words
-  to send, and the packet is cut at the boundary as the specification says
-  ("Disable and low power").
+  period is still sent, because a symbol's words are set by the line's state
+  before the boundary, and the packet is cut at the boundary as the
+  specification says ("Disable and low power").
 
 A packet is dropped between symbols only when *H* > 567 + *N* (562 + *N* for
 DTUs shorter than 26 words), where *H* is the ring's words counted as above,
@@ -337,8 +337,9 @@ one: for each line, whether it has a downstream symbol, and whether that symbol
 is the RMC symbol. A line's words for a symbol are ``rx_alloc_rmc_words`` for
 the RMC symbol and ``rx_alloc_data_words`` otherwise, capped at 1104.
 
-In a period with a downstream symbol the mapper of the line sends exactly that
-many words on its lane, one in every read slot from the first slot 0 after
+In a period with a downstream symbol of a line that was enabled and not in
+low power before that ``rx_sym_start``, the mapper of the line sends exactly
+that many words on its lane, one in every read slot from the first slot 0 after
 ``rx_sym_start``, with ``sym_start`` on the first. It sends the words of DTUs in
 order: first the DTU that was in progress at the end of the last symbol, which
 continues in this one, then whole DTUs of the replay ring, then whole DTUs of
@@ -703,11 +704,13 @@ staging pointers, mapper and the line's queues in ``payload_store`` are cleared,
 the SID restarts at 0, and the gate closes. A line enabled again before its
 flush has finished stays disabled until the first boundary after the flush.
 Ack words and ingress packets of a disabled or low-power line are dropped and
-counted. Readback words of bursts already in flight are still written into
-staging, and the replay is sent when the line returns. A line enabled at a
-boundary sends its first symbol in the period after that boundary. The flush
-waits until the line's DRAM queue has been written, so a line whose writes are
-held back stays off until they are written.
+counted. No replay burst is issued for a line that is off. Readback words of
+bursts already in flight are still written into staging. On disable the flush
+then clears the queued replay requests and the rest of the replay being read.
+A line in low power keeps them, and its replay reads go on when it returns.
+The flush waits until the line's DRAM queue has been written, so a line whose
+writes are held back stays off until they are written. A line enabled at a
+boundary sends its first symbol in the period after that boundary.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -749,10 +752,11 @@ Reset alone    Effect
                at the reset, or when any write burst of its line was
                outstanding while the DTU was being written. Such a DTU
                leaves its window when it is acknowledged or expires. A
-               replay whose header had reached staging gets zero words for
-               the beats that the reset lost, and the rest of it is read
-               after the release, so the replay ring stays aligned to whole
-               DTUs.
+               replay whose header had not reached staging is read again
+               from its first word after the release. One whose header had
+               reached staging gets zero words for the beats that the reset
+               lost, and the rest of it is read after the release, so the
+               replay ring stays aligned to whole DTUs.
 ``rst_apb_n``  Registers return to their reset values and are sent to the
                clk_sym domain again, so every line is disabled. Counters in
                the other domains are kept.

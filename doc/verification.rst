@@ -86,6 +86,11 @@ East lanes:
   order, each followed by its trailer
 - any other SID is a replay, which must have been lost at the far end and must
   equal the first sending word for word
+- a line that ``LINE_CTRL`` disables or puts in low power at an
+  ``rx_sym_start`` sends the symbol of that period and nothing after it, even
+  where ``rx_sym_down`` still announces the line, and a line enabled again
+  sends the symbols announced from its return boundary on, starting at SID 0
+  after a disable
 
 The time stamp must not fall, must not exceed the bench's count of
 ``rx_sym_start`` pulses, and must not precede the arrival of the packet that
@@ -107,6 +112,9 @@ AXI slave:
   a burst to its last, because AW is issued only once the whole burst has
   crossed to the clk_mem side
 - at most two bursts have been accepted on AW without any of their W beats
+- no AR for a disabled line later than 32 ``clk_sym`` cycles after the
+  ``rx_sym_start`` that disabled it, which leaves time only for a burst already
+  on its way to the clk_mem side
 - a write burst whose W was not complete when ``rst_sym_n`` was asserted, or
   whose AW came within 16 ``clk_mem`` cycles after the reset, may carry zero
   data, so its beats and its slot are not judged
@@ -214,7 +222,13 @@ gates             R2, D2                    line 2 (128-word dtus) into low powe
                                             closes and reopens in traffic, acks and losses
                                             reaching line 1 while its gate is closed, one
                                             ack word to line 2 in low power (counted in
-                                            ``ACK_DROPS``), ``STATUS`` gate bits polled
+                                            ``ACK_DROPS``), ``STATUS`` gate bits polled;
+                                            then line 2 in low power and line 3 disabled
+                                            again while ``rx_sym_down`` announces both,
+                                            with ack words for them sampled together
+                                            with ``rx_sym_start``: both lanes silent after
+                                            the boundary's symbol, the words counted in
+                                            ``ACK_DROPS``
 full_rate         window protection         four lines at 552 words in every symbol,
                                             256-word dtus, intervals of 28 downstream
                                             symbols and one upstream period, staging full
@@ -306,7 +320,12 @@ reset_mem         R8                        ``rst_mem_n`` with the AXI slave's r
                                             cut dtu is never read back, and every word
                                             that a line-1 burst given on AW after the
                                             reset writes into the cut dtu's slot is the
-                                            word the lane sent
+                                            word the lane sent; then every line's newest
+                                            dtu lost, its replay read after 1500
+                                            ``clk_mem`` cycles, and ``rst_mem_n`` 100
+                                            cycles after the last line's first AR: every
+                                            replay must be sent whole in the four
+                                            downstream periods after the reset
 reset_apb         R8, R9                    ``rst_apb_n`` alone with a write waiting at the
                                             port, which must not complete in the reset,
                                             registers back to reset values, counters kept,
@@ -322,6 +341,19 @@ axi_errors        counter width             16-word dtus at 640 words per symbol
                                             line and every B response an error, until
                                             each line has had 4200 or more; ``AXI_ERRORS``
                                             must then equal the errors given, modulo 2^16
+line_off          disable and low power     600 words per symbol, 256-word dtus, frames of
+                                            two downstream and two upstream periods, one
+                                            dtu lost per line and read back 1800
+                                            ``clk_mem`` cycles a burst, line 1 disabled and
+                                            line 3 put in low power 100 cycles later and
+                                            both enabled four periods on: no AR for line 1
+                                            past the burst in flight, line 1 back at the
+                                            first boundary with SID 0, every other replay
+                                            sent; the same loss with reads of 100 to 1500
+                                            cycles and lines 2 and 3 put in low power;
+                                            then 500 words, 128-word dtus, packets of 500
+                                            to 1522 bytes, ``awready`` held low and line 1
+                                            disabled 1000 cycles into a period
 ================= ========================= ===============================================
 
 In ``reset_pkt``, ``reset_mem`` and ``reset_apb``, ``STATUS`` bit 0 must read
@@ -477,7 +509,7 @@ The sign-off command takes at most 12 runs, so
 ``unleaved`` and ``axi_errors`` are not in its list (design.json). To make
 room for ``full_rate``, the former run ``packets65`` became the first phase of
 ``short_dtus``, with its checks and figure unchanged. ``make
-bench`` runs all fourteen, and continuous integration runs the two with the
+bench`` runs these fourteen and ``line_off``, and continuous integration runs the two with the
 fixed starts (``make bench-starts``). The sign-off command's coverage and
 mutant figures therefore come from the twelve runs without them, and its
 count still has the ``AXI_ERRORS`` mutant as a survivor.
@@ -673,8 +705,9 @@ What is not checked
 - that the aborted packet of a low-power entry holds exactly the words taken
   before the boundary, which depends on the ingress FIFO's fill; its bytes
   must only be a prefix of the packet
-- a replay read outstanding at ``rst_mem_n``, which the specification finishes
-  with zero words; the bench waits for replays to end before that reset
+- a replay read outstanding at ``rst_mem_n`` once its header has reached
+  staging, which the specification finishes with zero words; ``reset_mem``
+  cuts only replays whose first burst is outstanding
 - the replay of a dtu whose write ran across ``rst_mem_n`` on lines other than
   1 (``reset_mem`` cuts a line-1 burst only)
 - the admission before a symbol decided to the cycle: the bench judges it by

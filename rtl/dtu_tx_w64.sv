@@ -236,7 +236,7 @@ module dtu_tx_w64
   sym_timer u_sym_timer (
     .clk(clk_sym), .rst_n(sym_rst_n),
     .rx_alloc_valid, .rx_alloc_line, .rx_alloc_data_words, .rx_alloc_rmc_words, .rx_alloc_dtu_words,
-    .rx_sym_start, .rx_sym_rmc, .rx_sym_down, .rx_tdd_up,
+    .rx_sym_start, .rx_sym_rmc, .rx_sym_down, .rx_tdd_up, .line_active,
     .sym_begin, .up_start, .down_now, .down_next, .sym_words, .next_words, .dtu_words, .sym_count, .start_due
   );
 
@@ -275,7 +275,7 @@ module dtu_tx_w64
 
   payload_store u_payload_store (
     .clk_sym, .sym_rst_n, .clk_mem, .mem_rst_n,
-    .cfg_dram_base, .gate_en, .line_flush,
+    .cfg_dram_base, .gate_en, .line_active, .line_flush,
     .dq_valid, .dq_data, .dq_two, .dq_header, .dq_words, .dq_has_header, .dq_pop,
     .req_valid, .req_line, .req_sid, .req_addr, .req_len, .req_free,
     .rb_valid, .rb_data, .rb_last, .rb_free, .replay_free,

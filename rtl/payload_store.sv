@@ -8,6 +8,7 @@ module payload_store
 
   input  logic [10:0]                  cfg_dram_base,
   input  logic [LINES-1:0]             gate_en,
+  input  logic [LINES-1:0]             line_active,
   input  logic [LINES-1:0]             line_flush,
 
   // dram queues
@@ -208,7 +209,7 @@ module payload_store
 
   store_reader u_reader (
     .clk(clk_sym), .rst_n(sym_rst_n),
-    .gate_en, .line_flush, .mem_down,
+    .gate_en, .line_active, .line_flush, .mem_down,
     .req_valid, .req_line, .req_addr, .req_len, .req_free,
     .rb_valid, .rb_data, .rb_last, .rb_free, .replay_free,
     .ar_valid(ar_in_valid), .ar_ready(ar_in_ready), .ar_data(ar_in_data),

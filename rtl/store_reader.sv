@@ -4,6 +4,7 @@ module store_reader
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [LINES-1:0]       gate_en,
+  input  logic [LINES-1:0]       line_active,
   input  logic [LINES-1:0]       line_flush,
   input  logic                   mem_down,
 
@@ -119,13 +120,14 @@ module store_reader
                      && !(hold_valid && hold_line == 2'(line))
                      && burst_words[line] <= rb_free[line]
                      && 9'(burst_words[line]) <= replay_free[line]
+                     && line_active[line]
                      && !line_flush[line];
     end
   end
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      issue_mask[line] = eligible[line] && act_valid[line] && !line_flush[line];
+      issue_mask[line] = eligible[line] && act_valid[line] && line_active[line] && !line_flush[line];
     end
     if (mem_down || !ar_ready) begin
       issue_mask = '0;
@@ -287,16 +289,19 @@ module store_reader
             end
           end
 
-          // a clk_mem reset loses the burst in flight: a replay that has
+          // a clk_mem reset loses the burst in flight. a replay that has
           // delivered its header gets zero words in its place, so the replay
-          // ring stays aligned, and one that has not is dropped
+          // ring stays aligned. one that has not is read again from its header
+          // after the release, since its window entry stays pending and a NACK
+          // cannot ask for it again
           if (mem_down && inflight[line] != '0 && !zero_fill[line] && !delivered) begin
-            if (drop[line] || !act_started[line]) begin
+            if (drop[line]) begin
               inflight[line] <= '0;
               drop[line] <= 1'b0;
-              if (!drop[line]) begin
-                act_valid[line] <= 1'b0;
-              end
+            end else if (!act_started[line]) begin
+              inflight[line] <= '0;
+              act_offset[line] <= '0;
+              req_left[line] <= deliver_left[line];
             end else begin
               zero_fill[line] <= 1'b1;
             end
@@ -316,8 +321,9 @@ module store_reader
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      busy[line] = req_free[line] != 3'(QUEUE_DEPTH)
-                || act_valid[line]
+      // a line that is off waits only for the burst in flight; its queue and
+      // the rest of its replay are cleared by the flush or resume on return
+      busy[line] = (line_active[line] && (req_free[line] != 3'(QUEUE_DEPTH) || act_valid[line]))
                 || (inflight[line] != '0 && !drop[line])
                 || (hold_valid && hold_line == 2'(line))
                 || guard[line];

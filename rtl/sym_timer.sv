@@ -13,6 +13,7 @@ module sym_timer
   input  logic                   rx_sym_rmc,
   input  logic [LINES-1:0]       rx_sym_down,
   input  logic                   rx_tdd_up,
+  input  logic [LINES-1:0]       line_active,
 
   output logic                   sym_begin,
   output logic                   up_start,
@@ -149,8 +150,10 @@ module sym_timer
         end else begin
           next_words[line] <= data_words_next[line];
         end
+        // line_active still holds the state before this boundary, so a line
+        // that is off sends nothing even when its gate happens to be open
         if (start_q) begin
-          if (!down_next[line]) begin
+          if (!down_next[line] || !line_active[line]) begin
             sym_words[line] <= '0;
           end else if (rmc_next) begin
             sym_words[line] <= rmc_words_next[line];

@@ -66,6 +66,12 @@ module axi_slave
   longint      b_hold_slot[LINES];
   bit          stale_errors;
 
+  // read data after least to most clk_mem cycles when most is above 0, and
+  // awready held low while aw_hold is set
+  int          read_latency_least;
+  int          read_latency_most;
+  bit          aw_hold;
+
   // dram and slots
   bit [63:0]   memory[longint];
   int          slot_payload[longint];
@@ -105,6 +111,9 @@ module axi_slave
     disturbed_until = 0;
     b_stall = 0;
     stale_errors = 0;
+    read_latency_least = 0;
+    read_latency_most = 0;
+    aw_hold = 0;
     stale_bursts = 0;
     b_index = 0;
     writes_total = 0;
@@ -389,6 +398,8 @@ module axi_slave
         burst.id = int'(axi_arid);
         burst.beat = 0;
         burst.due = mem_cycle + $urandom_range(response_delay);
+        if (read_latency_most > 0)
+          burst.due = mem_cycle + $urandom_range(read_latency_most, read_latency_least);
         burst.error = 0;
         burst.stale = 0;
         if (r_errors[burst.id & 3] > 0) begin
@@ -410,7 +421,7 @@ module axi_slave
       end
 
       // outputs for the next cycle
-      axi_awready <= coin();
+      axi_awready <= coin() && !aw_hold;
       axi_wready <= coin() && write_queue.size() > 0;
       axi_arready <= coin() && read_queue.size() < 8;
 

@@ -20,7 +20,7 @@ BENCH_FILES   := tb/dtu_ref_pkg.sv tb/pkt_source.sv tb/south_driver.sv tb/lane_m
                  tb/axi_slave.sv tb/apb_master.sv tb/dtu_tx_tb.sv
 BENCH_RUNS    := workload oversubscribed gates full_rate replay_request common_loss \
                  single_packet short_dtus reset_pkt reset_sym reset_mem reset_apb \
-                 unleaved axi_errors
+                 unleaved axi_errors line_off
 
 # the sign-off command takes at most 12 runs, so the last two of BENCH_RUNS
 # run here as well, beside random start states that once failed; each entry

@@ -591,6 +591,35 @@ package dtu_ref_pkg;
 
   longint base_allowed[$];
 
+  // LINE_CTRL in force from the start of each period, by line
+  localparam byte LINE_ON = 0;
+  localparam byte LINE_DISABLED = 1;
+  localparam byte LINE_LOW_POWER = 2;
+  byte period_line_state[PERIODS][LINES];
+
+  // a line enabled again while its flush may still run returns at a later boundary
+  bit  period_return_open[PERIODS][LINES];
+
+  function automatic bit line_off(int p, int k);
+    return p >= 0 && p < PERIODS && period_line_state[p][k] != LINE_ON;
+  endfunction
+
+  // after the symbol of the boundary at which a line goes off, its lane is silent
+  function automatic bit lane_silent(int p, int k);
+    return line_off(p, k) && (p == 0 || line_off(p - 1, k));
+  endfunction
+
+  function automatic bit lane_optional(int p, int k);
+    return p >= 0 && p < PERIODS && period_return_open[p][k];
+  endfunction
+
+  // the period in which the line's present run of off periods began
+  function automatic int off_since(int p, int k);
+    while (p > 0 && line_off(p - 1, k))
+      p--;
+    return p;
+  endfunction
+
   function automatic void model_init();
     for (int k = 0; k < LINES; k++)
       lines[k] = new(k);
@@ -606,6 +635,8 @@ package dtu_ref_pkg;
       period_downstream[p] = 0;
       period_measured[p] = 0;
       for (int k = 0; k < LINES; k++) begin
+        period_line_state[p][k] = LINE_ON;
+        period_return_open[p][k] = 0;
         period_words[p][k] = 0;
         period_dtu_words[p][k] = 0;
         period_idle_words[p][k] = 0;

@@ -543,12 +543,90 @@ module dtu_tx_tb;
     u_apb.write(DRAM_BASE, 0);
   endtask
 
+  // LINE_CTRL as last written, and the state that each period starts with
+  logic [7:0] line_control;
+  realtime    start_time[PERIODS];
+
+  // an AR for a disabled line may follow its boundary by this many clk_sym
+  // cycles, for a burst that was on its way to the clk_mem side
+  localparam int AR_MARGIN = 32;
+
+  initial begin
+    line_control = 0;
+    for (int p = 0; p < PERIODS; p++)
+      start_time[p] = 1.0e18;
+  end
+
+  function automatic byte control_state(logic [7:0] control, int k);
+    if (!control[k])
+      return LINE_DISABLED;
+    return control[4 + k] ? LINE_LOW_POWER : LINE_ON;
+  endfunction
+
+  // return_slack periods from the boundary on, a line enabled again may
+  // still wait for its flush
+  function automatic void plan_line_states(logic [7:0] control, int first, int return_slack);
+    for (int k = 0; k < LINES; k++) begin
+      byte state;
+      bit returning;
+      state = control_state(control, k);
+      returning = first > 0 && line_off(first - 1, k) && state == LINE_ON;
+      for (int p = first < 0 ? 0 : first; p < PERIODS; p++) begin
+        period_line_state[p][k] = state;
+        period_return_open[p][k] = returning && p < first + return_slack;
+      end
+    end
+  endfunction
+
+  // a write takes effect at the next rx_sym_start, so it must not come close to one
+  task automatic write_line_control(logic [7:0] control, int return_slack = 0);
+    u_apb.write(LINE_CTRL, control);
+    if (u_south.running && u_south.phase > SYMBOL_CYCLES - 64)
+      fail($sformatf("LINE_CTRL written %0d cycles before rx_sym_start, too close to tell its boundary",
+                     SYMBOL_CYCLES - u_south.phase));
+    plan_line_states(control, period_index + 1, return_slack);
+    line_control = control;
+  endtask
+
+  // a disabled line is flushed after the symbol of its boundary, and its sids restart
+  always @(posedge clk_sym) begin
+    if (rx_sym_start && period_index >= 0 && period_index < PERIODS) begin
+      int p;
+      p = period_index;
+      start_time[p] = $realtime;
+      for (int k = 0; k < LINES; k++)
+        if (p >= 1 && period_line_state[p - 1][k] == LINE_DISABLED
+            && (p == 1 || period_line_state[p - 2][k] != LINE_DISABLED)) begin
+          lines[k].restart();
+          u_lanes.restart_lane(k);
+        end
+    end
+  end
+
+  // only a replay burst in flight at the boundary finishes for a disabled line
+  always @(posedge clk_mem)
+    if (checking && rst_mem_n && axi_arvalid && axi_arready && period_index >= 0 && period_index < PERIODS) begin
+      int line;
+      int first;
+      line = int'(axi_araddr[20:19]);
+      first = period_index;
+      if (period_line_state[first][line] == LINE_DISABLED) begin
+        while (first > 0 && period_line_state[first - 1][line] == LINE_DISABLED)
+          first--;
+        if ($realtime > start_time[first] + AR_MARGIN * period_sym)
+          fail($sformatf("line %0d: AR at %08x %0d cycles after the rx_sym_start that disabled it (period %0d)",
+                         line, axi_araddr, int'(($realtime - start_time[first]) / period_sym), first));
+      end
+    end
+
   task automatic configure(logic [31:0] base, int retry, logic [7:0] control);
     dram_base = base;
     base_allowed.push_back(longint'(base[31:21]));
     u_apb.write(DRAM_BASE, base);
     u_apb.write(RETRY_LIMIT, retry);
     u_apb.write(LINE_CTRL, control);
+    plan_line_states(control, period_index + 1, 0);
+    line_control = control;
     u_apb.expect_read(DRAM_BASE, base);
     u_apb.expect_read(RETRY_LIMIT, retry);
     u_apb.expect_read(LINE_CTRL, control);
@@ -1050,6 +1128,40 @@ module dtu_tx_tb;
     end
   endtask
 
+  // Line 2 in low power and line 3 disabled again, while rx_sym_down goes
+  // on announcing both. An ack word for each is sampled together with
+  // rx_sym_start, and must only be counted in ACK_DROPS.
+  task automatic lanes_off_while_announced();
+    ack_word_t word;
+    u_south.line_on = 4'hf;
+    lines[2].ack_hold = 1;
+    lines[3].ack_hold = 1;
+    wait_phase(period_index + 1, 600);
+    write_line_control(8'h47);
+    lines[2].aborts_allowed++;
+    wait_period(period_index + 2);
+    for (int round = 0; round < 2; round++) begin
+      word.line = 3;
+      word.sid = 16;
+      word.count = 19;
+      word.bitmap = 32'h0005_a5a5;
+      u_south.send_ack_at_start(word);
+      expected_ack_drops[3]++;
+      word.line = 2;
+      word.sid = (lines[2].next_sid + 100) % 256;
+      word.count = 4;
+      word.bitmap = 32'h5;
+      u_south.send_ack_at_start(word);
+      expected_ack_drops[2]++;
+    end
+    u_south.wait_acks_sent();
+    wait_phase(period_index + 1, 600);
+    write_line_control(8'h0f);
+    wait_period(period_index + 2);
+    lines[2].ack_hold = 0;
+    lines[3].ack_hold = 0;
+  endtask
+
   task automatic run_gates();
     ack_word_t word;
     ack_word_t words[$];
@@ -1077,7 +1189,7 @@ module dtu_tx_tb;
     poll_until(6, 600);
     u_south.line_on[2] = 0;
     poll_until(7, 600);
-    u_apb.write(LINE_CTRL, 32'h4f);
+    write_line_control(8'h4f);
     lines[2].aborts_allowed++;
     u_source.split_words = 40;
     u_source.split_hold = 1;
@@ -1127,7 +1239,7 @@ module dtu_tx_tb;
     poll_until(8, 600);
     u_south.line_on[3] = 0;
     poll_until(9, 600);
-    u_apb.write(LINE_CTRL, 32'h47);
+    write_line_control(8'h47);
     lines[3].ack_hold = 1;
 
     // an ack word for a line in low power is dropped
@@ -1145,14 +1257,14 @@ module dtu_tx_tb;
     poll_until(11, 600);
     if (gate_closed_seen[2] == 0)
       fail("gate of line 2 never closed in low power");
-    u_apb.write(LINE_CTRL, 32'h07);
+    write_line_control(8'h07);
     poll_until(12, 100);
     u_south.line_on[2] = 1;
     lines[2].ack_hold = 0;
     poll_until(12, 600);
     if (gate_closed_seen[3] == 0)
       fail("gate of line 3 never closed while disabled");
-    u_apb.write(LINE_CTRL, 32'h0f);
+    write_line_control(8'h0f);
     lines[3].restart();
     u_lanes.restart_lane(3);
     lines[3].ack_hold = 0;
@@ -1169,6 +1281,7 @@ module dtu_tx_tb;
         fail($sformatf("line 2 sid %0d, lost at low-power entry: %0d reads, %0d replays", lost[l],
                        u_axi.header_reads[2][lost[l]], lines[2].replay_count[lost[l]]));
     figure("gate_reopenings_line1", gate_reopened[1]);
+    lanes_off_while_announced();
     for (int c = 0; c < COUNTERS; c++)
       counter_mode[3][c] = SKIP;
     counter_mode[3][ADMIT_PKTS] = AT_LEAST;
@@ -1964,6 +2077,7 @@ module dtu_tx_tb;
     word.bitmap = 1;
     u_south.send_ack(word);
     wait_period(period_index < 16 ? 16 : period_index + 1);
+    replays_across_mem_reset();
     finish_traffic();
     if (lines[0].replay_count[whole_sid] != 1 || u_axi.header_reads[0][whole_sid] != 1)
       fail($sformatf("line 0 sid %0d, open across the clk_mem reset with its bursts answered: %0d replays, %0d reads",
@@ -1990,6 +2104,221 @@ module dtu_tx_tb;
           break;
         end
     end
+  endtask
+
+  // The newest dtu of every line is lost at an upstream interval and read
+  // back after 1500 clk_mem cycles. rst_mem_n, which resets the slave too,
+  // comes while each line's first burst is outstanding. The replays must
+  // still be sent, whole, in the four downstream periods after it.
+  localparam int SLOW_READ = 1500;
+
+  task automatic replays_across_mem_reset();
+    int sid[LINES];
+    int upstream;
+    int waited;
+    bit issued;
+    realtime released;
+    for (int k = 0; k < LINES; k++)
+      lines[k].nack_permille = 0;
+    @(posedge rx_tdd_up);
+    upstream = period_index;
+    sym_cycles(32);
+    for (int k = 0; k < LINES; k++) begin
+      sid[k] = -1;
+      foreach (lines[k].received[r])
+        if (!lines[k].received[r].replay)
+          sid[k] = lines[k].received[r].sid;
+      if (sid[k] < 0) begin
+        fail($sformatf("line %0d sent no dtu for the far end to lose before the second clk_mem reset", k));
+        return;
+      end
+      lines[k].force_nack[sid[k]] = 1;
+    end
+    u_axi.read_latency_least = SLOW_READ;
+    u_axi.read_latency_most = SLOW_READ;
+    sym_cycles(64);
+    for (int k = 0; k < LINES; k++)
+      lines[k].force_nack[sid[k]] = 0;
+
+    waited = 0;
+    do begin
+      @(posedge clk_sym);
+      waited++;
+      issued = 1;
+      for (int k = 0; k < LINES; k++)
+        if (u_axi.first_read_time[k][sid[k]] < 0)
+          issued = 0;
+    end while (!issued && waited < 2000);
+    if (!issued) begin
+      fail("a line issued no replay read after its NACK");
+      return;
+    end
+    sym_cycles(100);
+    for (int k = 0; k < LINES; k++)
+      if (u_axi.read_beats[k][sid[k]] != 0)
+        fail($sformatf("line %0d sid %0d: replay data came back before the clk_mem reset", k, sid[k]));
+    @(posedge clk_mem);
+    #($urandom_range(7000) / 1000.0);
+    rst_mem_n = 0;
+    $display("NOTE rst_mem_n asserted at %0.3f ns with the first replay burst of sids %0d %0d %0d %0d outstanding",
+             $realtime, sid[0], sid[1], sid[2], sid[3]);
+    #100.0;
+    rst_mem_n = 1;
+    released = $realtime;
+    u_axi.read_latency_most = 0;
+    u_axi.disturbed_until = released + 3000.0;
+    sym_cycles(20);
+    wait_config_in_force();
+
+    wait_period(upstream + u_south.down_periods + 1);
+    for (int k = 0; k < LINES; k++)
+      if (lines[k].replay_count[sid[k]] != 1)
+        fail($sformatf("line %0d sid %0d: replay whose first burst was outstanding at rst_mem_n sent %0d times in the %0d periods after it, %0d reads of its header",
+                       k, sid[k], lines[k].replay_count[sid[k]], u_south.down_periods,
+                       u_axi.header_reads[k][sid[k]]));
+  endtask
+
+  // one lost dtu per line, named in a batch of the far end at the present
+  // upstream interval; force holds the sid of each line's newest new dtu
+  task automatic lose_newest(output int sid[LINES]);
+    ack_word_t words[$];
+    for (int k = 0; k < LINES; k++) begin
+      sid[k] = -1;
+      foreach (lines[k].received[r])
+        if (!lines[k].received[r].replay)
+          sid[k] = lines[k].received[r].sid;
+      if (sid[k] < 0) begin
+        fail($sformatf("line %0d sent no dtu for the far end to lose", k));
+        continue;
+      end
+      lines[k].nack_enable = 1;
+      lines[k].force_nack[sid[k]] = 1;
+      words.delete();
+      lines[k].build_acks(words);
+      foreach (words[w])
+        u_south.send_ack(words[w]);
+      lines[k].force_nack[sid[k]] = 0;
+    end
+    u_south.wait_acks_sent();
+  endtask
+
+  task automatic check_replayed(int sid[LINES], bit [3:0] which, string when);
+    for (int k = 0; k < LINES; k++)
+      if (which[k] && sid[k] >= 0 && lines[k].replay_count[sid[k]] != 1)
+        fail($sformatf("line %0d sid %0d: replay sent %0d times by period %0d, %s", k, sid[k],
+                       lines[k].replay_count[sid[k]], period_index, when));
+  endtask
+
+  // Disable and low power against replays read slowly from DRAM, and
+  // against write bursts held at AW.
+  task automatic run_line_off();
+    int sid[LINES];
+    int boundary;
+    line_words = '{600, 600, 600, 600};
+    line_rmc = '{600, 600, 600, 600};
+    u_south.down_periods = 2;
+    u_south.up_periods = 2;
+    for (int k = 0; k < LINES; k++) begin
+      u_source.fixed_bytes[k] = 1522;
+      u_source.packets_left[k] = 1;
+      u_source.rate[k] = 0.2;
+    end
+    configure(32'h6ae0_0000, 7, 8'h0f);
+    send_allocs();
+    u_south.start();
+    allocs_auto = 1;
+    wait_period(1);
+    u_source.enable = 1;
+
+    // every line's dtu lost and read back 1800 clk_mem cycles a burst, line 1
+    // disabled and line 3 put in low power while the reads go on
+    while (!(lines[0].new_dtus > 0 && lines[1].new_dtus > 0 && lines[2].new_dtus > 0 && lines[3].new_dtus > 0)
+           && period_index < 12)
+      @(posedge clk_sym);
+    @(posedge rx_tdd_up);
+    sym_cycles(64);
+    u_axi.read_latency_least = 1800;
+    u_axi.read_latency_most = 1800;
+    lose_newest(sid);
+    sym_cycles(100);
+    lines[1].ack_hold = 1;
+    lines[3].ack_hold = 1;
+    write_line_control(8'h8d);
+    boundary = period_index + 1;
+
+    // both back four periods later, at the boundary ahead of a downstream period
+    wait_phase(boundary + 3, 180);
+    u_axi.read_latency_most = 0;
+    write_line_control(8'h0f);
+    wait_phase(boundary + 4, 100);
+    for (int k = 0; k < LINES; k++)
+      u_source.packets_left[k] = 1;
+    wait_period(boundary + 5);
+    lines[1].ack_hold = 0;
+    lines[3].ack_hold = 0;
+    wait_period(boundary + 7);
+    check_replayed(sid, 4'b1101, "lost before line 1 was disabled and line 3 put in low power");
+    if (lines[1].next_sid != 1)
+      fail($sformatf("line 1: %0d new dtus after it was enabled again, one was due, from sid 0",
+                     lines[1].next_sid));
+
+    // lost again with reads of 100 to 1500 cycles, lines 2 and 3 put in low power
+    sym_cycles(64);
+    u_axi.read_latency_least = 100;
+    u_axi.read_latency_most = 1500;
+    lose_newest(sid);
+    sym_cycles(100);
+    lines[2].ack_hold = 1;
+    lines[3].ack_hold = 1;
+    write_line_control(8'hcf);
+    boundary = period_index + 1;
+    wait_phase(boundary + 3, 180);
+    u_axi.read_latency_most = 0;
+    write_line_control(8'h0f);
+    wait_period(boundary + 5);
+    lines[2].ack_hold = 0;
+    lines[3].ack_hold = 0;
+    wait_period(boundary + 7);
+    check_replayed(sid, 4'b1111, "lost before lines 2 and 3 were put in low power");
+
+    // line 1 disabled while every line's DRAM queue is held at AW
+    line_words = '{500, 500, 500, 500};
+    line_rmc = '{500, 500, 500, 500};
+    line_length = '{128, 128, 128, 128};
+    send_allocs();
+    u_source.shortest = 500;
+    for (int k = 0; k < LINES; k++) begin
+      u_source.fixed_bytes[k] = 0;
+      u_source.packets_left[k] = -1;
+      lines[k].nack_enable = 0;
+    end
+    u_south.down_periods = 4;
+    u_south.up_periods = 1;
+    acks_auto = 1;
+    wait_period(period_index + 4);
+    u_axi.aw_hold = 1;
+    wait_phase(period_index + 1, 1000);
+    lines[1].ack_hold = 1;
+    write_line_control(8'h0d);
+    lines[1].aborts_allowed++;
+    boundary = period_index + 1;
+
+    // the padding of the cut dtu waits for AW, so the flush may end a boundary late
+    wait_phase(boundary + 2, 600);
+    u_axi.aw_hold = 0;
+    wait_phase(boundary + 3, 600);
+    write_line_control(8'h0f, 1);
+    wait_period(boundary + 6);
+    lines[1].ack_hold = 0;
+
+    counter_mode[1][FAILED] = SKIP;
+    counter_mode[1][EXPIRED] = SKIP;
+    counter_mode[1][ACK_DROPS] = SKIP;
+    counter_mode[1][ADMIT_PKTS] = AT_LEAST;
+    counter_mode[1][DROP_PKTS] = AT_MOST;
+    counter_mode[1][DTUS] = AT_LEAST;
+    counter_mode[1][REPLAYS] = AT_LEAST;
+    finish_traffic();
   endtask
 
   task automatic run_reset_apb();
@@ -2109,7 +2438,7 @@ module dtu_tx_tb;
     u_source.cycle_ratio = 8.0 / period_sym;
     start_clocks();
 
-    time_limit = test inside {"axi_errors", "full_rate", "short_dtus"} ? 2_000_000.0 : 1_000_000.0;
+    time_limit = test inside {"axi_errors", "full_rate", "short_dtus", "line_off"} ? 2_000_000.0 : 1_000_000.0;
     fork
       begin
         #(time_limit);
@@ -2152,6 +2481,7 @@ module dtu_tx_tb;
       "reset_apb":      run_reset_apb();
       "unleaved":       run_unleaved();
       "axi_errors":     run_axi_errors();
+      "line_off":       run_line_off();
       default:          fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -80,19 +80,27 @@ module lane_monitor
         word = sym_data[64 * k +: 64];
 
         // nothing before the line's first symbol after reset
-        if (p >= 0 && cycle == period_start_cycle[p] && period_words[p][k] > 0)
+        if (p >= 0 && cycle == period_start_cycle[p] && period_words[p][k] > 0 && !lane_silent(p, k))
           symbol_due[k] = 1;
-        if (!symbol_due[k] && (sym_valid[k] || sym_start[k]))
+        if (!symbol_due[k] && (sym_valid[k] || sym_start[k]) && !lane_silent(p, k))
           fail($sformatf("lane %0d: sym_valid %0d, sym_start %0d before the first symbol after reset",
                          k, sym_valid[k], sym_start[k]));
+
+        // nothing after the symbol of the boundary at which the line went off
+        if (lane_silent(p, k) && (sym_start[k] || (sym_valid[k] && !symbol_open[k])))
+          fail($sformatf("lane %0d: %s in period %0d, line %0d %s since the start of period %0d",
+                         k, sym_start[k] ? "symbol starts" : "word", p, k,
+                         period_line_state[p][k] == LINE_DISABLED ? "disabled" : "in low power",
+                         off_since(p, k)));
 
         // symbol framing
         if (p >= 0 && cycle == period_start_cycle[p] + LATENCY) begin
           if (symbol_open[k] && symbol_period[k] != p)
             fail($sformatf("lane %0d: symbol of period %0d has %0d of %0d words at the next period",
                            k, symbol_period[k], symbol_words[k], symbol_expected[k]));
-          if (period_words[p][k] > 0 && started_period[k] != p)
-            fail($sformatf("lane %0d: no symbol in period %0d", k, p));
+          if (period_words[p][k] > 0 && started_period[k] != p && !lane_silent(p, k) && !lane_optional(p, k))
+            fail($sformatf("lane %0d: no symbol in period %0d%s", k, p,
+                           p > 0 && line_off(p - 1, k) ? ", the first after line enabled again" : ""));
         end
         if (sym_start[k] && !sym_valid[k])
           fail($sformatf("lane %0d: sym_start without sym_valid", k));
@@ -103,22 +111,27 @@ module lane_monitor
           if (symbol_open[k])
             fail($sformatf("lane %0d: symbol starts with %0d of %0d words of the last one sent",
                            k, symbol_words[k], symbol_expected[k]));
-          if (p < 0 || period_words[p][k] == 0)
+          if (lane_silent(p, k)) begin
+            // reported above
+          end else if (p < 0 || period_words[p][k] == 0)
             fail($sformatf("lane %0d: symbol in period %0d that has none", k, p));
           else if (started_period[k] == p)
             fail($sformatf("lane %0d: second symbol in period %0d", k, p));
           else if (cycle > period_start_cycle[p] + LATENCY)
             fail($sformatf("lane %0d: symbol starts %0d cycles into period %0d",
                            k, cycle - period_start_cycle[p], p));
-          symbol_open[k] = 1;
-          symbol_period[k] = p;
-          symbol_words[k] = 0;
-          symbol_expected[k] = p >= 0 ? period_words[p][k] : 0;
-          started_period[k] = p;
+          if (!lane_silent(p, k)) begin
+            symbol_open[k] = 1;
+            symbol_period[k] = p;
+            symbol_words[k] = 0;
+            symbol_expected[k] = p >= 0 ? period_words[p][k] : 0;
+            started_period[k] = p;
+          end
         end
         if (sym_valid[k]) begin
           if (!symbol_open[k]) begin
-            fail($sformatf("lane %0d: word outside a symbol", k));
+            if (!lane_silent(p, k))
+              fail($sformatf("lane %0d: word outside a symbol", k));
           end else begin
             symbol_words[k]++;
             if (symbol_words[k] == symbol_expected[k])

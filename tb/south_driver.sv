@@ -56,6 +56,11 @@ module south_driver
   int          acks_sent;
   bit          ack_back_to_back;
 
+  // ack words sampled together with rx_sym_start, one at each start
+  ack_word_t   start_acks[$];
+  bit          start_ack_due;
+  int          start_ack_period;
+
   initial begin
     running = 0;
     period_cycles = SYMBOL_CYCLES;
@@ -79,6 +84,8 @@ module south_driver
     ack_pending = 0;
     acks_sent = 0;
     ack_back_to_back = 0;
+    start_ack_due = 0;
+    start_ack_period = -1;
     rx_ack_valid = 0;
     rx_ack_line = 0;
     rx_ack_sid = 0;
@@ -141,6 +148,7 @@ module south_driver
           period_index = period;
         end
         symcount++;
+        start_ack_due = start_acks.size() > 0 && next_down != 0;
         rx_sym_start <= 1;
         rx_sym_down <= next_down;
         rx_sym_rmc <= next_rmc;
@@ -158,7 +166,19 @@ module south_driver
       ack_sample_time = $realtime;
       ack_pending = 0;
     end
-    if (ack_gap > 0) begin
+    if (start_ack_due) begin
+      ack_word_t word;
+      word = start_acks.pop_front();
+      rx_ack_valid <= 1;
+      rx_ack_line <= 2'(word.line);
+      rx_ack_sid <= 8'(word.sid);
+      rx_ack_count <= 6'(word.count);
+      rx_ack_bitmap <= word.bitmap;
+      ack_pending = 1;
+      acks_sent++;
+      start_ack_due = 0;
+      start_ack_period = period;
+    end else if (ack_gap > 0) begin
       ack_gap--;
     end else if (ack_queue.size() > 0 && rst_sym_n) begin
       ack_word_t word;
@@ -238,8 +258,12 @@ module south_driver
     ack_queue.push_back(word);
   endtask
 
+  task automatic send_ack_at_start(ack_word_t word);
+    start_acks.push_back(word);
+  endtask
+
   task automatic wait_acks_sent();
-    while (ack_queue.size() > 0 || ack_pending)
+    while (ack_queue.size() > 0 || start_acks.size() > 0 || ack_pending)
       @(posedge clk_sym);
   endtask
 
