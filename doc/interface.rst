@@ -198,9 +198,12 @@ most four ``clk_sym`` periods (37.7 ns) to be answered, counting one edge for a
 synchronizer that resolves late, so the answer changes before the second
 ``clk_apb`` edge of the access. Two synchronizer edges and the edge that
 registers the read data follow, and one more edge covers a late synchronizer,
-so the access takes at most five wait states. While ``rst_sym_n`` is asserted,
-and for up to three ``clk_apb`` cycles after its release, such a read completes
-without wait states and returns zero.
+so the access takes at most five wait states. While ``rst_sym_n`` is asserted
+such a read returns zero. It completes without wait states when its setup phase
+comes at least two ``clk_apb`` cycles after the assertion, and with at most two
+wait states otherwise. After the release it still completes without wait states
+and returns zero for up to three ``clk_apb`` cycles, and from the sixth cycle on
+it is fetched.
 
 Word formats
 ------------
