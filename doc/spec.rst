@@ -547,8 +547,9 @@ The window is checked in the testbench in this case:
   when the first interval starts, so that the interval starts with the first
   word of SID 0. A lane can still send idle words in the cases that "Admission
   before a symbol" lists.
-- No DTU lost, each interval acknowledged in runs of up to 32 SIDs from the
-  oldest, and the first ack word coming at the latest time assumed above.
+- No DTU resent, each interval acknowledged in runs of up to 32 SIDs from the
+  oldest, and the first ack word coming at the latest time assumed above. The
+  DTUs that the far end loses are retired at a ``RETRY_LIMIT`` of 0.
 
 The first interval then starts at a DTU boundary and the second 96 words into
 SID 60 (15,456 = 60 x 256 + 96), so neither reaches 64 entries:

@@ -232,11 +232,16 @@ gates             R2, D2                    line 2 (128-word dtus) into low powe
 full_rate         window protection         four lines at 552 words in every symbol,
                                             256-word dtus, intervals of 28 downstream
                                             symbols and one upstream period, staging full
-                                            of whole dtus before the first; no loss, and
-                                            the first ack word of every line sampled 6 to
-                                            3 cycles before the next interval's
-                                            ``rx_sym_start``, the rest back to back after
-                                            it; no idle word in the two intervals;
+                                            of whole dtus before the first; retry limit
+                                            0, every second dtu of each interval from
+                                            its 20th lost and retired without a replay,
+                                            ``FAILED`` read after each acknowledgement
+                                            and an ack word for the newest lost SID then
+                                            dropped (``ACK_DROPS``); the first ack word
+                                            of every line sampled 6 to 3 cycles before
+                                            the next interval's ``rx_sym_start``, the
+                                            rest back to back after it; no idle word in
+                                            the two intervals;
                                             ``EXPIRED`` and ``ACK_DROPS`` of each line
                                             equal to a model of the window driven by the
                                             header writes on AXI and the ack words at the
@@ -383,6 +388,20 @@ after its sampling, and retires the oldest entry into ``EXPIRED`` when a close
 finds the window full. No dtu closes within hundreds of cycles of an
 acknowledgement in this run, so the order of those events is not in doubt.
 
+``RETRY_LIMIT`` is 0 in this run, and every line loses the odd SIDs from 19
+to 59 and from 79 to 119 (42 dtus). Each is retired at its pick and counted in
+``FAILED``, and the lanes carry the same words as without the losses. The
+oldest 16 dtus of an interval are not lost, because at 48 entries up to 15 of
+them expire before the merge and their NACKs would be ignored. 400 cycles
+after each acknowledgement the bench reads ``FAILED`` and ``ACK_DROPS`` of
+every line and sends each line one ack word for its newest lost SID. Every
+entry up to that SID must have been freed, so the word lies below the head
+and must be dropped. An entry that was picked but not freed keeps the head
+below it and takes the word instead. These two words are the only ack words
+of the run that are dropped. At 64 entries the first interval's
+losses sit in entries 19 to 59, and the second interval's start at entry 15,
+the only marked entry of the first group of the pick.
+
 The checks were seen to fail once each. Built for ``dtu_tx`` with the model's
 window at 64, the run stops on "line 0 counter 4 is 29, expected 0" and on
 "EXPIRED is 29 at full rate, 0 to 0 in two intervals". With every
@@ -410,7 +429,7 @@ Result at the sign-off start     ``dtu_tx`` (48)      ``dtu_tx_w64`` (64)
 new dtus per line                124                  124
 ``expired_at_full_rate``         118                  0
 specification, four lines        112 to 120           0
-``ACK_DROPS``                    0                    0
+``ACK_DROPS`` of each line       2                    2
 idle words in the two intervals  0                    0
 streams passing of 30            14                   17
 ================================ ==================== ====================
@@ -571,6 +590,26 @@ the payload store's burst push held off          caught by ``reset_mem``. Lines 
                                                  replayed once and line 1's never read. With
                                                  the mutant, line 0's is not replayed
 ================================================ ===========================================
+
+Mutants of the 64-entry window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw of ``dtu_tx_w64`` has three survivors in its own window beside those
+of ``dtu_tx``: line 0's decode of retire slot 51 stuck at 0, line 0's
+``retire_valid`` stuck at 0 in the kill of entry 53, and bit 0 of the
+first-level index of line 2's first group inverted after index 7. The first
+two leave a DTU retired at the retry limit in its entry, and the third picks
+the entry next to the marked one. The losses of ``full_rate`` catch all three.
+With the first two, the ack word for line 0's SID 59 is taken by the window.
+With the third, line 2 counts 129 failures where 42 were lost.
+
+===================== ============ ============
+Mutant check          Before       After
+===================== ============ ============
+all modules           24 of 30     27 of 30
+control logic         19 of 20     19 of 20
+twelve runs, one core 13.4 s       16.3 s
+===================== ============ ============
 
 Mutants of the admission logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

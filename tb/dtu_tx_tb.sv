@@ -1045,6 +1045,67 @@ module dtu_tx_tb;
     end
   endfunction
 
+  // losses at a retry limit of 0
+  // Every line loses every second dtu of each interval from its 20th on. The
+  // run sets RETRY_LIMIT to 0, so each entry is retired at its pick and
+  // nothing is replayed. The first 16 of an interval are skipped because 48
+  // entries expire up to 15 of them before the merge. At 64 entries the first
+  // interval's losses fall on entries 19 to 59 and the second's on entries 15
+  // to 55, where entry 15 is the only one marked in its group.
+  localparam int INTERVAL_DTUS = INTERVAL_SYMBOLS * 552 / 256;
+  localparam int LOST_FIRST = 19;
+  localparam int LOST_STEP = 2;
+
+  task automatic full_rate_losses();
+    for (int k = 0; k < LINES; k++) begin
+      lines[k].nack_enable = 1;
+      for (int interval = 0; interval < 2; interval++)
+        for (int s = LOST_FIRST; s < INTERVAL_DTUS; s += LOST_STEP)
+          lines[k].force_nack[interval * INTERVAL_DTUS + s] = 1;
+    end
+  endtask
+
+  // Once the acknowledgement has been merged, every lost dtu must have been
+  // retired once and its entry freed. An ack word for the newest of them then
+  // lies below the window's head and is dropped, where a stale entry would
+  // still hold the head and take it.
+  task automatic check_retired(int interval);
+    ack_word_t word;
+    int value;
+    int newest[LINES];
+    int drops[LINES];
+    sym_cycles(400);
+    for (int k = 0; k < LINES; k++) begin
+      read_counter(k, FAILED, value);
+      if (value != lines[k].expected_failed)
+        fail($sformatf("line %0d: FAILED is %0d after interval %0d, %0d dtus were lost at the retry limit",
+                       k, value, interval, lines[k].expected_failed));
+      read_counter(k, ACK_DROPS, drops[k]);
+      newest[k] = -1;
+      if (ack_log[k].size() > 0)
+        for (int s = 0; s <= ack_log[k][$].last_sid && s < 256; s++)
+          if (lines[k].force_nack[s])
+            newest[k] = s;
+      if (newest[k] < 0) begin
+        fail($sformatf("line %0d: no dtu lost by interval %0d", k, interval));
+        return;
+      end
+      word.line = k;
+      word.sid = newest[k];
+      word.count = 1;
+      word.bitmap = 0;
+      u_south.send_ack(word);
+    end
+    u_south.wait_acks_sent();
+    sym_cycles(8);
+    for (int k = 0; k < LINES; k++) begin
+      read_counter(k, ACK_DROPS, value);
+      if (value != drops[k] + 1)
+        fail($sformatf("line %0d: ack word for sid %0d, retired at the retry limit, was taken by the window",
+                       k, newest[k]));
+    end
+  endtask
+
   task automatic run_full_rate();
     int expired[LINES];
     int dropped_words;
@@ -1064,7 +1125,8 @@ module dtu_tx_tb;
     u_south.down_periods = INTERVAL_SYMBOLS;
     u_south.ack_back_to_back = 1;
     set_rates(1.1);
-    configure(32'h6ae0_0000, 2, 8'h0f);
+    configure(32'h6ae0_0000, 0, 8'h0f);
+    full_rate_losses();
     send_allocs();
 
     // staging holds whole dtus before the first symbol
@@ -1078,6 +1140,7 @@ module dtu_tx_tb;
     for (int interval = 1; interval <= 2; interval++) begin
       wait_period(interval * (INTERVAL_SYMBOLS + 1));
       late_ack_batch();
+      check_retired(interval);
     end
     for (int k = 0; k < LINES; k++)
       if (idle_words(1, 2 * INTERVAL_SYMBOLS + 1, k) != 0)
