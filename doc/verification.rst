@@ -415,12 +415,14 @@ traffic. As first written, with the stream taken from the start state, the
 run failed those gate runs at two random starts on idle lane words, and
 ``make full-rate-stimuli`` shows why. Over the 30 streams
 ``+stimulus=1`` to ``30``, at least one lane sends idle words in the two
-intervals (6 to 40 words) at 13 streams, the same 13 at both windows (1, 5 to
-9, 11, 15 to 17, 19, 20 and 26). The lines are offered 1.1 times their rate,
-so every line drops packets, and a drop can leave the lane short (review
-case E1). At five streams of ``dtu_tx`` (1, 13, 19, 24, 27) one line counts
-30 expiries where the bench's window model counts 29, inside the
-specification's 28 to 30 for a line. ``dtu_tx_w64`` counts no expiry at any
+intervals (6 to 40 words) at 15 streams, the same 15 at both windows (1, 3, 5
+to 9, 11, 15 to 17, 19 to 21 and 26). The lines are offered 1.1 times their
+rate, so every line drops packets, and a drop can leave the lane short
+(review case E1). Streams 3 and 21 (8 idle words on one lane) pass when the
+run loses no DTU, so the losses of this run add those two. At six streams of
+``dtu_tx`` (1, 5, 13, 19, 24, 27) one line counts one expiry more than the
+bench's window model (29 or 30), inside the specification's 28 to 30 for a
+line. ``dtu_tx_w64`` counts no expiry at any
 of the 30 streams. Both stand as the pending row full-rate-stimuli.
 
 ================================ ==================== ====================
@@ -431,7 +433,7 @@ new dtus per line                124                  124
 specification, four lines        112 to 120           0
 ``ACK_DROPS`` of each line       2                    2
 idle words in the two intervals  0                    0
-streams passing of 30            14                   17
+streams passing of 30            12                   15
 ================================ ==================== ====================
 
 Length change in a packet
