@@ -200,9 +200,13 @@ workload          R1, R5 (load), D1         lines at 300, 552, 648 and 708 words
                                             242-word dtus staged, and must go on with no
                                             idle word in the three symbols after, which
                                             complete three dtus or more, one of them new,
-                                            and at least two that span symbols; SIDs 5
-                                            and 7 of line 3 lost at every sending up to
-                                            the retry limit
+                                            and at least two that span symbols; line 2
+                                            cut to 600 words by an allocation word
+                                            sampled with ``rx_sym_start``, whose symbol
+                                            must carry 600 words, and back to 648 and 652
+                                            one cycle after a later start, whose symbol
+                                            must still carry 600; SIDs 5 and 7 of line 3
+                                            lost at every sending up to the retry limit
 oversubscribed    R1                        line 0 offered twice its rate, the others 1.1
                                             times theirs: lines 1 to 3 carry no idle word
                                             in frames 2 and 3, line 0 drops packets, and
@@ -492,39 +496,14 @@ Figure                                    Meaning
 Coverage and mutants
 --------------------
 
-The twelve runs reach 98.0% of the RTL's lines and 96.2% of its branches, and
-catch 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn in
-control logic (sign-off command on the RTL of release 1.2, run 14, with the
-bench of commit 4a1462f). Release 1.1's draw (RTL of c0008c5, run 12) caught
-26 of 30 and 17 of 20, and its seven survivors are in the table below with
-their tests. The draw depends on the RTL, so release 1.2's differs. Its six
-survivors are the ``AXI_ERRORS`` bit, the synchronizer stage, the falling-edge
-SRAM clock and ``hold_last`` of release 1.1's list, and two new ones: the wrap
-term of ack window entry 9 inverted, and the payload store's write side
-running during its flush request. Each was studied on a copy of the RTL with
-the mutant applied by hand, and both new ones can be seen at the ports. The
-bench of commit 055fbda catches them (``single_packet`` and ``reset_mem``,
-table below). Continuous integration at that commit (the sign-off command's
-bench, coverage and mutant checks) then caught 27 of 30 and 19 of 20, with
-the same coverage, and only the four older survivors left; the whole sign-off
-run was not repeated on that bench.
-
-With ``full_rate`` in the list and ``packets65`` folded into ``short_dtus``,
-the sign-off command's design, bench, coverage and mutant checks of
-``dtu_tx`` (release 1.2's RTL) give the same figures as before:
-
-============================ ======================= =======================
-Check                        Release 1.2 bench       Two-configuration bench
-============================ ======================= =======================
-lines                        98.0%                   98.0% (1775 of 1812)
-branches                     96.2%                   96.2% (627 of 652)
-mutants, all modules         27 of 30                27 of 30
-mutants, control logic       19 of 20                19 of 20
-============================ ======================= =======================
-
-The four survivors are the older ones of the table below. Coverage and
-mutants are judged for ``dtu_tx`` only, because the derivative's RTL is the
-same.
+The twelve runs reach 98.5% of the RTL's lines and 97.0% of its branches.
+In run 16 (bench of commit ea3da62) they caught 26 of the 30 mutants drawn
+over all modules and 17 of the 20 drawn in control logic of ``dtu_tx``, and 27
+and 17 of ``dtu_tx_w64``'s draw. The workload run's allocation word sampled
+with ``rx_sym_start`` was added after that run and catches one more control
+mutant, so the sign-off command's mutant check of ``dtu_tx`` alone then gave
+26 of 30 and 18 of 20. The draw depends on the RTL. The table below gives the
+survivors of the draws since release 1.1 with their tests.
 
 The sign-off command takes at most 12 runs, so
 ``unleaved`` and ``axi_errors`` are not in its list (design.json). To make
@@ -565,16 +544,23 @@ the wrap term of ack window entry 9 inverted     caught by ``single_packet``. Ev
                                                  entry 42 through the wrap to entry 37, and
                                                  each must be replayed once. With the mutant,
                                                  SID 57 is replayed 0 times
-the AXI data FIFO's write side running during    caught by ``reset_mem``. After the ``clk_mem``
-its flush request                                reset the writer pushes one word in the cycle
-                                                 before the request falls, and the drain drops
-                                                 it, so the next burst is written one entry
-                                                 early and ends in zeros. Every word that line
-                                                 1's bursts given after the reset write into
-                                                 the cut DTU's slot must be the lane's. With
-                                                 the mutant, word 41 of SID 12 differs
 ``hold_last`` of the ingress input register      it is loaded before any valid word and never
 without reset                                    read while the register is empty
+line 1's mapper ``length_wait`` inverted while   it is read only while a DTU is active and is
+no DTU is active                                 set again when one starts. A formal comparison
+                                                 of the two mappers from reset (SymbiYosys, run
+                                                 once and not kept in the tree) found every
+                                                 output equal
+the payload data FIFO's write side running       equivalent since the reset mend. The command
+during its flush request (``flush_req`` stuck    FIFO flushes in the same cycles, and the writer
+at 0 in ``wr_run``)                              offers data only while that FIFO shows no
+                                                 flush. A formal comparison of the two FIFOs
+                                                 under that condition, from equal start states,
+                                                 found them equal (run once, not kept)
+``start_q`` inverted in ``sym_timer``'s load of  caught by ``workload``. An allocation word
+a line's symbol words                            sampled with ``rx_sym_start`` must set that
+                                                 period's symbol, and with the mutant lane 2
+                                                 sends 648 words where 600 were due
 ``chunk_abort`` of line 1 held at 0 after a      caught by ``reset_pkt``. Every line has a
 load                                             packet open at the reset, and the DTU that
                                                  holds the end of each cut packet's trailer

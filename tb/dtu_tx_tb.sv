@@ -641,6 +641,26 @@ module dtu_tx_tb;
       u_south.send_alloc(k, line_words[k], line_rmc[k], line_length[k]);
   endtask
 
+  // new symbol sizes for one line, in an allocation word sampled together
+  // with the rx_sym_start of a period that has a symbol of the line, or the
+  // given number of cycles after it
+  task automatic alloc_at_start(int line, int words, int rmc, int delay);
+    do begin
+      @(posedge clk_sym);
+      #1;
+    end while (!(u_south.running && u_south.phase == 0 && u_south.next_down[line]));
+    repeat (delay) begin
+      @(posedge clk_sym);
+      #1;
+    end
+    line_words[line] = words;
+    line_rmc[line] = rmc;
+    u_south.send_alloc(line, words, rmc, line_length[line]);
+    if (u_south.alloc_with_start != (delay == 0))
+      fail($sformatf("line %0d: allocation word %s rx_sym_start", line,
+                     delay == 0 ? "missed" : "sampled with"));
+  endtask
+
   // traffic at the lines' symbol rates plus a surplus
   task automatic set_rates(real factor);
     for (int k = 0; k < LINES; k++)
@@ -867,7 +887,13 @@ module dtu_tx_tb;
       fail("line 1: dtus do not continue across 200-word symbols");
     $display("NOTE line 1: %0d of %0d dtus spanned two symbols, %0d after the cut",
              lines[1].split_dtus, lines[1].new_dtus, lines[1].split_dtus - split_before);
-    wait_period(27);
+
+    // line 2 cut to 600 words by a word sampled with rx_sym_start, which
+    // sets that period's symbol, and back to its own sizes one cycle after
+    // a later start, whose symbol keeps 600
+    alloc_at_start(2, 600, 600, 0);
+    alloc_at_start(2, 648, 652, 1);
+    wait_period(period_index + 2);
     finish_traffic();
   endtask
 

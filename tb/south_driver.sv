@@ -218,6 +218,7 @@ module south_driver
 
   // allocation words from concurrent tasks take turns at the port
   semaphore alloc_port = new(1);
+  bit       alloc_with_start;
 
   task automatic send_alloc(int line, int data, int rmc, int length);
     alloc_port.get(1);
@@ -231,6 +232,12 @@ module south_driver
     data_words[line] = data;
     rmc_words[line] = rmc;
     lines[line].set_length(length);
+
+    // a word sampled together with rx_sym_start sets the words of the symbol
+    // that this start begins, whose plan was entered one edge before
+    alloc_with_start = rx_sym_start;
+    if (rx_sym_start && period_index >= 0 && period_index < PERIODS && down_now[line])
+      period_words[period_index][line] = capped(rmc_now ? rmc : data);
     @(posedge clk_sym);
     #(SKEW);
     rx_alloc_valid = 0;
