@@ -40,6 +40,7 @@ module sym_timer_unit_tb;
     .rx_sym_rmc          (1'b0),
     .rx_sym_down         ('1),
     .rx_tdd_up           (1'b0),
+    .line_active         ('1),
     .sym_begin, .up_start, .down_now, .down_next, .sym_words, .next_words, .dtu_words, .sym_count,
     .start_due
   );
