@@ -252,10 +252,11 @@ ci:
 	$(MAKE) --no-print-directory -j 3 ci-checks ci-derivative ci-layout
 
 CHECK_THREADS ?= $(THREADS)
-# then the bench's fixed random starts, on a bench build of their own
+# then every run of make bench and its fixed random starts, on a bench build
+# of their own
 ci-checks:
 	signoff run signoff/dtu_tx.toml -j $(CHECK_THREADS) --out build/dtu_tx/signoff/ci --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory bench-starts
+	$(MAKE) --no-print-directory bench
 
 # the derivative's source checks and bench, beside dtu_tx's
 DERIVATIVE_THREADS ?= 2

@@ -509,10 +509,11 @@ The sign-off command takes at most 12 runs, so
 ``unleaved`` and ``axi_errors`` are not in its list (design.json). To make
 room for ``full_rate``, the former run ``packets65`` became the first phase of
 ``short_dtus``, with its checks and figure unchanged. ``make
-bench`` runs these fourteen and ``line_off``, and continuous integration runs the two with the
-fixed starts (``make bench-starts``). The sign-off command's coverage and
-mutant figures therefore come from the twelve runs without them, and its
-count still has the ``AXI_ERRORS`` mutant as a survivor.
+bench`` runs these fourteen, ``line_off`` and the fixed starts, and continuous
+integration runs ``make bench`` after the sign-off command's checks. The
+sign-off command's coverage and mutant figures come from the twelve runs
+without ``unleaved``, ``axi_errors`` and ``line_off``, and its count still has
+the ``AXI_ERRORS`` mutant as a survivor.
 
 ================================================ ===========================================
 Mutant                                           Test, or why no run catches it
@@ -688,8 +689,8 @@ in dtu_tx_tb.dut.u_line0.u_framer.a_room_before_symbol``).
 The three starts of ``oversubscribed`` that failed on the RTL of aba3461, and
 the five starts that failed on release 1.1's RTL, are fixed cases of the
 bench. ``make bench-starts`` runs them, ``make bench`` runs them after its
-runs, and continuous integration runs them after the sign-off command's
-checks, on a bench build of its own. Each is judged like a run, and the two
+runs, and continuous integration runs ``make bench`` after the sign-off
+command's checks, on a bench build of its own. Each is judged like a run, and the two
 ``workload`` cases also by a figure of at least 1000. All five of release
 1.1's fail on its RTL (``oversubscribed`` with 13, 2 and 11 idle words, the
 figure 999 and 998) and pass on release 1.2's.
