@@ -18,8 +18,13 @@ Release Commit      Run Change
                         release 1.2
 ======= =========== === ===================================================
 
-The RTL was frozen at 1f5f64d, changed at aba3461 (run 7), at c0008c5 (run 9)
-and at d54fe32 (release 1.2), and is frozen at d54fe32.
+The RTL was frozen at 1f5f64d, changed at aba3461 (run 7), at c0008c5 (run 9),
+at d54fe32 (release 1.2), and at 2424a66 and 1ff3935 (run 16).
+
+Run 16 (commit ``ea3da62``) built both configurations with the reset, disable
+and replay mends of the RTL and ended with SIGNOFF OPEN for both, on the size
+check alone, so it is not a release (runs/16-reset-and-disable-mends.rst).
+dtu_tx keeps release 1.1's outline, pins and abstract.
 
 Release 1.2
 -----------

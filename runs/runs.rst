@@ -29,7 +29,11 @@ ECO sign-off file (its ``frozen`` check holds pins and outline to release
 entries) in an outline of its own, built from a clean checkout with
 release 1.2's dtu_tx and judged with it by one whole sign-off run with
 ``--record``. Its row is dtu_tx_w64's; dtu_tx's layout is run 14's, byte
-for byte.
+for byte. Run 16 builds both configurations again with the reset, disable and
+replay mends of the RTL, dtu_tx on release 1.1's frozen floorplan and pins,
+from a clean checkout judged by the whole sign-off run with ``--record``
+(runs/16-reset-and-disable-mends.rst). Its row is dtu_tx's; dtu_tx_w64 read
++0.788 ns, +0.135 ns of hold, 122,877 cells and 58.8%.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -47,6 +51,7 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 12  8728a05   whole, recorded   +0.667    0         +0.138    0        0     118,157   59.1%
 14  4a1462f   whole, recorded   +0.794    0         +0.138    0        0     118,508   59.8%
 15  c47e9be   whole, recorded   +0.715    0         +0.132    0        0     122,440   58.7%
+16  ea3da62   whole, recorded   +0.706    0         +0.118    0        0     119,538   59.0%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.
