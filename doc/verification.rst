@@ -590,7 +590,9 @@ first-level index of line 2's first group inverted after index 7. The first
 two leave a DTU retired at the retry limit in its entry, and the third picks
 the entry next to the marked one. The losses of ``full_rate`` catch all three.
 With the first two, the ack word for line 0's SID 59 is taken by the window.
-With the third, line 2 counts 129 failures where 42 were lost.
+With the third, line 2 counts 129 failures where 42 were lost. The table
+gives the sign-off command's mutant check on the RTL before the reset and
+disable mends. On the mended RTL, run 16 caught 27 of 30 and 17 of 20.
 
 ===================== ============ ============
 Mutant check          Before       After
