@@ -138,7 +138,26 @@ new ``line_active`` input in its ``sym_timer`` unit bench), and ``make
 full-rate-stimuli`` passed 12 of 30 streams on dtu_tx and 15 on dtu_tx_w64
 (pending row full-rate-stimuli).
 
+``make fill-timing DESIGN=dtu_tx_w64`` (one thread, in the clone) put the
+GDS's metal fill into the extraction. It adds 4.67% to the total
+capacitance (8.14% grounded), and every slack stays positive:
+
+============== ========= =========== ========== ============
+Mode, corner   Check     Without     With fill  Fill grounded
+============== ========= =========== ========== ============
+func, slow     setup     +0.502 ns   +0.328 ns  +0.145 ns
+func, slow     hold      +0.355 ns   +0.350 ns  +0.361 ns
+func, fast     hold      +0.097 ns   +0.099 ns  +0.093 ns
+shift, slow    setup     +22.573 ns  +22.341 ns +22.158 ns
+============== ========= =========== ========== ============
+
+These are the flow's own timing, which reads lower setup slack than the
+sign-off command's.
+
+Continuous integration (``.ci/run``) passed at commit ``201f6e3`` from a clean
+clone with an empty HOME, on six cores beside the sign-off run, in about 40
+minutes; its mutant check of dtu_tx caught 26 of 30 and 18 of 20.
+
 Not run on run 16's layouts or RTL: ``make drc-full``, ``make extra-rules``,
-``make fill-timing``, ``make robustness``, ``make exception-reach`` and ``make
-mutants-admission``. Their last results (runs 13 to 15) are of the RTL before
-the mends.
+``make robustness``, ``make exception-reach`` and ``make mutants-admission``.
+Their last results (runs 13 to 15) are of the RTL before the mends.
