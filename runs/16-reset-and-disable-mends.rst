@@ -151,8 +151,10 @@ func, fast     hold      +0.097 ns   +0.099 ns  +0.093 ns
 shift, slow    setup     +22.573 ns  +22.341 ns +22.158 ns
 ============== ========= =========== ========== ============
 
-These are the flow's own timing, which reads lower setup slack than the
-sign-off command's.
+``make fill-timing`` on dtu_tx's layout gave func slow setup +0.602 ns
+without the fill, +0.514 ns with it and +0.312 ns with it grounded, and fast
+hold +0.086, +0.092 and +0.113 ns. These are the flow's own timing, which
+reads lower setup slack than the sign-off command's.
 
 Continuous integration (``.ci/run``) passed at commit ``201f6e3`` from a clean
 clone with an empty HOME, on six cores beside the sign-off run, in about 40
