@@ -158,7 +158,9 @@ reads lower setup slack than the sign-off command's.
 
 Continuous integration (``.ci/run``) passed at commit ``201f6e3`` from a clean
 clone with an empty HOME, on six cores beside the sign-off run, in about 40
-minutes; its mutant check of dtu_tx caught 26 of 30 and 18 of 20.
+minutes; its mutant check of dtu_tx caught 26 of 30 and 18 of 20. It passed
+again at ``e9b4b03``, which runs every run of ``make bench`` (``line_off``
+included), in about 47 minutes on eight cores.
 
 Not run on run 16's layouts or RTL: ``make drc-full``, ``make extra-rules``,
 ``make robustness``, ``make exception-reach`` and ``make mutants-admission``.
