@@ -740,6 +740,17 @@ What is not checked
   cuts only replays whose first burst is outstanding
 - the replay of a dtu whose write ran across ``rst_mem_n`` on lines other than
   1 (``reset_mem`` cuts a line-1 burst only)
+- a line disabled while a replay of it is being read and enabled again right
+  after the boundary, as a case of its own; ``line_off`` disables lines during
+  replays but enables them again periods later
+- the clk_apb side taking ``cfg_hold`` on a false idle while ``cfg_ack``, which
+  still resets with ``rst_sym_n``, is low during the reset exchange; the
+  clk_sym side takes nothing until the exchange ends, so it is judged harmless
+  by reasoning only
+- the FIFO write pointers' Gray copies and ``fetch_ack``, which have no reset
+  and are unknown at power-up until the first flush or reset exchange ends,
+  while the reading side is held stopped; the gate runs start from random
+  states and pass
 - the admission before a symbol decided to the cycle: the bench judges it by
   the lanes' idle words and the assertion ``a_room_before_symbol``, since the
   sign-off command allows the bench no reference inside the design, and it
