@@ -61,6 +61,10 @@ module south_driver
   bit          start_ack_due;
   int          start_ack_period;
 
+  // the word on the port this cycle
+  ack_word_t   ack_word;
+  bit          ack_send;
+
   initial begin
     running = 0;
     period_cycles = SYMBOL_CYCLES;
@@ -166,31 +170,27 @@ module south_driver
       ack_sample_time = $realtime;
       ack_pending = 0;
     end
+    ack_send = 0;
     if (start_ack_due) begin
-      ack_word_t word;
-      word = start_acks.pop_front();
-      rx_ack_valid <= 1;
-      rx_ack_line <= 2'(word.line);
-      rx_ack_sid <= 8'(word.sid);
-      rx_ack_count <= 6'(word.count);
-      rx_ack_bitmap <= word.bitmap;
-      ack_pending = 1;
-      acks_sent++;
+      ack_word = start_acks.pop_front();
+      ack_send = 1;
       start_ack_due = 0;
       start_ack_period = period;
     end else if (ack_gap > 0) begin
       ack_gap--;
     end else if (ack_queue.size() > 0 && rst_sym_n) begin
-      ack_word_t word;
-      word = ack_queue.pop_front();
+      ack_word = ack_queue.pop_front();
+      ack_send = 1;
+      ack_gap = ack_back_to_back ? 0 : $urandom_range(2);
+    end
+    if (ack_send) begin
       rx_ack_valid <= 1;
-      rx_ack_line <= 2'(word.line);
-      rx_ack_sid <= 8'(word.sid);
-      rx_ack_count <= 6'(word.count);
-      rx_ack_bitmap <= word.bitmap;
+      rx_ack_line <= 2'(ack_word.line);
+      rx_ack_sid <= 8'(ack_word.sid);
+      rx_ack_count <= 6'(ack_word.count);
+      rx_ack_bitmap <= ack_word.bitmap;
       ack_pending = 1;
       acks_sent++;
-      ack_gap = ack_back_to_back ? 0 : $urandom_range(2);
     end
   end
 
