@@ -23,6 +23,7 @@ module apb_regs
   output logic [2:0]             cfg_retry_limit,
   output logic [10:0]            cfg_dram_base,
   input  logic [LINES-1:0]       gate_en,
+  input  logic [LINES-1:0]       line_flushed,
   input  logic [LINES-1:0][15:0] cnt_admit,
   input  logic [LINES-1:0][15:0] cnt_drop,
   input  logic [LINES-1:0][15:0] cnt_dtus,
@@ -106,6 +107,7 @@ module apb_regs
   logic        fetch_read;
   logic        write_access;
   logic        fetch_start;
+  logic        fetch_held;
 
   assign word = apb_paddr[11:2];
   assign is_counter = (word[9:5] == COUNTER_BLOCK);
@@ -124,8 +126,11 @@ module apb_regs
   sync_bit u_fetch_ack (.clk(clk_apb), .rst_n(apb_rst_n), .d(fetch_ack), .q(fetch_ack_apb));
 
   // an access is answered once, normally in its setup phase. One whose setup
-  // phase fell in reset is answered in its first access cycle after it
-  assign start = apb_psel && !answered && !fetching;
+  // phase fell in reset is answered in its first access cycle after it. A
+  // fetched read waits while the exchange runs with the clk_sym side out of
+  // reset, as after a clk_apb reset alone, since that side's values are kept
+  assign fetch_held = fetch_read && link_req && !sym_fresh_apb;
+  assign start = apb_psel && !answered && !fetching && !fetch_held;
   assign write_access = apb_psel && apb_penable && apb_pwrite && writable && answered;
   assign fetch_start = start && fetch_read && sym_alive;
 
@@ -146,8 +151,8 @@ module apb_regs
     endcase
   end
 
-  // while the clk_sym side is in reset or in the exchange after it, a fetch
-  // ends at once and reads zero, the counters' reset value
+  // while the clk_sym side is in reset, a fetch ends at once and reads zero,
+  // the counters' reset value
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_prdata <= '0;
@@ -257,6 +262,11 @@ module apb_regs
 
   assign apb_alive = !sym_fresh && !link_req_sym;
 
+  logic        cfg_take;
+  logic [10:0] base_next;
+
+  assign cfg_take = apb_alive && (cfg_req_sym != cfg_ack);
+
   // lines read as disabled until the exchange after a clk_apb reset ends
   always_ff @(posedge clk_sym or negedge sym_rst_n) begin
     if (!sym_rst_n) begin
@@ -265,18 +275,29 @@ module apb_regs
       cfg_enable <= '0;
       cfg_lowpower <= '0;
       cfg_retry_limit <= RETRY_RESET;
-      cfg_dram_base <= '0;
+      base_next <= '0;
     end else if (!apb_alive) begin
       cfg_ack <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_enable <= '0;
       cfg_lowpower <= '0;
       cfg_retry_limit <= RETRY_RESET;
-      cfg_dram_base <= '0;
-    end else if (cfg_req_sym != cfg_ack) begin
+    end else if (cfg_take) begin
       cfg_ack <= cfg_req_sym;
       cfg_valid <= 1'b1;
-      {cfg_lowpower, cfg_enable, cfg_retry_limit, cfg_dram_base} <= cfg_hold;
+      {cfg_lowpower, cfg_enable, cfg_retry_limit, base_next} <= cfg_hold;
+    end
+  end
+
+  // The base in force changes only while every line is off and has written
+  // all it had, so that the lines still write their DTUs and padding at the
+  // old base after a clk_apb reset. A base taken while a line is not yet
+  // flushed comes into force once every line is.
+  always_ff @(posedge clk_sym or negedge sym_rst_n) begin
+    if (!sym_rst_n) begin
+      cfg_dram_base <= '0;
+    end else if (&line_flushed) begin
+      cfg_dram_base <= cfg_take ? cfg_hold[10:0] : base_next;
     end
   end
 

@@ -131,6 +131,7 @@ module dtu_tx
   logic [LINES-1:0]             line_active;
   logic [LINES-1:0]             line_stop;
   logic [LINES-1:0]             line_flush;
+  logic [LINES-1:0]             line_flushed;
   logic [LINES-1:0]             line_clk;
 
   // ingress to framers
@@ -227,7 +228,7 @@ module dtu_tx
     .apb_psel, .apb_penable, .apb_pwrite, .apb_paddr, .apb_pwdata, .apb_prdata, .apb_pready, .apb_pslverr,
     .clk_sym, .sym_rst_n,
     .cfg_valid, .cfg_enable, .cfg_lowpower, .cfg_retry_limit, .cfg_dram_base,
-    .gate_en,
+    .gate_en, .line_flushed,
     .cnt_admit, .cnt_drop, .cnt_dtus, .cnt_replays, .cnt_expired, .cnt_failed, .cnt_ack_drops, .cnt_axi_errors
   );
 
@@ -263,7 +264,7 @@ module dtu_tx
     .sym_begin, .up_start, .down_now, .down_next,
     .ack_s1_valid, .ack_s1_line, .dec_valid,
     .ing_busy, .store_busy, .line_busy,
-    .gate_en, .line_active, .line_stop, .line_flush, .up_event,
+    .gate_en, .line_active, .line_stop, .line_flush, .line_flushed, .up_event,
     .head_slot, .cand_valid, .cand_index, .cand_sid,
     .pick_valid, .pick_slot, .retire_valid, .retire_slot,
     .desc_req, .desc_sid, .desc_len, .desc_ack,

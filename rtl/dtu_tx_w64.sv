@@ -133,6 +133,7 @@ module dtu_tx_w64
   logic [LINES-1:0]             line_active;
   logic [LINES-1:0]             line_stop;
   logic [LINES-1:0]             line_flush;
+  logic [LINES-1:0]             line_flushed;
   logic [LINES-1:0]             line_clk;
 
   // ingress to framers
@@ -229,7 +230,7 @@ module dtu_tx_w64
     .apb_psel, .apb_penable, .apb_pwrite, .apb_paddr, .apb_pwdata, .apb_prdata, .apb_pready, .apb_pslverr,
     .clk_sym, .sym_rst_n,
     .cfg_valid, .cfg_enable, .cfg_lowpower, .cfg_retry_limit, .cfg_dram_base,
-    .gate_en,
+    .gate_en, .line_flushed,
     .cnt_admit, .cnt_drop, .cnt_dtus, .cnt_replays, .cnt_expired, .cnt_failed, .cnt_ack_drops, .cnt_axi_errors
   );
 
@@ -265,7 +266,7 @@ module dtu_tx_w64
     .sym_begin, .up_start, .down_now, .down_next,
     .ack_s1_valid, .ack_s1_line, .dec_valid,
     .ing_busy, .store_busy, .line_busy,
-    .gate_en, .line_active, .line_stop, .line_flush, .up_event,
+    .gate_en, .line_active, .line_stop, .line_flush, .line_flushed, .up_event,
     .head_slot, .cand_valid, .cand_index, .cand_sid,
     .pick_valid, .pick_slot, .retire_valid, .retire_slot,
     .desc_req, .desc_sid, .desc_len, .desc_ack,

@@ -31,6 +31,7 @@ module rtx_sched
   output logic [LINES-1:0]                     line_active,
   output logic [LINES-1:0]                     line_stop,
   output logic [LINES-1:0]                     line_flush,
+  output logic [LINES-1:0]                     line_flushed,
   output logic [LINES-1:0]                     up_event,
 
   input  logic [LINES-1:0][SLOT_BITS-1:0]      head_slot,
@@ -111,6 +112,9 @@ module rtx_sched
 
   assign flush_start = flush_wait & ~line_active & ~line_flush & ~line_busy & ~store_busy &
                        ~ing_busy & ~stage_holds;
+
+  // a line that is off and has nothing left to write since it was last active
+  assign line_flushed = flushed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

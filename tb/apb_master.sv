@@ -26,14 +26,22 @@ module apb_master
   localparam int SYM_RESET_EDGES = 3;
   localparam int SYM_RESET_WAITS_MAX = 2;
 
+  // a fetched read whose setup phase falls in a clk_apb reset or at one of
+  // the first five clk_apb edges after its release waits for the exchange
+  // with the clk_sym domain and is then fetched, by the 13th edge
+  localparam int APB_RESET_EXCHANGE_EDGES = 5;
+  localparam int APB_RESET_DONE_EDGE = 13;
+
   int accesses;
   int sym_reset_edges;
+  int apb_release_edges;
   int fetch_waits_low;
   int fetch_waits_high;
 
   initial begin
     accesses = 0;
     sym_reset_edges = 0;
+    apb_release_edges = 0;
     fetch_waits_low = 1000;
     fetch_waits_high = 0;
     apb_psel = 0;
@@ -43,9 +51,12 @@ module apb_master
     apb_pwdata = 0;
   end
 
-  // clk_apb edges since rst_sym_n was asserted
-  always @(posedge clk_apb)
+  // clk_apb edges since rst_sym_n was asserted, and since rst_apb_n was
+  // released (0 while it is asserted)
+  always @(posedge clk_apb) begin
     sym_reset_edges <= rst_sym_n ? 0 : sym_reset_edges + 1;
+    apb_release_edges <= rst_apb_n ? apb_release_edges + 1 : 0;
+  end
 
   // the register file takes no transfer while it is in reset
   always @(posedge clk_apb)
@@ -78,6 +89,13 @@ module apb_master
   event        setup_edge;
   realtime     setup_time;
 
+  // of the last access: its wait states, and the clk_apb edges after the
+  // release of rst_apb_n at which its setup phase was sampled and at which
+  // it completed (0: rst_apb_n was asserted at that edge)
+  int          last_waits;
+  int          last_setup_edge;
+  int          last_done_edge;
+
   initial begin
     issued = 0;
     served = 0;
@@ -106,6 +124,7 @@ module apb_master
       setup_time = $realtime;
       -> setup_edge;
       #(SKEW);
+      last_setup_edge = apb_release_edges;
       apb_penable = 1;
       @(posedge clk_apb);
       waits = 0;
@@ -125,12 +144,21 @@ module apb_master
       reply_data = apb_prdata;
       reply_slverr = apb_pslverr;
       #(SKEW);
+      last_waits = waits;
+      last_done_edge = apb_release_edges;
       apb_psel = 0;
       apb_penable = 0;
       accesses++;
 
       // wait states by kind of access
-      if (apb_reset) begin
+      if (!request.write && fetched(request.address) && !sym_reset_any
+          && last_setup_edge <= APB_RESET_EXCHANGE_EDGES) begin
+        // a read set up in a clk_apb reset or just after it waits for the
+        // exchange, then for its fetch
+        if (last_done_edge > APB_RESET_DONE_EDGE)
+          fail($sformatf("APB read of %03x set up at clk_apb edge %0d after the release of rst_apb_n completed at edge %0d",
+                         request.address, last_setup_edge, last_done_edge));
+      end else if (apb_reset) begin
         // a reset of the register file in the access allows any count
       end else if (request.write || !fetched(request.address)) begin
         if (waits != 0)

@@ -2410,10 +2410,53 @@ module dtu_tx_tb;
     finish_traffic();
   endtask
 
+  // One read of a fetched register with its setup phase sampled at clk_apb
+  // edge setup_edge after the release of rst_apb_n, or in the reset when it
+  // is 0. rst_apb_n alone is held low for 60 to 200 ns; the register file
+  // then waits for its exchange with the clk_sym domain, which was never in
+  // reset and keeps its values.
+  localparam realtime APB_PERIOD = 20.0;
+
+  task automatic read_across_apb_reset(int setup_edge, logic [11:0] address, output logic [31:0] data);
+    int held;
+    int first;
+    realtime frac;
+    held = setup_edge == 0 ? $urandom_range(9, 5) : $urandom_range(9, 3);
+    frac = $urandom_range(16, 4);
+    // edges from the assertion: the release falls between edges held and held + 1
+    first = setup_edge == 0 ? held : held + setup_edge;
+    @(posedge clk_apb);
+    #2.0;
+    rst_apb_n = 0;
+    fork
+      begin
+        #(APB_PERIOD * held + frac - 2.0);
+        rst_apb_n = 1;
+      end
+    join_none
+    // the access is set up two edges after it is posted
+    repeat (first - 2) @(posedge clk_apb);
+    #2.0;
+    u_apb.read(address, data);
+    if (u_apb.last_setup_edge != setup_edge)
+      fail($sformatf("bench: read of %03x set up at edge %0d after the release of rst_apb_n, meant for %0d",
+                     address, u_apb.last_setup_edge, setup_edge));
+    $display("NOTE read of %03x set up at edge %0d after a %0.1f ns rst_apb_n: %0d wait states, %08x, completed at edge %0d",
+             address, setup_edge, APB_PERIOD * held + frac - 2.0, u_apb.last_waits, data, u_apb.last_done_edge);
+    if (u_apb.last_waits < 3)
+      fail($sformatf("read of %03x set up at edge %0d after rst_apb_n took %0d wait states, not fetched",
+                     address, setup_edge, u_apb.last_waits));
+    repeat (40) @(posedge clk_apb);
+  endtask
+
   task automatic run_reset_apb();
     int dtus_before[LINES];
+    int kept[LINES][2];
     bit released;
     logic [31:0] new_base;
+    logic [31:0] status;
+    int boundary;
+    int polls;
     line_words = '{300, 500, 700, 708};
     line_rmc = '{300, 500, 700, 708};
     for (int k = 0; k < LINES; k++) begin
@@ -2422,41 +2465,39 @@ module dtu_tx_tb;
     end
     set_rates(1.1);
     bring_up(8'h0f, 3);
-    wait_period(7);
-    sym_cycles(600);
-    u_south.line_on = 0;
-    wait_period(8);
-    sym_cycles(600);
+    wait_phase(8, 500);
     for (int k = 0; k < LINES; k++)
       read_counter(k, DTUS, dtus_before[k]);
 
-    // the register file alone in reset, with a write waiting at its port
-    new_base = 32'h3520_0000;
-    base_allowed.push_back(0);
-    base_allowed.push_back(longint'(new_base[31:21]));
+    // the register file alone in reset in mid-traffic, with a write waiting
+    // at its port. The lines go off at the next boundary and write what they
+    // hold at the base in force, the only one allowed, until they are flushed.
+    wait_phase(8, 700);
     @(posedge clk_apb);
     #($urandom_range(9000) / 1000.0);
     rst_apb_n = 0;
     $display("NOTE rst_apb_n asserted at %0.3f ns", $realtime);
-    u_axi.disturbed_until = 1.0e12;
+    boundary = period_index + 1;
+    plan_line_states(8'h00, boundary, 0);
+    line_control = 0;
     released = 0;
     fork
       begin
-        #(120.0 + $urandom_range(9000) / 1000.0);
+        #(190.0 + $urandom_range(9000) / 1000.0);
         rst_apb_n = 1;
         released = 1;
       end
     join_none
     repeat (2) @(posedge clk_apb);
-    u_apb.write(DRAM_BASE, new_base);
+    u_apb.write(RETRY_LIMIT, 5);
     if (!released)
       fail("APB write completed while the register file was in reset");
     wait (released);
     repeat (5) @(posedge clk_apb);
     u_apb.expect_read(ID_ADDRESS, ID_VALUE);
-    u_apb.expect_read(DRAM_BASE, new_base);
+    u_apb.expect_read(DRAM_BASE, 0);
     u_apb.expect_read(LINE_CTRL, 0);
-    u_apb.expect_read(RETRY_LIMIT, 2);
+    u_apb.expect_read(RETRY_LIMIT, 5);
     for (int k = 0; k < LINES; k++) begin
       int after;
       read_counter(k, DTUS, after);
@@ -2464,27 +2505,70 @@ module dtu_tx_tb;
         fail($sformatf("line %0d: DTUS fell from %0d to %0d across the APB reset", k, dtus_before[k], after));
     end
 
-    // lines are disabled from period 9, configuration written again
-    // A dtu written across the change of DRAM_BASE is split between two
-    // slots. It is flushed with its line, so its slots are not judged.
-    wait_period(9);
-    sym_cycles(100);
-    u_axi.disturbed_until = $realtime + 5000.0;
-    u_apb.write(RETRY_LIMIT, 3);
-    u_apb.write(LINE_CTRL, 32'h0f);
-    wait_config_in_force();
+    // software waits for the configuration in force and every gate closed,
+    // and one period more, then writes a new base and enables the lines
+    polls = 0;
+    do begin
+      u_apb.read(STATUS, status);
+      polls++;
+    end while ((!status[0] || status[7:4] != 0) && polls < 2000);
+    if (!status[0] || status[7:4] != 0)
+      fail($sformatf("STATUS reads %08x long after rst_apb_n, lines not flushed", status));
+    wait_phase(period_index + 2, 100);
     for (int k = 0; k < LINES; k++) begin
-      lines[k].restart();
-      u_lanes.restart_lane(k);
       counter_mode[k][ADMIT_PKTS] = AT_LEAST;
       counter_mode[k][DROP_PKTS] = SKIP;
       counter_mode[k][DTUS] = AT_LEAST;
       counter_mode[k][REPLAYS] = AT_LEAST;
-      counter_mode[k][FAILED] = AT_LEAST;
+      counter_mode[k][EXPIRED] = SKIP;
+      counter_mode[k][FAILED] = SKIP;
+      counter_mode[k][ACK_DROPS] = SKIP;
+      lines[k].retry_limit = 3;
     end
-    u_south.line_on = 4'hf;
-    wait_period(20);
+    new_base = 32'h3520_0000;
+    dram_base = new_base;
+    base_allowed.delete();
+    base_allowed.push_back(longint'(new_base[31:21]));
+    u_apb.write(DRAM_BASE, new_base);
+    u_apb.write(RETRY_LIMIT, 3);
+    // a line becomes active at the boundary after the write and sends its
+    // first symbol in the period after that boundary
+    write_line_control(8'h0f, 1);
+    u_apb.expect_read(DRAM_BASE, new_base);
+    wait_config_in_force();
+    wait_period(period_index + 12);
     finish_traffic();
+
+    // Counters and STATUS read with their setup phase in a clk_apb reset
+    // alone or just after it: the counters are kept, and every such read is
+    // fetched. The first reset turns the lines off.
+    plan_line_states(8'h00, period_index + 1, 0);
+    for (int k = 0; k < LINES; k++) begin
+      counter_mode[k][DTUS] = SKIP;
+      counter_mode[k][ACK_DROPS] = SKIP;
+    end
+    read_across_apb_reset(6, STATUS, status);
+    wait_period(period_index + 2);
+    for (int k = 0; k < LINES; k++) begin
+      read_counter(k, ADMIT_PKTS, kept[k][0]);
+      read_counter(k, DROP_PKTS, kept[k][1]);
+    end
+    for (int edge_index = 0; edge_index <= 7; edge_index++)
+      for (int k = 0; k < LINES; k += 3) begin
+        logic [31:0] data;
+        read_across_apb_reset(edge_index, 12'(12'h100 + 32 * k + 4 * ADMIT_PKTS), data);
+        if (data != kept[k][0])
+          fail($sformatf("line %0d: ADMIT_PKTS read set up at edge %0d after rst_apb_n gives %0d, kept %0d",
+                         k, edge_index, data, kept[k][0]));
+        read_across_apb_reset(edge_index, 12'(12'h100 + 32 * k + 4 * DROP_PKTS), data);
+        if (data != kept[k][1])
+          fail($sformatf("line %0d: DROP_PKTS read set up at edge %0d after rst_apb_n gives %0d, kept %0d",
+                         k, edge_index, data, kept[k][1]));
+        read_across_apb_reset(edge_index, STATUS, data);
+        if (data[31:1] != 0)
+          fail($sformatf("STATUS read set up at edge %0d after rst_apb_n gives %08x with every line off",
+                         edge_index, data));
+      end
   endtask
 
   initial begin
