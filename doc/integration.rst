@@ -40,7 +40,11 @@ Each reset is active low, may be asserted asynchronously, and is synchronized
 inside the block. They may be released in any order. ``rst_mem_n`` must be
 asserted only together with the reset of the AXI slave. After ``rst_sym_n`` or
 ``rst_apb_n`` the lines stay disabled until the register file has sent its
-configuration to the ``clk_sym`` domain, which ``STATUS`` bit 0 shows.
+configuration to the ``clk_sym`` domain, which ``STATUS`` bit 0 shows. After
+``rst_apb_n`` alone, the lines write what they hold at the ``DRAM_BASE`` in
+force until every line has been flushed. The reset value, or a value written
+in the meantime, comes into force only then, although ``DRAM_BASE`` reads it at
+once.
 
 Bring-up
 --------

@@ -150,7 +150,13 @@ is back, for three to five wait states (see Registers). Every other access
 completes in its first access cycle. ``apb_pready`` is low while ``rst_apb_n``
 is asserted and at the first three ``clk_apb`` edges after its release, so an
 access whose setup phase falls in reset or in the first two cycles after it
-completes at the fourth edge. ``apb_pslverr`` is high for an address
+completes at the fourth edge, unless it reads ``STATUS`` or a counter. Such a
+read waits for the exchange with the clk_sym domain that follows the reset and
+is then fetched, since that domain keeps its values: with its setup phase in
+the reset or at one of the first five ``clk_apb`` edges after the release, it
+completes at the 13th edge after the release at the latest (the 10th or 11th
+in simulation, where every synchronizer resolves at once), and from the sixth
+edge on it takes three to five wait states. ``apb_pslverr`` is high for an address
 that is not in the register map, and for a write to a read-only register, which
 then has no effect.
 
@@ -168,7 +174,9 @@ Offset  Name             Access Reset      Fields
 0x008   ``RETRY_LIMIT``  RW     2          bits 2..0: replays allowed for one DTU, 0 to 7
 0x00C   ``DRAM_BASE``    RW     0          bits 31..21: base of the four DRAM rings
                                            (2 MiB aligned), written only while every
-                                           line is disabled and its flush has finished
+                                           line is disabled and its flush has finished;
+                                           in force in the clk_sym domain only once
+                                           every line is off and flushed
 0x010   ``STATUS``       RO     0          bit 0: configuration in force in the clk_sym
                                            domain; bits 7..4: gate enable of each line
 0x100   counters         RO     0          line k at 0x100 + 0x20 k, see below
@@ -203,7 +211,8 @@ such a read returns zero. It completes without wait states when its setup phase
 comes at least two ``clk_apb`` cycles after the assertion, and with at most two
 wait states otherwise. After the release it still completes without wait states
 and returns zero for up to three ``clk_apb`` cycles, and from the sixth cycle on
-it is fetched.
+it is fetched. In between it does either, and a fetched read takes at most five
+wait states.
 
 Word formats
 ------------

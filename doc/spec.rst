@@ -219,7 +219,9 @@ is the count of ``rx_sym_start`` pulses since ``rst_sym_n`` when the DTU opened.
 At the close the framer hands the DTU (SID, L) to the line's ack window and,
 through ``rtx_sched``, to the descriptor SRAM. ``payload_store`` writes the
 payload to DRAM in bursts of at most 8 beats and then the header as one beat.
-The DTU's DRAM address is ``DRAM_BASE + line * 512 KiB + SID * 2 KiB``.
+The DTU's DRAM address is ``DRAM_BASE + line * 512 KiB + SID * 2 KiB``. The
+clk_sym domain takes a new ``DRAM_BASE`` into force only while every line is
+off and flushed; one that reaches it earlier waits until every line is.
 
 Descriptors
 ~~~~~~~~~~~
@@ -759,8 +761,13 @@ Reset alone    Effect
                lost, and the rest of it is read after the release, so the
                replay ring stays aligned to whole DTUs.
 ``rst_apb_n``  Registers return to their reset values and are sent to the
-               clk_sym domain again, so every line is disabled. Counters in
-               the other domains are kept.
+               clk_sym domain again, so every line is disabled. The lines
+               write what they hold at the ``DRAM_BASE`` in force until
+               every line has been flushed, and the reset value of
+               ``DRAM_BASE`` comes into force only then. Counters in the
+               other domains are kept: a read of one or of ``STATUS`` whose
+               setup phase falls in the reset or just after it waits until
+               it can be fetched (see Interface, "North: APB3").
 ============== =============================================================
 
 After any reset ``apb_regs`` sends every configuration register to the clk_sym

@@ -135,8 +135,11 @@ the same with ``rst_sym_n`` held    0 when the access starts at least three
 through the access                  ``clk_apb`` cycles after the assertion,
                                     otherwise at most 2, and the data is zero
 any other read, and every write     0
-an access during ``rst_apb_n``      any, and ``apb_pready`` must stay low while
-                                    the reset is asserted
+read of ``STATUS`` or a counter     any, but complete by the 13th ``clk_apb``
+set up in ``rst_apb_n`` or at the   edge after the release
+first five edges after it
+any other access during             any, and ``apb_pready`` must stay low while
+``rst_apb_n``                       the reset is asserted
 =================================== ===========================================
 
 A fetched value is sampled at most four ``clk_sym`` periods after the access
@@ -146,7 +149,10 @@ must not be in the value read.
 A read during which ``rst_sym_n`` changes is not held to a count. Accesses
 start at least five ``clk_apb`` cycles after ``rst_apb_n`` is released, and
 fetched reads at least 20 ``clk_sym`` cycles after ``rst_sym_n``, so that the
-reset synchronizers have let go.
+reset synchronizers have let go, except the reads of ``reset_apb`` that are set
+up in ``rst_apb_n`` or just after it on purpose. The bench's wait-state rule
+would misjudge a fetched read set up in the first five ``clk_apb`` cycles after
+``rst_sym_n`` is released, which may return zero at once, and no run makes one.
 
 Reset values: ``STATUS`` and all 32 counters read zero while ``rst_sym_n`` is
 held at the start of every run and in ``reset_sym``, and the counters read zero
@@ -335,11 +341,21 @@ reset_mem         R8                        ``rst_mem_n`` with the AXI slave's r
                                             cycles after the last line's first AR: every
                                             replay must be sent whole in the four
                                             downstream periods after the reset
-reset_apb         R8, R9                    ``rst_apb_n`` alone with a write waiting at the
-                                            port, which must not complete in the reset,
-                                            registers back to reset values, counters kept,
-                                            configuration written again with a new
-                                            ``DRAM_BASE``
+reset_apb         R8, R9                    ``rst_apb_n`` alone 700 cycles into a period
+                                            at 1.1 times each line's rate, with a write
+                                            waiting at the port, which must not complete
+                                            in the reset: registers back to reset values,
+                                            counters kept, every AXI address at the base
+                                            in force before the reset until the lines are
+                                            flushed; then, once ``STATUS`` shows them off,
+                                            a new ``DRAM_BASE`` and the lines enabled, with
+                                            only the new base allowed; after the traffic,
+                                            49 resets of 60 to 200 ns, each with one read
+                                            of ``ADMIT_PKTS``, ``DROP_PKTS`` (lines 0 and 3)
+                                            or ``STATUS`` set up in the reset or at edge 1
+                                            to 7 after it: the counters' kept values, zero
+                                            gate bits, each read fetched (3 or more wait
+                                            states)
 unleaved          D3                        the workload's allocations and dtu lengths,
                                             mixed packets at 1.15 times each line's rate,
                                             no losses, every packet sent whole before the
