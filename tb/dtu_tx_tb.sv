@@ -2480,6 +2480,9 @@ module dtu_tx_tb;
     boundary = period_index + 1;
     plan_line_states(8'h00, boundary, 0);
     line_control = 0;
+    // a packet open at the boundary is closed as aborted, as on any disable
+    for (int k = 0; k < LINES; k++)
+      lines[k].aborts_allowed++;
     released = 0;
     fork
       begin
