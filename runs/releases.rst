@@ -19,12 +19,18 @@ Release Commit      Run Change
 ======= =========== === ===================================================
 
 The RTL was frozen at 1f5f64d, changed at aba3461 (run 7), at c0008c5 (run 9),
-at d54fe32 (release 1.2), and at 2424a66 and 1ff3935 (run 16).
+at d54fe32 (release 1.2), at 2424a66 and 1ff3935 (run 16), and at a06962d
+(run 17).
 
 Run 16 (commit ``ea3da62``) built both configurations with the reset, disable
 and replay mends of the RTL and ended with SIGNOFF OPEN for both, on the size
 check alone, so it is not a release (runs/16-reset-and-disable-mends.rst).
 dtu_tx keeps release 1.1's outline, pins and abstract.
+
+Run 17 (commit ``f029559``) built both configurations again with the clk_apb
+reset mends of the RTL (``a06962d``) and ended with SIGNOFF OPEN dtu_tx_eco and SIGNOFF
+OPEN dtu_tx_w64, on the size check alone, so it is not a release
+(runs/17-apb-reset-mends.rst).
 
 Release 1.2
 -----------

@@ -33,7 +33,11 @@ for byte. Run 16 builds both configurations again with the reset, disable and
 replay mends of the RTL, dtu_tx on release 1.1's frozen floorplan and pins,
 from a clean checkout judged by the whole sign-off run with ``--record``
 (runs/16-reset-and-disable-mends.rst). Its row is dtu_tx's; dtu_tx_w64 read
-+0.788 ns, +0.135 ns of hold, 122,877 cells and 58.8%.
++0.788 ns, +0.135 ns of hold, 122,877 cells and 58.8%. Run 17 builds both
+again with the clk_apb reset mends, judged the same way, dtu_tx by ``make
+signoff-design`` after its first judgement was killed for lack of memory
+(runs/17-apb-reset-mends.rst). Its row is dtu_tx's; dtu_tx_w64 read +0.049
+ns, +0.128 ns of hold, 122,762 cells and 59.2%.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -52,6 +56,7 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 14  4a1462f   whole, recorded   +0.794    0         +0.138    0        0     118,508   59.8%
 15  c47e9be   whole, recorded   +0.715    0         +0.132    0        0     122,440   58.7%
 16  ea3da62   whole, recorded   +0.706    0         +0.118    0        0     119,538   59.0%
+17  f029559   whole, recorded   +0.647    0         +0.137    0        0     119,022   59.2%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.

@@ -37,19 +37,19 @@ dtu_tx_eco,bench_short_dtus_expired_bound_line0,230
 dtu_tx_eco,bench_short_dtus_words_per_kcycle,1000
 dtu_tx_eco,bench_single_packet_cycles,2417
 dtu_tx_eco,bench_sym_words_per_kcycle,1000
-dtu_tx_eco,cell_area_um2,2.53249e+06
+dtu_tx_eco,cell_area_um2,2.54238e+06
 dtu_tx_eco,core_area_um2,6.72979e+06
 dtu_tx_eco,die_area_um2,6.84407e+06
-dtu_tx_eco,excepted_endpoints,23361
+dtu_tx_eco,excepted_endpoints,23416
 dtu_tx_eco,exceptions,16
-dtu_tx_eco,hold_slack_ns,0.118221
+dtu_tx_eco,hold_slack_ns,0.13739
 dtu_tx_eco,max_delays_ns,84.935
 dtu_tx_eco,period_ns,9.435
-dtu_tx_eco,power_mw,144.36
-dtu_tx_eco,setup_slack_ns,0.705542
-dtu_tx_eco,synth_cells,119538
-dtu_tx_eco,timed_endpoints,135552
-dtu_tx_eco,wire_length_um,1.01159e+07
+dtu_tx_eco,power_mw,150.602
+dtu_tx_eco,setup_slack_ns,0.647123
+dtu_tx_eco,synth_cells,119022
+dtu_tx_eco,timed_endpoints,135618
+dtu_tx_eco,wire_length_um,9.91318e+06
 dtu_tx_w64,bench_ack_to_read_ps,132640
 dtu_tx_w64,bench_expired_at_full_rate,0
 dtu_tx_w64,bench_gate_reopenings_line1,32
@@ -63,16 +63,16 @@ dtu_tx_w64,bench_short_dtus_expired_bound_line0,178
 dtu_tx_w64,bench_short_dtus_words_per_kcycle,1000
 dtu_tx_w64,bench_single_packet_cycles,2417
 dtu_tx_w64,bench_sym_words_per_kcycle,1000
-dtu_tx_w64,cell_area_um2,2.59658e+06
+dtu_tx_w64,cell_area_um2,2.62291e+06
 dtu_tx_w64,core_area_um2,6.86958e+06
 dtu_tx_w64,die_area_um2,6.98503e+06
-dtu_tx_w64,excepted_endpoints,23829
+dtu_tx_w64,excepted_endpoints,23884
 dtu_tx_w64,exceptions,16
-dtu_tx_w64,hold_slack_ns,0.135091
+dtu_tx_w64,hold_slack_ns,0.128039
 dtu_tx_w64,max_delays_ns,84.935
 dtu_tx_w64,period_ns,9.435
-dtu_tx_w64,power_mw,153.19
-dtu_tx_w64,setup_slack_ns,0.787764
-dtu_tx_w64,synth_cells,122877
-dtu_tx_w64,timed_endpoints,138360
-dtu_tx_w64,wire_length_um,1.15479e+07
+dtu_tx_w64,power_mw,155.313
+dtu_tx_w64,setup_slack_ns,0.049321
+dtu_tx_w64,synth_cells,122762
+dtu_tx_w64,timed_endpoints,138380
+dtu_tx_w64,wire_length_um,1.18818e+07
