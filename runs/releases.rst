@@ -28,9 +28,8 @@ check alone, so it is not a release (runs/16-reset-and-disable-mends.rst).
 dtu_tx keeps release 1.1's outline, pins and abstract.
 
 Run 17 (commit ``f029559``) built both configurations again with the clk_apb
-reset mends of the RTL (``a06962d``) and ended with SIGNOFF OPEN dtu_tx_eco and SIGNOFF
-OPEN dtu_tx_w64, on the size check alone, so it is not a release
-(runs/17-apb-reset-mends.rst).
+reset mends of the RTL (``a06962d``) and ended with SIGNOFF OPEN for both, on
+the size check alone, so it is not a release (runs/17-apb-reset-mends.rst).
 
 Release 1.2
 -----------
