@@ -138,14 +138,29 @@ $(LAYOUT)/8_route.odb: $(LAYOUT)/8_route.sum
 
 route: $(LAYOUT)/8_route.odb
 
-# hold repair on the extracted routes, routed again where cells changed
-$(LAYOUT)/9_eco.sum: $(LAYOUT)/8_route.odb flow/eco.tcl $(ROUTE_COMMON) FORCE
+# hold repair on the extracted routes, routed again where cells changed, then
+# func setup repair with the fill allowance; fails short of that allowance
+$(LAYOUT)/9_eco.sum: $(LAYOUT)/8_route.odb flow/eco.tcl flow/setup_check.tcl flow/rules.tcl tools/hooks/routed_timing.tcl \
+                     $(ROUTE_COMMON) FORCE
 	$(inputs)
 
 $(LAYOUT)/9_eco.odb: $(LAYOUT)/9_eco.sum
 	$(call layout,flow/eco.tcl,$(LAYOUT)/9_eco.log,IN_DB=$(LAYOUT)/8_route.odb OUT_DB=$@)
 
 eco: $(LAYOUT)/9_eco.odb
+
+# the ECO stage's closing check of func setup against the fill allowance must
+# fail on the ECO database when asked for 2 ns
+.PHONY: eco-check-fails
+eco-check-fails: $(LAYOUT)/9_eco.odb
+	rm -rf $(LAYOUT)/eco_check_bad && mkdir -p $(LAYOUT)/eco_check_bad
+	@if $(call layout_status,flow/setup_check.tcl,$(LAYOUT)/eco_check_bad/check.log,CHECK_DB=$(LAYOUT)/9_eco.odb \
+	    CHECK_DIR=$(LAYOUT)/eco_check_bad ECO_SETUP_MARGIN=2.0); then \
+	  echo "the check passed an allowance of 2 ns"; exit 1; fi
+	@grep -q '^setup check: func setup slack at slow' $(LAYOUT)/eco_check_bad/check.log \
+	  || { tail $(LAYOUT)/eco_check_bad/check.log; echo "the check did not measure the slack"; exit 1; }
+	@grep -h '^setup check:\|FAULT' $(LAYOUT)/eco_check_bad/check.log
+	@echo "allowance of 2 ns refused as expected"
 
 # fillers, final DEF, netlist and GDS
 $(LAYOUT)/final.sum: $(LAYOUT)/9_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
@@ -303,7 +318,7 @@ signoff:
 signoff-design: $(LAYOUT)/final.odb $(LAYOUT)/final.gds $(POWER_SOURCES)
 	@status=0; \
 	if [ $(DESIGN) = dtu_tx ]; then $(MAKE) --no-print-directory abstract-release || status=1; fi; \
-	for check in check-floorplan clock-trunk scan-shift four-state; do \
+	for check in check-floorplan clock-trunk scan-shift four-state fill-timing eco-check-fails; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \

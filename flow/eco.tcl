@@ -2,6 +2,7 @@ source [file dirname [info script]]/views.tcl
 read_db $::env(IN_DB)
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/rules.tcl
 
 set sdc_mode layout
 set ::clock_tree_built 1
@@ -66,9 +67,25 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antenna.rpt
 
+# setup in the func mode, the one that sign-off times at these periods, on the
+# slow corner's extraction with the fill allowance in hand. The layout mode
+# leaves scan_en free for the hold of the shift paths and times it as a
+# clk_sym input into every domain's scan enables, which no sign-off mode
+# does; the routing stage's repair aims at those paths too, and can stop
+# before the func paths have the margin that the fill takes away
+set slow_rules [scaled_rules $platform/rcx_patterns.rules $reports/slow.rules [dict get $cap_spread slow]]
+set_case_analysis 0 [get_ports scan_en]
+source tools/hooks/routed_timing.tcl
+repair_routed_setup $eco_setup_margin $slow_rules [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -output_drc $reports/eco_setup_drc.rpt -verbose 1]
+unset_case_analysis [get_ports scan_en]
+check_antennas -report_file $reports/eco_setup_antenna.rpt
+
 # the database is written before the last extraction, which drops the
 # router's patches
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
 time_extracted 9_eco_after
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
+
+source [file dirname [info script]]/setup_check.tcl

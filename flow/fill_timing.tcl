@@ -9,12 +9,12 @@ set started [clock milliseconds]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-# libraries and capacitance scale of each corner. The scale is the sign-off
-# command's spread of the platform's nominal rules, on capacitance alone.
+# libraries of each corner; the capacitance spread is in rules.tcl
+source [file dirname [info script]]/rules.tcl
 set corners {
-  slow    {cells slow_1p08V_125C srams slow_1p08V_125C scale 1.12}
-  typical {cells typ_1p20V_25C   srams typ_1p20V_25C   scale 1.0}
-  fast    {cells fast_1p32V_m40C srams fast_1p32V_m55C scale 0.88}
+  slow    {cells slow_1p08V_125C srams slow_1p08V_125C}
+  typical {cells typ_1p20V_25C   srams typ_1p20V_25C}
+  fast    {cells fast_1p32V_m40C srams fast_1p32V_m55C}
 }
 if {![dict exists $corners $corner]} {
   error "unknown corner $corner, expected one of [dict keys $corners]"
@@ -35,23 +35,7 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$srams.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$srams.lib
 source $platform/setRC.tcl
 
-set rules $platform/rcx_patterns.rules
-set scale [dict get $corners $corner scale]
-if {$scale != 1.0} {
-  set stream [open $rules]
-  set text [split [read $stream] \n]
-  close $stream
-  set rules $work/$corner.rules
-  set stream [open $rules w]
-  foreach line $text {
-    if {[llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
-      lassign $line distance coupling fringe resistance
-      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
-    }
-    puts $stream $line
-  }
-  close $stream
-}
+set rules [scaled_rules $platform/rcx_patterns.rules $work/$corner.rules [dict get $cap_spread $corner]]
 
 # fill boxes of the GDS, in database units, with the die they were drawn in
 set block [ord::get_db_block]

@@ -46,3 +46,9 @@ set scan_map {
 set place_density 0.62
 set capture_depth 3
 set capture_rows 4
+
+# ECO: setup slack kept in hand in the func mode at the slow corner, on the
+# extraction with the sign-off spread of capacitance, for the GDS's metal
+# fill, which the sign-off parasitics lack; grounded, the fill took up to
+# 0.19 ns from a path in make fill-timing
+set eco_setup_margin 0.25

@@ -34,23 +34,8 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$srams.lib
 source $platform/setRC.tcl
 
 # parasitics
-set rules $platform/rcx_patterns.rules
-if {$scale != 1.0} {
-  set stream [open $rules]
-  set text [split [read $stream] \n]
-  close $stream
-  set rules $work/$corner.rules
-  set stream [open $rules w]
-  foreach line $text {
-    if {[llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
-      lassign $line distance coupling fringe resistance
-      set line [format "%s %.6g %.6g %.6g" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] \
-        [expr {$resistance * $scale}]]
-    }
-    puts $stream $line
-  }
-  close $stream
-}
+source [file dirname [info script]]/rules.tcl
+set rules [scaled_rules $platform/rcx_patterns.rules $work/$corner.rules $scale $scale]
 
 extract_parasitics -ext_model_file $rules
 write_spef $views/${design}_$corner.spef
