@@ -140,8 +140,8 @@ route: $(LAYOUT)/8_route.odb
 
 # hold repair on the extracted routes, routed again where cells changed, then
 # func setup repair with the fill allowance; fails short of that allowance
-$(LAYOUT)/9_eco.sum: $(LAYOUT)/8_route.odb flow/eco.tcl flow/setup_check.tcl flow/rules.tcl tools/hooks/routed_timing.tcl \
-                     $(ROUTE_COMMON) FORCE
+$(LAYOUT)/9_eco.sum: $(LAYOUT)/8_route.odb flow/eco.tcl flow/routed_session.tcl flow/setup_check.tcl flow/rules.tcl \
+                     tools/hooks/routed_timing.tcl $(ROUTE_COMMON) FORCE
 	$(inputs)
 
 $(LAYOUT)/9_eco.odb: $(LAYOUT)/9_eco.sum

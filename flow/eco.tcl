@@ -1,14 +1,5 @@
-source [file dirname [info script]]/views.tcl
-read_db $::env(IN_DB)
-
-source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/rules.tcl
-
-set sdc_mode layout
-set ::clock_tree_built 1
-read_sdc constraints/dtu_tx.sdc
-read_sdc constraints/dtu_tx_scan.sdc
-source $platform/setRC.tcl
+set db $::env(IN_DB)
+source [file dirname [info script]]/routed_session.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
               sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
 set_routing_layers -signal $signal_layers -clock Metal2-Metal5

@@ -4,15 +4,8 @@
 # the design loaded; alone it reads CHECK_DB, and ECO_SETUP_MARGIN may give
 # another allowance (make eco-check-fails).
 if {[info exists ::env(CHECK_DB)]} {
-  source [file dirname [info script]]/views.tcl
-  read_db $::env(CHECK_DB)
-  source [file dirname [info script]]/corners.tcl
-  source [file dirname [info script]]/rules.tcl
-  set sdc_mode layout
-  set ::clock_tree_built 1
-  read_sdc constraints/dtu_tx.sdc
-  read_sdc constraints/dtu_tx_scan.sdc
-  source $platform/setRC.tcl
+  set db $::env(CHECK_DB)
+  source [file dirname [info script]]/routed_session.tcl
   set reports $::env(CHECK_DIR)
   file mkdir $reports
   set slow_rules [scaled_rules $platform/rcx_patterns.rules $reports/slow.rules [dict get $cap_spread slow]]
