@@ -220,11 +220,19 @@ The database, the DEF, the SPEF views and the sign-off's parasitics hold no
 fill, so the timing figures and views leave out the coupling of the metal
 fill, which stands at least 0.45 um from every wire. ``make fill-timing``
 measures it by putting the fill into a copy of the routed database before
-extraction. On release 1.2's layout it adds 5.7% to the total capacitance
-(10.0% if the fill were grounded) and costs at most 0.065 ns of setup slack
-in func at the slow corner (0.177 ns grounded) and 0.003 ns of hold slack,
-and every slack stays positive (record of run 14). A chip that times the
-block from the SPEF views should keep that margin. TopMetal1 and TopMetal2
+extraction, in each mode and corner, with the fill floating and grounded,
+and fails where a setup or hold check turns negative. The layout flow keeps
+0.25 ns of func setup slack at the slow corner for the fill (ECO stage, on
+the extraction with the sign-off spread of capacitance) and fails short of
+it. On dtu_tx's layout (run 17) the fill adds 6.1% to the total capacitance
+(10.6% grounded) and takes the worst func setup slack at the slow corner, in
+the project's extraction, from +0.498 to +0.430 ns (+0.374 ns grounded); on
+dtu_tx_w64's (run 18) it adds 4.3% (7.5% grounded) and takes it from +0.292
+to +0.226 ns (+0.109 ns grounded). Worst hold slack moves by 0.023 ns at
+most, and every slack stays positive (record of run 18). On single paths
+with more slack the fill costs more: up to 0.25 ns of setup (0.42 ns
+grounded) among the 50 worst paths of each group. A chip that times the
+block from the SPEF views should keep that margin on the block's ports. TopMetal1 and TopMetal2
 carry no fill in the block: TopMetal1 between the block's straps and
 TopMetal2 are the chip's. The block alone has 19.6% TopMetal1 and no
 TopMetal2 against the kit's global minimum of 25% (rules TM1.c and TM2.c),
@@ -344,18 +352,18 @@ straps and interface rules of dtu_tx. These differ for the chip:
   pitch (103 straps in the abstract). The chip's TopMetal2 straps must cross
   them as for dtu_tx.
 - ``clk_sym`` enters at the centre of the North edge as before. Its tree has
-  the same trunk plan, with a latest-sink insertion delay of 2.322 ns and
-  tap latencies of 0.952 to 0.964 ns (late) at the line gates.
+  the same trunk plan, with a latest-sink insertion delay of 2.448 ns and
+  tap latencies of 0.980 to 0.992 ns (late) at the line gates (run 18).
 - ``ID`` reads the same as in dtu_tx, so software must know which block it
   drives. The expected ``EXPIRED`` counts differ (specification, "Window
   protection").
 
-On the views of run 15 the check read an abstract of 880 signal pins and 103
+On the views of run 18 the check read an abstract of 880 signal pins and 103
 supply straps, Liberty views of 880 pins with 331 setup, 331 hold and 1018
-clock-to-output arcs at each corner (the closest, ``sym_data[59]`` from
-``clk_sym``, is 1.136, 1.707 and 2.715 ns at the fast, typical and slow
-corners), SPEF views of 147,813 nets with 1955.7, 1761.9 and 1568.1 pF in all,
-mode constraints of 247 lines each, and a netlist of 880 ports and 408,595
-instances. ``make views DESIGN=dtu_tx_w64`` builds them and runs the same
+clock-to-output arcs at each corner (the closest, ``axi_arlen[3]`` from
+``clk_mem``, is 0.556, 0.837 and 1.343 ns at the fast, typical and slow
+corners), SPEF views of 149,533 nets with 2453.9, 2210.7 and 1967.5 pF in
+all, mode constraints of 247 lines each, and a netlist of 880 ports and
+410,135 instances. ``make views DESIGN=dtu_tx_w64`` builds them and runs the same
 check.
 

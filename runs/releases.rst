@@ -31,6 +31,11 @@ Run 17 (commit ``f029559``) built both configurations again with the clk_apb
 reset mends of the RTL (``a06962d``) and ended with SIGNOFF OPEN for both, on
 the size check alone, so it is not a release (runs/17-apb-reset-mends.rst).
 
+Run 18 (commit ``87e6a44``) built dtu_tx_w64 again with the ECO stage's func
+setup repair and fill allowance, and ended with SIGNOFF OPEN dtu_tx_w64 on
+the size check alone, so it is not a release (runs/18-fill-margin-eco.rst).
+dtu_tx's layout at that commit is run 17's byte for byte.
+
 Release 1.2
 -----------
 

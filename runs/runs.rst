@@ -37,7 +37,10 @@ from a clean checkout judged by the whole sign-off run with ``--record``
 again with the clk_apb reset mends, judged the same way, dtu_tx by ``make
 signoff-design`` after its first judgement was killed for lack of memory
 (runs/17-apb-reset-mends.rst). Its row is dtu_tx's; dtu_tx_w64 read +0.049
-ns, +0.128 ns of hold, 122,762 cells and 59.2%.
+ns, +0.128 ns of hold, 122,762 cells and 59.2%. Run 18 builds dtu_tx_w64 again
+with the ECO stage's setup repair and its fill allowance, judged by ``make
+signoff-design`` (runs/18-fill-margin-eco.rst); its row is dtu_tx_w64's, and
+dtu_tx's layout at its commit is run 17's.
 
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Util.
@@ -57,6 +60,7 @@ Run Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cel
 15  c47e9be   whole, recorded   +0.715    0         +0.132    0        0     122,440   58.7%
 16  ea3da62   whole, recorded   +0.706    0         +0.118    0        0     119,538   59.0%
 17  f029559   whole, recorded   +0.647    0         +0.137    0        0     119,022   59.2%
+18  87e6a44   whole, recorded   +0.421    0         +0.128    0        0     122,762   59.2%
 === ========= ================= ========= ========= ========= ======== ===== ========= =========
 
 (a) The RTL as first integrated, before commit b53450e, which is close to it.

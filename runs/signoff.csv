@@ -63,7 +63,7 @@ dtu_tx_w64,bench_short_dtus_expired_bound_line0,178
 dtu_tx_w64,bench_short_dtus_words_per_kcycle,1000
 dtu_tx_w64,bench_single_packet_cycles,2417
 dtu_tx_w64,bench_sym_words_per_kcycle,1000
-dtu_tx_w64,cell_area_um2,2.62291e+06
+dtu_tx_w64,cell_area_um2,2.623e+06
 dtu_tx_w64,core_area_um2,6.86958e+06
 dtu_tx_w64,die_area_um2,6.98503e+06
 dtu_tx_w64,excepted_endpoints,23884
@@ -71,8 +71,8 @@ dtu_tx_w64,exceptions,16
 dtu_tx_w64,hold_slack_ns,0.128039
 dtu_tx_w64,max_delays_ns,84.935
 dtu_tx_w64,period_ns,9.435
-dtu_tx_w64,power_mw,155.313
-dtu_tx_w64,setup_slack_ns,0.049321
+dtu_tx_w64,power_mw,155.309
+dtu_tx_w64,setup_slack_ns,0.420918
 dtu_tx_w64,synth_cells,122762
 dtu_tx_w64,timed_endpoints,138380
-dtu_tx_w64,wire_length_um,1.18818e+07
+dtu_tx_w64,wire_length_um,1.18819e+07
