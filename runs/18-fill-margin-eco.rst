@@ -164,7 +164,13 @@ drew the routed picture, which looks as run 17's. Continuous integration
 passed in 51 minutes beside ``make drc-full``, its mutant check catching 26
 of 30 and 18 of 20.
 
-Not run on the new layout: ``make drc-full``, ``make extra-rules``, ``make
-exception-reach``, ``make admission-check`` and ``make mutants-admission``.
+``make drc-full DESIGN=dtu_tx_w64 SIGNOFF_THREADS=4`` (the sign-off
+command's drc check with the kit's extra and density rules, 106 minutes, in
+the working checkout on the same GDS) failed only on TM1.c (TopMetal1
+19.605%) and TM2.c (TopMetal2 0%) against the global 25%, as on run 15's
+layout; every other part of the deck found no marker.
+
+Not run on the new layout: ``make extra-rules``, ``make exception-reach``,
+``make admission-check`` and ``make mutants-admission``.
 The RTL did not change, so ``make robustness`` and ``make
 full-rate-stimuli`` were not run again.
